@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. Every fault below is fixed in the specification, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The hop counter ran from enable. A vector whose first beat came after about cycle 20 of the hop could not be written before its first read, so every vector underran for two thirds of start phases, and the delay changed with each enable.
+     - high
+     - The block pulls one vector per hop and hop 0 starts a fixed 29 cycles after the first tf_last, so the hop phase follows the source and the delay is constant.
+     - test=start_offsets, test=late_vector
+   * - 2
+     - A vector sent back to back after a complete filling vector overwrote words 0 to 13 of it before the hop boundary, with no count.
+     - medium
+     - tf_ready is low from tf_last until the next window opens.
+     - test=workload
+   * - 3
+     - The register side could not see a core reset, so a coefficient access during core reset hung or repeated.
+     - medium
+     - The core reset crosses into reg_clk; core accesses are refused or aborted while it is set.
+     - test=core_reset
+   * - 4
+     - The shift could change while enabled, and a register reset changed shift and enable at one edge, so the rounding stage saw changing bits.
+     - medium
+     - The core copies the shift only while idle; SHIFT writes while enabled are refused; a register reset disables the filter.
+     - test=shift_saturation, test=register_reset
+   * - 5
+     - tf_ready came from a synchronously reset flop while the reset asserted asynchronously, so a beat could be taken at the edge where the input stage reset.
+     - medium
+     - Both resets pass through two-flop synchronizers; tf_ready and reg_ack are gated by the synchronized reset.
+     - test=core_reset
+   * - 6
+     - The coefficient store was given three times the prototype per word.
+     - medium
+     - Each word holds 2T coefficients per SRAM, 4T for the pair.
+     - test=coefficients
+   * - 7
+     - The placer put the operand registers in the middle of their multipliers, 54 um from the bank's farthest flop.
+     - medium
+     - The data operand registers are placed within 15 um of their bank, and the wire onward is timed in the multiplier's first stage.
+     - operand distance report after placement; the read-port report after routing
+   * - 8
+     - DL2's pin channel was 15.75 um, and the coefficient SRAMs faced each other across 16.75 um.
+     - medium
+     - DL2 between DL0 and DL1 with 20 um channels on every pin edge (see finding 21); both coefficient SRAMs MY, each with its own channel.
+     - the floorplan check in CI
+   * - 9
+     - The flop count was 6,000 where the units add up to 7,500, so the placed count was underestimated.
+     - medium
+     - Estimate corrected. T stays a functional parameter chosen from 5 to 7 by the first synthesis count.
+     - the first synthesis and placed counts in runs/
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - A vector with 31 beats at its window's close was discarded, and its tf_last then closed tf_ready for the next window, which underran in turn, and so on for ever.
+     - high
+     - A discarded vector's tf_last leaves tf_ready high while the window is open; a window that closes with no beat adds to a backlog of vectors to discard, so one late vector costs exactly one vector.
+     - test=late_vector
+   * - 11
+     - A misframed vector had no defined result, and a core reset in mid-vector produced one.
+     - medium
+     - A misframed vector is invalid and reads as zeros; an early tf_last ends it and nothing after it is discarded.
+     - test=framing, test=core_reset
+   * - 12
+     - The start rule left the slack of a periodic source open, and the natural choice gave none.
+     - medium
+     - F = 29 cycles, which gives a source that repeats every 60 cycles 24 cycles of lateness.
+     - test=late_vector
+   * - 13
+     - A register reset copied the new shift into the core while samples were still in the pipeline, so up to 16 samples went out at full scale.
+     - medium
+     - The shift is copied only while the core is idle, which is after the last sample has left the pipeline.
+     - test=register_reset
+   * - 14
+     - Counter snapshots were refused while enabled, so counts could only be read by stopping the RF output.
+     - medium
+     - Counter reads are served whenever the core is out of reset; only coefficient accesses need the core idle.
+     - test=enable_disable
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A periodic source skips vector 5. Window 5 closes empty and the backlog becomes 1, vector 6 is discarded, window 6 closes empty again, and so on: the output stays zero for good. A vector with no tf_last does the same.
+     - high
+     - A window adds to the backlog only if no vector is in progress at its close and none ended inside it; a discarded vector that ends inside a window leaves the backlog alone.
+     - test=late_vector (skipped vector, missing tf_last)
+   * - 16
+     - The block took the whole 3% of IR drop while the top's grid drop adds to it.
+     - medium
+     - The block takes 2% and leaves 1% to the top; the sign-off limit is tightened to 2%.
+     - the sign-off drop check at 2%
+   * - 17
+     - A core reset just after the core acknowledged a read-and-clear let the access complete as served with zero data and no REFUSED flag.
+     - medium
+     - The outcome is served or refused; CORE_RESET wins at the same edge, and the response is held without reset until the register side has taken it.
+     - test=core_reset
+   * - 18
+     - A coefficient write could be served with ENABLE set, in the idle cycle of a core that was re-enabled while stopping.
+     - low
+     - The core serves coefficient accesses only while idle with its synchronized enable low; software waits for STATUS.CORE_IDLE.
+     - test=coefficients
+   * - 19
+     - SHIFT was copied in every idle cycle, so a SHIFT write could be caught mid-change and the load was not a qualified crossing.
+     - low
+     - The core copies SHIFT once, as the synchronized enable takes it out of idle.
+     - the sign-off crossings check; test=shift_saturation
+   * - 20
+     - A register reset during a coefficient write dropped the held address and data while the core still merged them.
+     - low
+     - The core takes the request's fields in the cycle it first sees the request; the lost count of an aborted read-and-clear is stated.
+     - test=register_reset
+   * - 21
+     - With DL0 and DL1 pins at x = 33.25 um, DL2 at x = 52 um left an 18.75 um channel, and DL2 mirrored had its pins away from the input stage, so its write bus crossed the macro.
+     - low
+     - DL2 at x = 54 um, placed R0 with its pins facing the input stage; only its line register's read data cross it.
+     - the floorplan check in CI
+   * - 22
+     - The reset release and assertion cycles of tf_ready and reg_ack did not follow the interface's own cycle convention.
+     - low
+     - Exact cycles given, and the core's enable synchronizer is cleared by the core reset.
+     - test=core_reset, test=register_reset
+   * - 23
+     - Writes to read-only registers, the reset value of STATUS and the core-access latency were not specified.
+     - low
+     - Writes to read-only registers are ignored and never refused; STATUS reads its live bits; a core access completes within 16 reg_clk cycles.
+     - test=registers

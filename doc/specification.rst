@@ -1,0 +1,224 @@
+Tweed-SFB specification
+=======================
+
+Tweed-SFB is the polyphase synthesis filter bank of the downstream path of a DOCSIS 4.0 remote-PHY node. It takes one 256-point IDFT vector per hop from the transform block, filters it with a 1,440-tap prototype in a six-tap polyphase structure, and overlap-adds the result into four 14-bit DAC samples in every cycle of the 1.2288 GHz core clock (4.9152 GS/s). The block is hardened flat in ASAP7 with five 64x256 SRAMs, and the chip carries two instances, one per downstream RF port.
+
+The ports, registers and every outcome seen at them are specified in the interface specification (doc/interface.rst). This page covers the arithmetic, the internal schedule, the floorplan, clocking and the budgets behind them.
+
+Main figures
+------------
+
+=============================  ==========================================
+Branches K                     256 (one IDFT vector of 256 real samples)
+Hop M                          240 output samples, 60 cycles of 4 samples
+Taps per output T              6 (a parameter, 5 to 7 allowed)
+Prototype                      240T coefficients, 12-bit two's complement
+Input                          32 beats of 128 bits per vector, 16-bit samples
+Output                         4 samples of 14 bits per cycle
+Core clock                     1.2288 GHz (813.8 ps), the DAC rate divided by four
+Register clock                 250 MHz, asynchronous to the core clock
+Vector rate                    20.48 MHz (one vector per 60 cycles)
+=============================  ==========================================
+
+Arithmetic
+----------
+
+Output sample n = 240h + r belongs to hop h and hop phase r = 4c + l, where c = 0..59 is the cycle of the hop and l = 0..3 the lane. With g the prototype, x(v) input vector v and s the shift field (0 to 7):
+
+.. code-block:: none
+
+   acc[n] = sum over t = 0..T-1 of g[r + 240t] * x(h - t)[n mod 256]
+   y[n]   = sat14((acc[n] + 2^(s-1)) >>> s)     for s = 1..7
+   y[n]   = sat14(acc[n])                       for s = 0
+
+A product of a 16-bit sample and a 12-bit coefficient has 28 bits, and a sum of up to seven products fits in 31 bits, so the accumulation is exact. The shift is arithmetic, so the rounding is half up (towards plus infinity at exactly one half). sat14 clamps to the range -8192 to 8191, and every clamped sample adds one to its lane's saturation count. A vector slot that is not valid (before the first vector, after an underrun or a misframed vector) contributes zero to every product it takes part in.
+
+Indexing the vector by n mod 256 applies the circular shift of the oversampled bank. Because 240h mod 256 = 256 - 16h mod 256, the 16-sample word used in frame f = c div 4 of hop h is
+
+.. code-block:: none
+
+   word(h, f) = (15h + f) mod 16
+
+and lane l takes sample 4(c mod 4) + l of that word. The word offset therefore steps forward by one every frame without a break at the hop boundary, and each hop uses 15 of a vector's 16 words.
+
+Example: hop 1, cycle 5, lane 2 gives r = 22 and n = 262. Frame 1 reads word (15 + 1) mod 16 = 0, and the lane takes sample 4 x 1 + 2 = 6, which is n mod 256. Tap t multiplies it by g[22 + 240t].
+
+Input timing and hop phase
+--------------------------
+
+The block pulls one vector per hop, and the hop phase follows the source. After an enable the first vector is taken at once. If its last beat is transferred in cycle L, hop 0 starts F = 29 cycles later, and output sample n = 240h + 4c + l leaves on dac_data in cycle
+
+.. code-block:: none
+
+   L + 41 + 60h + c
+
+which makes the delay from the input to the output the same after every enable. Vector v (v >= 1) is accepted in a window that opens in cycle L + 60v - 31 and closes after cycle L + 60v + 24. A source that has vector v ready by the window's opening and sends it at one beat per cycle ends it in cycle L + 60v, so it has 24 cycles to spare. A source that repeats every 60 cycles from the first tf_last may deliver each vector's last beat up to 24 cycles late and never underruns. The window length is set by the write path: the last word of a vector completed in the window's last cycle is written to its SRAM within four cycles, one cycle before the hop's first read.
+
+The outcomes for late, missing and misframed vectors are given in the interface specification. In short, a late vector costs exactly one vector, a misframed vector reads as zeros, and the hop phase never moves while the block is enabled.
+
+Delay-line memory schedule
+--------------------------
+
+Vector v is kept in delay-line SRAM v mod 3, in region (v div 3) mod 4 of 16 words, with word k holding samples 16k to 16k+15 (sample 16k+j in bits 16j+15 to 16j). At any hop the T active vectors and the one being filled are at most three per SRAM, and they lie in consecutive regions, so they never collide for T up to 7.
+
+A cycle is phase c mod 4 of frame c div 4. Every tap needs one new word in each frame, all at the same offset word(h, f). Taps 0 to 2 read at phase 0, taps 3 to 5 at phase 1 and tap 6 (T = 7 only) at phase 2. Taps t, t+1 and t+2 hold vectors h-t, h-t-1 and h-t-2, which lie in three different SRAMs, so no SRAM is read twice in one cycle. The vector being filled, h+1, lies in SRAM (h+1) mod 3, whose active taps never read at phases 2 and 3, so these two phases are its write slots. Two word writes every four cycles keep up with one beat per cycle, and a two-word write buffer absorbs the beats' phase.
+
+Pipeline
+--------
+
+The delay-line reads run ahead of the arithmetic. In the table, k is the cycle in which the sequencer is at hop phase c = 4f (the read phase of frame f), and q = 0..3 is the quarter of the frame. Every entry is the clock edge at which the named register is loaded, counted from the start of cycle k.
+
+==========================================  =================  =================
+Step                                        taps 0 to 2        taps 3 to 5
+==========================================  =================  =================
+SRAM address, registered                    k                  k + 1
+SRAM captures the address                   k + 1              k + 2
+Line register (256 bits, held four cycles)  k + 2              k + 3
+Transport register (quarter q, 64 bits)     k + 3 + q          k + 4 + q
+Bank entry (quarter q)                      k + 4 + q          k + 5 + q
+Data operand register                       k + 6 + q          k + 6 + q
+==========================================  =================  =================
+
+==========================================  ============
+Coefficient and arithmetic step             Edge
+==========================================  ============
+Coefficient address c = 4f + q, registered  k + 4 + q
+Coefficient SRAM captures the address       k + 5 + q
+Coefficient operand register                k + 6 + q
+Multiplier, first stage                     k + 7 + q
+Multiplier, second stage (product)          k + 8 + q
+Lane sum, first stage                       k + 9 + q
+Lane sum, second stage                      k + 10 + q
+Shift and round                             k + 11 + q
+Saturation into the DAC output register     k + 12 + q
+==========================================  ============
+
+The coefficient address reaches the DAC output register in 8 cycles against the specification's bound of 10. The delay-line path has no latency bound and is aligned to the coefficient path by the four-cycle read lead. The hop starts F = 29 cycles after the first tf_last, and the DAC register for hop phase c of hop 0 loads 12 cycles after the sequencer reaches it, which gives the 41 cycles above.
+
+Each bank holds two quarters (eight 16-bit entries, slot q mod 2). Taps 0 to 2 write quarter q one cycle before taps 3 to 5, and the lanes read quarter q of every bank at the same edge, so the second slot absorbs the difference. Read port l of a bank is a two-to-one select of entry 4(q mod 2) + l into the lane's data operand register. For T = 7 tap 6 writes its quarter one cycle after taps 3 to 5; its data and coefficient operands are taken one cycle later and its product joins the lane sum one stage later, which leaves the output timing unchanged.
+
+A slot's valid bit travels with its words. The transport register loads zero for a tap whose vector is not valid, so the multipliers see zero data. The DAC output register loads zero for every cycle that is not part of a running hop, which keeps dac_data at zero before hop 0, after the last hop and in reset, whatever the datapath registers hold.
+
+Sequencer and the one-cycle loop
+--------------------------------
+
+The sequencer holds the hop-phase counter (0 to 59), the hop number modulo 12 (enough to name SRAM and region for every tap), the vector-slot valid bits and the input window state. The counter, rotation and slot table update in one cycle and form the one timing loop of the design. Their outputs steer every read port, bank write select and SRAM control, so every select is decoded from the next state one cycle ahead and registered in copies beside the units it drives.
+
+Coefficient store
+-----------------
+
+The two coefficient SRAMs hold 60 words each, one per hop phase c. Word c of SRAM j holds the 2T coefficients for lanes 2j and 2j+1:
+
+.. code-block:: none
+
+   field (l mod 2) * T + t  =  g[4c + l + 240t]     for lane l in {2j, 2j+1}
+   field i occupies bits 12i+11 to 12i
+
+At T = 6 that is 144 bits of each 256-bit word. Coefficient index i of the register map belongs to word (i mod 240) div 4, lane i mod 4 and tap i div 240. The SRAMs have no write mask, so the loader reads the word, replaces the field and writes the word back. It runs only while the core is idle, because the arithmetic reads both SRAMs in every cycle while running.
+
+Core states
+-----------
+
+======================  ===============================================================
+State                   Behaviour
+======================  ===============================================================
+Idle                    No hop runs; dac_data is zero; tf_ready is low; coefficient
+                        accesses are served while the synchronized enable is low.
+                        The shift value is copied from the register side in the
+                        cycle in which the core leaves Idle for Start.
+Start                   tf_ready is high until the first vector's tf_last; hop 0
+                        starts 29 cycles after it.
+Running                 Hops run back to back; one window per hop.
+Stopping                Entered when the synchronized enable is low; the hop in
+                        progress completes, no window opens, and the core becomes
+                        idle once the last sample has left the pipeline (at most 16
+                        cycles after the hop ends).
+======================  ===============================================================
+
+Start and Running go to Stopping when the synchronized enable is low; Start has no hop in progress and goes straight on to Idle after its drain. A core reset returns to Idle with empty counters, and if enable is still set the core starts again as from a fresh enable.
+
+Clocks, resets and modes
+------------------------
+
+==========  ======  =========================================  ==============
+Clock       Edge    Functional mode                            Shift mode
+==========  ======  =========================================  ==============
+core_clk    east    813.8 ps (1.2288 GHz, DAC clock / 4)       5.0 ns
+reg_clk     north   4.0 ns (250 MHz), asynchronous to core     5.0 ns
+==========  ======  =========================================  ==============
+
+In shift mode both clock ports take the 200 MHz tester clock and the two clocks are timed together, so a chain may cross from one domain to the other through a lockup latch. Scan capture runs in the functional mode with scan_en low.
+
+core_rst_n and reg_rst_n are active low. Each passes through a two-flop synchronizer in its own domain, so each domain enters and leaves reset on its own clock edge, and every flop resets synchronously or not at all. Every flop except the synchronizers' can then be a scan flop, since ASAP7 has no scan flop with an asynchronous reset. tf_ready and reg_ack are gated by the synchronized reset of their domain, so a port closes at the same edge at which its logic enters reset.
+
+The clock-domain crossings are:
+
+==============================  ================  ==================================================
+Signal                          Scheme            Notes
+==============================  ================  ==================================================
+core_rst_n, reg_rst_n           reset             two-flop synchronizer in each own domain
+ENABLE into core_clk            synchronizer      two flops
+core_rst_n into reg_clk         synchronizer      two flops; the register side refuses and aborts
+                                                  core accesses while it is set
+core idle into reg_clk          synchronizer      two flops; STATUS.CORE_IDLE
+request into core_clk           synchronizer      four-phase handshake with held address and data
+acknowledge into reg_clk        synchronizer      returns to idle when either domain resets
+request address, write data     qualified         held while the request is high
+response data, refused flag     qualified         held while the acknowledge is high
+SHIFT into core_clk             qualified         copied once, when the synchronized enable takes
+                                                  the core out of Idle; written only while
+                                                  ENABLE is 0
+==============================  ================  ==================================================
+
+Clock gates (ICG cells behind a wrapper) gate each MAC lane's registers, each window bank and each line register. The DAC output registers stay on the ungated tree so that the port registers on the east edge keep their arrival.
+
+Scan
+----
+
+Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement, with scan_en buffered from the south edge. Only the reset synchronizers' flops stay off the chains, because a chain through them would release reset during shift. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
+
+Floorplan
+---------
+
+The die follows from the first synthesis. Standard cells (with scan flops and taps) plus the five SRAMs (5 x 33.25 x 46.8 = 7,781 um2) fill 50% of the core less the 22 x 22 um keep-out, in a 1.4:1 rectangle with the wide side horizontal. At 7,000 um2 of cells that is
+
+.. code-block:: none
+
+   core area = (7,000 + 7,781) / 0.5 + 484 = 30,046 um2
+   width     = sqrt(1.4 x 30,046) = 205 um,   height = 205 / 1.4 = 146 um
+
+The SRAMs' 520 signal pins lie on one vertical edge on M4, so they are placed R0 or MY and never rotated, and each pin edge faces a logic channel of at least 20 um, never another SRAM's pins.
+
+Data flows west to east. The transform pins enter between DL0 and DL1 on the west edge, and the input stage feeds all three delay-line SRAMs from the middle of the west side. DL0 and DL1 stand at the west edge, MY, with their line registers in the channels facing their pins. DL2 stands between them at x = 54 um, so that the 20 um channels east of DL0 and DL1 stay clear. DL2 is placed R0, with its pins facing west onto the input stage and its line register, so the write bus stays short and DL2's line register sits in the same column as the other two. Only the read data of LR2, one 64-bit quarter for each read phase, cross DL2 eastwards, on M5 and above. From the line registers 6 x 64 bits travel east to the banks through one transport stage. The coefficient SRAMs stand side by side on the south edge, both MY, each with its own channel for its operand registers and its share of the loader, and the 288 coefficient bits go north into the MAC array. The array has one column per tap and one row per lane, and bank t with its read ports' operand registers stands in the middle of column t. The lane sums, rounding and saturation lie east of the array, and the DAC output registers stand against the east edge. The register port sits in the north-east corner.
+
+The data operand registers of each bank are placed within 15 um of the bank, so that every bank flop is within 50 um of the operand register it feeds; the wire on to the multiplier is timed in the multiplier's first stage. The keep-out at the south-east corner (22 x 22 um, for the process monitor and thermal sensor placed by the top) holds no cells and no block wiring below M5, rails included.
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins, to which the top's M8 and M9 connect. Straps cross every SRAM's M4 supply stripes.
+
+Timing budgets
+--------------
+
+All figures are at SS, 0.63 V, 100 C, with 5% OCV on cells and nets (10% on the SRAMs, which have only a typical view, so the paths through them are estimates).
+
+==============================  ==================================================================
+Path                            Budget inside the block
+==============================  ==================================================================
+Register to register, core      813.8 - 25 uncertainty = 788.8 ps
+Transform input to register     788.8 - 330 = 458.8 ps, counted from the mean clock arrival
+Register to tf_ready, dac_data  788.8 - 330 or 410 = 458.8 or 378.8 ps
+Register port, each way         4,000 - 120 - 1,800 = 2,080 ps
+SRAM read to operand register   788.8 - 218 x 1.1 clock to output = 549 ps for wire and setup
+Operand register to first stage one cycle for the wire to the multiplier and its first half
+==============================  ==================================================================
+
+The SRAMs need 50 ps of hold at every corner on every input, while a local register's clock-to-output at FF is about 15 ps, so each SRAM input needs two or three hold buffers. The placed count allows about 3,000 of them.
+
+Vt and power
+------------
+
+LVT is the base library and SLVT is used where timing needs it, on at most 35% of the cells. The chip allows 3% of static IR drop on each rail, with 5 mW for each SRAM. The drops of the block and the top add, so the block takes 2% and leaves 1% to the top's M8 and M9 grid. The block's limit is tightened to 2% in its sign-off configuration.
+
+Size
+----
+
+The first estimate at T = 6 is about 7,500 flops (2,750 um2 as scan flops), 6,000 um2 of cells at synthesis and 45,000 to 50,000 placed cells after the clock tree, repair and the SRAM hold buffers. T is chosen within 5 to 7 from the first synthesis count, so as to come nearest to 50,000 placed cells. T is a functional parameter (more taps give a deeper stopband), so the choice adds no logic that the filter does not use. The count and the choice are recorded in runs/.
