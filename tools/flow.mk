@@ -1,0 +1,80 @@
+# Tool steps of the flow: gatesyn for synthesis, laypnr for place and route, eqcheck for
+# equivalence. The Makefile gives BUILD, THREADS, RTL_FILES and the stamp of each stage.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
+
+LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC)
+
+.PHONY: check-flow-bad eqcheck
+
+# synthesis
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/synth_stages
+	THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) NETLIST=$@.new \
+	STAGES_DIR=$(BUILD)/synth_stages REPORTS_DIR=$(BUILD)/reports \
+	$(GATESYN) tools/synthesis.tcl > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SDC-00' $(BUILD)/logs/synth.log || true
+	@if grep -q 'SDC-002' $(BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
+	mv $@.new $@
+
+# layout stages
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth.v $(LAYPNR) -exit flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/floorplan.log; exit 1; }
+
+$(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_stitch.odb $(BUILD)/place_detail.odb: $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/logs/$*.log || true
+
+# The stage checks must stop a stage on constraints that match nothing and on an
+# unconstrained input.
+check-flow-bad: $(BUILD)/place_global.odb
+	mkdir -p $(BUILD)/flow_bad && cp $(BUILD)/place_global.odb $(BUILD)/flow_bad/
+	! THREADS=$(THREADS) BUILD_DIR=$(BUILD)/flow_bad SDC_FILE=tests/cases/flow_bad/unmatched.sdc \
+	  $(LAYPNR) -exit flow/scan_stitch.tcl > $(BUILD)/logs/flow_bad_unmatched.log 2>&1
+	grep -q 'do not apply cleanly' $(BUILD)/logs/flow_bad_unmatched.log
+	! THREADS=$(THREADS) BUILD_DIR=$(BUILD)/flow_bad SDC_FILE=tests/cases/flow_bad/open_input.sdc \
+	  $(LAYPNR) -exit flow/scan_stitch.tcl > $(BUILD)/logs/flow_bad_open_input.log 2>&1
+	grep -q 'check_setup is not clean' $(BUILD)/logs/flow_bad_open_input.log
+	@echo "the stage checks stopped both faulty runs, as expected"
+
+# equivalence of a stage's netlist with the RTL, by default the stitched one
+# Scan is held off with scan_en low, and the scan outputs, which the RTL ties low, are
+# left out of both designs.
+EQCHECK_STAGE ?= scan_stitch
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+eqcheck: $(BUILD)/$(EQCHECK_STAGE).odb
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top sfb $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	  $(BUILD)/$(EQCHECK_STAGE).v > $(EQCHECK_DIR)/in/netlist.v
+	grep -q '^ wire \[15:0\] scan_out;' $(EQCHECK_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth_stages $(EQCHECK_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'sfb'" \
+	  "verilog_design2_top: 'sfb'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'reg_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 3000" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
+
+space := $(subst ,, )
+comma := ,
