@@ -1,0 +1,90 @@
+# Tweed-SFB build: synthesis, floorplan and placement of the sfb block
+
+BUILD := build/sfb
+THREADS ?= 8
+FUNC_SDC := constraints/sfb_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
+OPENROAD ?= openroad
+
+include tools/flow.mk
+include tools/simulation.mk
+
+.PHONY: synth floorplan place flow picture ci-flow check-floorplan check-floorplan-bad operand-distance clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place_detail.odb
+flow: place picture check-floorplan operand-distance
+
+# stage inputs
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES)
+synth_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl flow/settings.tcl
+floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+pdn_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+scan_swap_INPUTS := $(BUILD)/pdn.odb flow/scan_swap.tcl flow/netlist.tcl $(FLOW_COMMON)
+place_global_INPUTS := $(BUILD)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON)
+scan_stitch_INPUTS := $(BUILD)/place_global.odb flow/scan_stitch.tcl flow/netlist.tcl $(FLOW_COMMON)
+place_detail_INPUTS := $(BUILD)/scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
+STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail
+
+# A stage is redone when the content of its inputs changes. Its stamp holds a hash of
+# that content and of the tool versions, and is rewritten only when the hash differs.
+define stamp_rule
+$(BUILD)/stamps/$(1).sha: $$($(1)_INPUTS) FORCE
+	@mkdir -p $$(@D) $(BUILD)/logs
+	@{ echo '$$(TOOL_VERSIONS)'; sha256sum $$($(1)_INPUTS); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,$(STAGES),$(eval $(call stamp_rule,$(stage))))
+
+# picture of the placed block
+picture: $(BUILD)/sfb.png
+$(BUILD)/sfb.png: $(BUILD)/place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place_detail.def IMAGE=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
+
+# floorplan and scan targets
+CHECKED_DEF ?= $(BUILD)/place_detail.def
+check-floorplan: $(CHECKED_DEF)
+	DEF=$(CHECKED_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a layout that breaks its rules.
+check-floorplan-bad: $(CHECKED_DEF)
+	! DEF=$(CHECKED_DEF) DAMAGE=tests/cases/floorplan_bad/damage.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
+	  grep -q "FAIL $$rule" $(BUILD)/logs/check_floorplan_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; done
+	@echo "check_floorplan failed on the damaged layout, as expected"
+
+# bank to data operand register distances of the read ports
+operand-distance: $(BUILD)/place_detail.def
+	DEF=$(BUILD)/place_detail.def $(OPENROAD) -no_init -exit scripts/operand_distance.tcl
+
+$(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
+$(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
+
+# continuous integration: the flow through the scan stitch, then its checks
+ci-flow: $(BUILD)/scan_stitch.odb
+	$(MAKE) check-floorplan CHECKED_DEF=$(BUILD)/scan_stitch.def
+	signoff run signoff/sfb.toml --early $(BUILD)/scan_stitch.def
+
+
+clean:
+	rm -rf $(BUILD)
+
+# test cases from the reference model
+cases:
+	python3 model/generate_cases.py
+
+check-cases:
+	python3 model/generate_cases.py --check
+
+# continuous integration: bench and mutants, the flow through the scan stitch with its
+# checks, equivalence of the stitched netlist, and the own checks on their bad inputs
+ci: check-cases
+	signoff run signoff/sfb.toml --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) check-floorplan-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def

@@ -1,0 +1,183 @@
+# Floorplan: die from the synthesized area, SRAMs, keep-out, taps and pins
+
+source [file join [file dirname [info script]] stage.tcl]
+
+read_kit
+read_verilog $::env(NETLIST)
+link_design sfb
+read_constraints $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# area after the scan swap
+set swap_area {}
+foreach {plain scan} $scan_swap_masters {
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match ${plain}_* [$master getName]]} {
+                set twin [[ord::get_db] findMaster [string map [list $plain $scan] [$master getName]]]
+                dict set swap_area [$master getName] [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+            }
+        }
+    }
+}
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[dict exists $swap_area [$master getName]]} {
+        set cell_area [expr {$cell_area + [dict get $swap_area [$master getName]]}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# core size
+# Taps depend on the core, so the size is solved twice.
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
+set site_width [um [[$tap getSite] getWidth]]
+set row_height [um [[$tap getSite] getHeight]]
+set tap_area_total 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set free_area [expr {($cell_area + $tap_area_total + $macro_area) / $core_utilization}]
+    set core_area [expr {$free_area + $keepout_size * $keepout_size}]
+    set core_width [expr {sqrt($core_area * $core_aspect)}]
+    set core_height [expr {$core_area / $core_width}]
+    set rows [expr {$core_height / $row_height}]
+    set tap_area_total [expr {$rows * ($core_width / $tap_distance + 2) * $tap_area}]
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2 (scan), taps %.1f um2, SRAMs %.1f um2" $cell_area $tap_area_total $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SRAMs
+# DL0 and DL1 stand at the west edge, mirrored so that their pins face east into the line
+# registers' channels. CF1 ends its channel just short of the keep-out and CF0 ends its own
+# at CF1. DL2 stands clear of the west channels and above the coefficient row, at x = 52 um
+# or further east. Positions are snapped to the pin tracks, so DL0 starts a little below the
+# top of the core.
+set core_left $core_margin
+set core_bottom $core_margin
+set core_top [expr {$die_height - $core_margin}]
+proc find_macro {pattern} {
+    set found {}
+    foreach inst $::macros {
+        if {[[$inst getMaster] getName] eq $::macro_master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} { error "expected one $::macro_master matching $pattern, found [llength $found]" }
+    return [lindex $found 0]
+}
+set sram_master [[lindex $macros 0] getMaster]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set west_channel_end [expr {$core_left + $sram_width + $channel_width + $macro_gap}]
+set coefficient_1_x [expr {$die_width - $keepout_size - $macro_halo - $channel_width - $sram_width}]
+set coefficient_0_x [expr {$coefficient_1_x - $macro_gap - $channel_width - $sram_width}]
+if {$coefficient_0_x < $west_channel_end} {
+    error [format "the core is too narrow for the coefficient SRAMs: CF0 would stand at %.2f um, inside DL1's channel" $coefficient_0_x]
+}
+set delay_line_2_x [expr {max($delay_line_sram2_x, $west_channel_end)}]
+set delay_line_2_y [expr {max(($core_bottom + $core_top - $sram_height) / 2, $core_bottom + $sram_height + 2 * $macro_halo)}]
+set sram_places [list \
+    *u_delay_line*u_sram0* [list $core_left [expr {$core_top - $sram_height - 0.1}]] \
+    *u_delay_line*u_sram1* [list $core_left $core_bottom] \
+    *u_delay_line*u_sram2* [list $delay_line_2_x $delay_line_2_y] \
+    *u_coefficient*u_sram0* [list $coefficient_0_x $core_bottom] \
+    *u_coefficient*u_sram1* [list $coefficient_1_x $core_bottom]]
+if {[llength $macros] != [llength $sram_places] / 2} { error "expected [expr {[llength $sram_places] / 2}] SRAMs, found [llength $macros]" }
+foreach {pattern location} $sram_places {
+    set inst [find_macro $pattern]
+    place_macro -macro_name [$inst getName] -location $location -orientation MY
+    $inst setPlacementStatus FIRM
+}
+
+# keep-out
+# The south-east corner is left to the top level. A hard blockage keeps cells out, rows are
+# cut so that no rail enters it, and obstructions keep the block's wiring off M1 to M4.
+set keepout [list [dbu [expr {$die_width - $keepout_size}]] 0 [dbu $die_width] [dbu $keepout_size]]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [lindex $keepout 3] || [$box xMax] <= [lindex $keepout 0]} continue
+    set site [$row getSite]
+    set sites [expr {([lindex $keepout 0] - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# window banks
+# The MAC array fills the core east of DL2's channel and above the coefficient row, less a
+# strip at the east edge for the lane sums and the DAC registers, with one column per tap.
+# Bank t and its data operand registers are held in a region in the middle of column t, so
+# that each operand register stays beside the bank that feeds it.
+foreach inst [$block getInsts] {
+    if {[regexp $bank_pattern [string map {\\ {}} [$inst getName]] -> tap]} { dict lappend banks $tap $inst }
+}
+if {![info exists banks]} { error "no window bank cells match $bank_pattern" }
+set taps [dict size $banks]
+set delay_line_2 [[find_macro *u_delay_line*u_sram2*] getBBox]
+set array_left [expr {[um [$delay_line_2 xMax]] + $channel_width}]
+set array_right [expr {$die_width - $core_margin - $lane_sum_width}]
+set array_bottom [expr {$core_bottom + $sram_height + $macro_halo}]
+set column [expr {($array_right - $array_left) / $taps}]
+set region_width [expr {min($column - $macro_gap, sqrt($bank_region_area))}]
+set region_height [expr {$bank_region_area / $region_width}]
+set region_y [expr {($array_bottom + $core_top) / 2}]
+foreach tap [lsort -integer [dict keys $banks]] {
+    set region_x [expr {$array_left + ($tap + 0.5) * $column}]
+    set region [odb::dbRegion_create $block bank_$tap]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu [expr {$region_x - $region_width / 2}]] [dbu [expr {$region_y - $region_height / 2}]] \
+        [dbu [expr {$region_x + $region_width / 2}]] [dbu [expr {$region_y + $region_height / 2}]]
+    foreach inst [dict get $banks $tap] { $region addInst $inst }
+    puts [format "floorplan: bank %d held in %.1f x %.1f um at (%.1f, %.1f)" $tap $region_width $region_height $region_x $region_y]
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# The transform port enters between DL0 and DL1, the DAC port and the core clock leave
+# mid-east above the keep-out, the register port sits in the north-east and scan in the south.
+set west_low [expr {$core_bottom + $sram_height + $macro_halo}]
+set west_high [expr {$core_top - $sram_height - $macro_halo}]
+set east_low [expr {$keepout_size + $macro_halo}]
+set north_low [expr {$die_width - $register_pin_span}]
+set_io_pin_constraint -pin_names [get_ports {tf_*}] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [get_ports {dac_data* core_rst_n}] -region right:$east_low-[expr {$die_height - $core_margin}]
+set_io_pin_constraint -pin_names [get_ports {reg_*}] -region top:$north_low-[expr {$die_width - $core_margin}]
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[join $scan_pin_span -]
+set_io_pin_constraint -pin_names [get_ports core_clk] -region right:[expr {$die_height / 2 - 1}]-[expr {$die_height / 2 + 1}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing_tracks -min_distance_in_tracks
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+check_macros
+save_stage floorplan
+report_design_area

@@ -1,0 +1,320 @@
+# Floorplan and scan targets of the placed sfb block, checked on its DEF
+
+source flow/settings.tcl
+source flow/netlist.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+read_def $::env(DEF)
+if {[info exists ::env(DAMAGE)]} { source $::env(DAMAGE) }
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+
+set failures 0
+proc verdict {rule ok detail} {
+    if {$ok} {
+        puts "PASS $rule: $detail"
+    } else {
+        puts "FAIL $rule: $detail"
+        incr ::failures
+    }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set keepout [list [expr {[$die xMax] - round($keepout_size * $dbu)}] [$die yMin] [$die xMax] [expr {[$die yMin] + round($keepout_size * $dbu)}]]
+proc overlaps {box area} {
+    lassign $area x0 y0 x1 y1
+    expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+set macros {}
+set cell_area 0.0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set macro_area 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+
+# utilization and outline
+set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keepout_size * $keepout_size}]
+set utilization [expr {($cell_area + $macro_area) / $free_core}]
+verdict utilization [expr {$core_utilization == 0.50 && $utilization >= 0.49 && $utilization <= 0.60}] \
+    [format "%.1f%% of the core less the keep-out (start %.0f%%, at most 60%% once placed)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict outline [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect && $core_aspect == 1.4}] [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+
+# keep-out
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $keepout]} { lappend intruders [$inst getName] }
+}
+foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $keepout]} { lappend intruders "row [$row getName]" }
+}
+set low_wiring {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$box getTechLayer] getRoutingLevel]
+            }
+            if {$level < 5 && [overlaps $box $keepout]} { lappend low_wiring "[$net getName] on level $level" }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[overlaps $shape $keepout]} {
+                set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
+                if {[$layer getRoutingLevel] < 5} { lappend low_wiring "[$net getName] on [$layer getName]" }
+            }
+        }
+    }
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [lindex $keepout 0] && [$box yMax] >= [lindex $keepout 3] && [$box xMax] >= [lindex $keepout 2]} {
+        lappend blocked [[$box getTechLayer] getName]
+    }
+}
+set hard [llength [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : 1} }]]
+verdict keepout [expr {![llength $intruders] && ![llength $low_wiring] && [lsort $blocked] eq {M1 M2 M3 M4} && $hard}] \
+    "[llength $intruders] cells or rows and [llength $low_wiring] wires below M5 inside; obstructions on [lsort $blocked] [lrange [concat $intruders $low_wiring] 0 4]"
+
+# pin sides
+proc pin_place {name} {
+    set bterm [$::block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [um [$box xCenter]]
+    set y [um [$box yCenter]]
+    if {[$box xMin] <= [$::die xMin]} { set side west } elseif {[$box xMax] >= [$::die xMax]} { set side east } \
+    elseif {[$box yMax] >= [$::die yMax]} { set side north } elseif {[$box yMin] <= [$::die yMin]} { set side south } else { set side inside }
+    list $side $x $y
+}
+proc find_sram {pattern} {
+    foreach inst $::macros { if {[string match $pattern [$inst getName]]} { return $inst } }
+    error "no SRAM matches $pattern"
+}
+set delay_line_0 [[find_sram *u_delay_line*u_sram0*] getBBox]
+set delay_line_1 [[find_sram *u_delay_line*u_sram1*] getBBox]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [pin_place $name] side x y
+    switch -glob -- $name {
+        tf_* { set ok [expr {$side eq "west" && $y >= [um [$delay_line_1 yMax]] && $y <= [um [$delay_line_0 yMin]]}] }
+        dac_data* - core_rst_n { set ok [expr {$side eq "east" && $y > $keepout_size}] }
+        core_clk { set ok [expr {$side eq "east" && abs($y - $die_height / 2) <= 0.1 * $die_height}] }
+        reg_* { set ok [expr {$side eq "north" && $x >= $die_width / 2}] }
+        scan_* { set ok [expr {$side eq "south" && $x >= [lindex $scan_pin_span 0] && $x <= [lindex $scan_pin_span 1]}] }
+        default { set ok 0 }
+    }
+    if {!$ok} { lappend misplaced [format "%s (%s %.1f %.1f)" $name $side $x $y] }
+}
+verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
+
+# SRAM orientation and pin channels
+set turned {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MY}} { lappend turned "[$inst getName] [$inst getOrient]" }
+}
+verdict orientation [expr {![llength $turned] && [llength $macros] == 5}] "[llength $macros] SRAMs, turned: $turned"
+
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sides {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} { dict incr sides west } elseif {[$pin xMax] == [$box xMax]} { dict incr sides east } else { dict incr sides other }
+    }
+    if {[dict size $sides] != 1} { return mixed }
+    return [lindex [dict keys $sides] 0]
+}
+set channel_faults {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set side [pin_side $inst]
+    set reach [expr {round($channel_width * $dbu)}]
+    if {$side eq "east"} {
+        set channel [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    } elseif {$side eq "west"} {
+        set channel [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        lappend channel_faults "[$inst getName] has pins on several edges"
+        continue
+    }
+    if {[lindex $channel 0] < [$core xMin] || [lindex $channel 2] > [$core xMax]} {
+        lappend channel_faults "[$inst getName] faces the core edge"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set near [$other getBBox]
+        if {[overlaps $near $channel]} { lappend channel_faults "[$other getName] stands in the channel of [$inst getName]" }
+        set facing [expr {[$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]}]
+        if {$facing && $side eq "east" && [$near xMin] >= [$box xMax] && [pin_side $other] eq "west"} {
+            lappend channel_faults "[$inst getName] and [$other getName] face each other's pins"
+        }
+        if {$facing && $side eq "west" && [$near xMax] <= [$box xMin] && [pin_side $other] eq "east"} {
+            lappend channel_faults "[$inst getName] and [$other getName] face each other's pins"
+        }
+    }
+}
+verdict sram_channels [expr {![llength $channel_faults]}] "[join [lsort -unique $channel_faults] {; }]"
+
+# scan chains
+# Each chain runs from scan_in[i] through scan flops, buffers and lockup latches to scan_out[i].
+proc chain_successor {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list latch $inst]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+            }
+        }
+    }
+    return $found
+}
+set scan_flops {}
+foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { dict set scan_flops $inst 0 } }
+set lengths {}
+set chain_faults {}
+for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
+    set bterm [$block findBTerm "scan_in\[$bit\]"]
+    if {$bterm eq "NULL"} { lappend chain_faults "no port scan_in\[$bit\]"; continue }
+    set net [$bterm getNet]
+    set length 0
+    set clock ""
+    set crossed 0
+    while 1 {
+        set next [chain_successor $net]
+        if {[llength $next] != 1} { lappend chain_faults "chain $bit breaks after $length flops ([llength $next] successors)"; break }
+        lassign [lindex $next 0] kind object
+        if {$kind eq "port"} {
+            if {$object ne "scan_out\[$bit\]"} { lappend chain_faults "chain $bit ends at $object" }
+            break
+        }
+        if {$kind eq "latch"} {
+            set crossed 1
+            set net [[$object findITerm Q] getNet]
+            continue
+        }
+        if {[dict get $scan_flops $object]} { lappend chain_faults "[$object getName] is on two chains"; break }
+        dict set scan_flops $object 1
+        set domain [clock_source $object]
+        if {$clock ne "" && $domain ne $clock && !$crossed} { lappend chain_faults "chain $bit changes clock without a lockup latch" }
+        set clock $domain
+        set crossed 0
+        incr length
+        set net [[$object findITerm QN] getNet]
+        if {$net eq "NULL"} { lappend chain_faults "chain $bit ends at an open output"; break }
+    }
+    lappend lengths $length
+}
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+verdict chains [expr {![llength $chain_faults] && !$unchained && $shortest > 0 && $longest <= $shortest * (1 + $scan_balance)}] \
+    "[llength $lengths] chains of $shortest to $longest flops, $unchained scan flops off the chains [lrange $chain_faults 0 4]"
+
+# scan enable tree
+# scan_en reaches every scan flop and clock gate through a buffer tree whose root, at
+# most four cells, stands within 20 um of its pin on the south edge.
+set port [$block findBTerm scan_en]
+lassign [$port getFirstPinLocation] found pin_x pin_y
+set nets [list [$port getNet]]
+set roots [lmap iterm [[$port getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+set far_roots 0
+foreach inst $roots {
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 20 * $dbu} { incr far_roots }
+}
+set enables 0
+set repeaters 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            incr repeaters
+            foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            incr enables
+        }
+    }
+}
+set wanted 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} { incr wanted }
+}
+verdict scan_enable [expr {$found && $enables == $wanted && [llength $roots] <= 4 && !$far_roots}] \
+    "$enables of $wanted scan enables through $repeaters repeaters; the pin drives [llength $roots] cells, $far_roots of them over 20 um away"
+
+# routing layers
+regexp {^(M\d+)-(M\d+)$} $signal_layers -> signal_low signal_high
+regexp {^(M\d+)-(M\d+)$} $clock_layers -> clock_low clock_high
+set level_of [lmap name [list $signal_low $signal_high $clock_low $clock_high $top_routing_layer] { [$tech findLayer $name] getRoutingLevel }]
+set high_wiring 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > 7} { incr high_wiring }
+        }
+    }
+}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] { foreach box [$bpin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] } }
+}
+verdict layers [expr {[tcl::mathfunc::max {*}$level_of] <= 7 && [tcl::mathfunc::min {*}$level_of] >= 1 && !$high_wiring && [lsort -unique $supply_layers] eq {M7}}] \
+    "signal $signal_layers, clock $clock_layers, top $top_routing_layer, supply pins on [lsort -unique $supply_layers], $high_wiring shapes above M7"
+
+# threshold voltage mix
+verdict slvt [expr {$cells && $slvt <= 0.35 * $cells}] [format "%d of %d cells SLVT (%.1f%%, at most 35%%)" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+
+puts "check_floorplan: $failures rules failed"
+if {$failures} { exit 1 }
