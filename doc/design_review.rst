@@ -144,7 +144,7 @@ Review of the specification
    * - 21
      - With DL0 and DL1 pins at x = 33.25 um, DL2 at x = 52 um left an 18.75 um channel, and DL2 mirrored had its pins away from the input stage, so its write bus crossed the macro.
      - low
-     - DL2 at x = 54 um, placed R0 with its pins facing the input stage; only its line register's read data cross it.
+     - DL2 clear of the west channels (x = 55.9 um at the first floorplan). It stays MY, beside the MAC array, and the write bus crosses it on M5 and above.
      - the floorplan check in CI
    * - 22
      - The reset release and assertion cycles of tf_ready and reg_ack did not follow the interface's own cycle convention.

@@ -68,9 +68,9 @@ Vector offered outside a window                        Not taken: tf_ready is lo
                                                        not zero.
 =====================================================  ==============================================================================
 
-A vector is stored only if all its beats lie inside its window, and it is then vector v of that window. The hop phase never moves while the block is enabled. A vector that ends up to 28 cycles after its window closes costs that one vector if the next one follows it at once. A later vector, a skipped vector or a vector without tf_last costs at most two vectors, and the next compliant vector is stored in its own window.
+A vector is stored only if all its beats lie inside its window, and it is then vector v of that window. A vector that starts while the backlog is not zero is discarded and decrements the backlog at its tf_last, whatever its length. The hop phase never moves while the block is enabled. A vector that ends up to 28 cycles after its window closes costs that one vector if the next one follows it at once. A later vector, a skipped vector or a vector without tf_last costs at most two vectors, and the next compliant vector is stored in its own window.
 
-The framing count covers every vector, discarded ones too. A vector that is both late and misframed counts once in each.
+The framing count covers every vector, discarded ones too. A vector that is both late and misframed counts once in each. A framing error is counted when it is known: at an early tf_last, or at the 32nd beat without tf_last. An underrun is counted at its window's close. Each count is updated within two cycles of its event.
 
 DAC output
 ----------
@@ -85,7 +85,7 @@ An access is transferred in the reg_clk cycle in which reg_req and reg_ack are b
 Registers
 ---------
 
-Addresses are 32-bit word addresses. Reads of an address not listed return zero and writes to it are ignored. Writes to the read-only registers (CONFIG, the counters and their read-and-clear addresses) are ignored too. All of these are local accesses, never refused.
+Addresses are 32-bit word addresses. Bits that a register does not list read 0 and ignore writes. Reads of an address not listed return zero and writes to it are ignored. Writes to the read-only registers (CONFIG, the counters and their read-and-clear addresses) are ignored too. All of these are local accesses, never refused.
 
 ======  ==================  ======  =======  ==================================================================
 Addr    Name                Access  Reset    Fields
@@ -109,7 +109,7 @@ Addr    Name                Access  Reset    Fields
  + i                        idle                  write, sign-extended to 32 bits on a read
 ======  ==================  ======  =======  ==================================================================
 
-"R core" and "RW core" registers are core accesses: they cross into core_clk through the four-phase handshake. Counter reads are served whenever the core is out of reset, running or not. Coefficient accesses are served only while the core is idle and sees ENABLE at 0, so software clears ENABLE and waits for STATUS.CORE_IDLE before loading coefficients. The core takes the write flag, address and data of a request in the cycle in which it first sees the request, so a register reset that drops the request later cannot change what is written. Addresses 0x800 + i with i >= 240T are unlisted. All counts are 16 bits and stop at 65,535. The counts reset to zero with the core and are not touched by a register reset. The coefficients are kept in SRAM and survive both resets and every enable.
+"R core" and "RW core" registers are core accesses: they cross into core_clk through the four-phase handshake. Counter reads are served whenever the core is out of reset, running or not. Coefficient accesses are served only while the core is idle and sees ENABLE at 0, so software clears ENABLE and waits for STATUS.CORE_IDLE before loading coefficients. The core takes the write flag, address and data of a request in the cycle in which it first sees the request, so a register reset that drops the request later cannot change what is written. Addresses 0x800 + i with i >= 240T are unlisted. All counts are 16 bits and stop at 65,535. The counts reset to zero with the core and are not touched by a register reset. The coefficients are kept in SRAM and survive both resets and every enable. Their content after power-up is unknown until they are written.
 
 REFUSED resets to 0. CORE_IDLE is the core's idle state and CORE_RESET the core_rst_n pin, each seen through a two-flop synchronizer in reg_clk, so they follow the core by two to three reg_clk cycles and read 1 while the core is idle or in reset.
 
@@ -140,7 +140,11 @@ SHIFT write while ENABLE is 0                                  Taken. The core c
                                                                ENABLE.
 ENABLE cleared while running                                   The core sees it two to three cycles later, tf_ready falls at once, the
                                                                hop in progress completes, and dac_data is zero after its last sample. The
-                                                               output up to that point is exact; no sample is cut short.
+                                                               hop in progress is the hop of the sequencer's hop-phase counter in the
+                                                               first cycle in which the synchronized enable is low. The output up to that
+                                                               point is exact; no sample is cut short. No window closes while stopping, so
+                                                               no underrun is counted, and a vector in progress is cut off; after the next
+                                                               enable its remaining beats arrive as a short first vector.
 ENABLE set while the core is still stopping                    The core finishes stopping, becomes idle for at least one cycle, and starts.
 Register reset while running                                   ENABLE and SHIFT return to zero, so the core stops as above with its old
                                                                shift; the counts and coefficients are unchanged. If reg_rst_n is first

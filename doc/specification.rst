@@ -1,7 +1,7 @@
 Tweed-SFB specification
 =======================
 
-Tweed-SFB is the polyphase synthesis filter bank of the downstream path of a DOCSIS 4.0 remote-PHY node. It takes one 256-point IDFT vector per hop from the transform block, filters it with a 1,440-tap prototype in a six-tap polyphase structure, and overlap-adds the result into four 14-bit DAC samples in every cycle of the 1.2288 GHz core clock (4.9152 GS/s). The block is hardened flat in ASAP7 with five 64x256 SRAMs, and the chip carries two instances, one per downstream RF port.
+Tweed-SFB is the polyphase synthesis filter bank of the downstream path of a DOCSIS 4.0 remote-PHY node. It takes one 256-point IDFT vector per hop from the transform block, filters it with a 1,680-tap prototype in a seven-tap polyphase structure, and overlap-adds the result into four 14-bit DAC samples in every cycle of the 1.2288 GHz core clock (4.9152 GS/s). The block is hardened flat in ASAP7 with five 64x256 SRAMs, and the chip carries two instances, one per downstream RF port.
 
 The ports, registers and every outcome seen at them are specified in the interface specification (doc/interface.rst). This page covers the arithmetic, the internal schedule, the floorplan, clocking and the budgets behind them.
 
@@ -11,7 +11,7 @@ Main figures
 =============================  ==========================================
 Branches K                     256 (one IDFT vector of 256 real samples)
 Hop M                          240 output samples, 60 cycles of 4 samples
-Taps per output T              6 (a parameter, 5 to 7 allowed)
+Taps per output T              7 (a parameter, 5 to 7 allowed; see Size)
 Prototype                      240T coefficients, 12-bit two's complement
 Input                          32 beats of 128 bits per vector, 16-bit samples
 Output                         4 samples of 14 bits per cycle
@@ -189,7 +189,7 @@ The die follows from the first synthesis. Standard cells (with scan flops and ta
 
 The SRAMs' 520 signal pins lie on one vertical edge on M4, so they are placed R0 or MY and never rotated, and each pin edge faces a logic channel of at least 20 um, never another SRAM's pins.
 
-Data flows west to east. The transform pins enter between DL0 and DL1 on the west edge, and the input stage feeds all three delay-line SRAMs from the middle of the west side. DL0 and DL1 stand at the west edge, MY, with their line registers in the channels facing their pins. DL2 stands between them at x = 54 um, so that the 20 um channels east of DL0 and DL1 stay clear. DL2 is placed R0, with its pins facing west onto the input stage and its line register, so the write bus stays short and DL2's line register sits in the same column as the other two. Only the read data of LR2, one 64-bit quarter for each read phase, cross DL2 eastwards, on M5 and above. From the line registers 6 x 64 bits travel east to the banks through one transport stage. The coefficient SRAMs stand side by side on the south edge, both MY, each with its own channel for its operand registers and its share of the loader, and the 288 coefficient bits go north into the MAC array. The array has one column per tap and one row per lane, and bank t with its read ports' operand registers stands in the middle of column t. The lane sums, rounding and saturation lie east of the array, and the DAC output registers stand against the east edge. The register port sits in the north-east corner.
+Data flows west to east. The transform pins enter between DL0 and DL1 on the west edge, and the input stage feeds all three delay-line SRAMs from the middle of the west side. DL0 and DL1 stand at the west edge, MY, with their line registers in the channels facing their pins. DL2 stands between them in height and east of their channels (x = 55.9 um at the first floorplan), so that the 20 um channels east of DL0 and DL1 stay clear. DL2 is MY as well, with its line register in the channel facing its pins, right beside the MAC array. The write bus from the input stage (256 data bits and the controls) crosses DL2 on M5 and above to reach its pins. From the line registers 6 x 64 bits travel east to the banks through one transport stage. The coefficient SRAMs stand side by side on the south edge, both MY, each with its own channel for its operand registers and its share of the loader, and the 288 coefficient bits go north into the MAC array. The array has one column per tap and one row per lane, and bank t with its read ports' operand registers stands in the middle of column t. The lane sums, rounding and saturation lie east of the array, and the DAC output registers stand against the east edge. The register port sits in the north-east corner.
 
 The data operand registers of each bank are placed within 15 um of the bank, so that every bank flop is within 50 um of the operand register it feeds; the wire on to the multiplier is timed in the multiplier's first stage. The keep-out at the south-east corner (22 x 22 um, for the process monitor and thermal sensor placed by the top) holds no cells and no block wiring below M5, rails included.
 
@@ -221,4 +221,6 @@ LVT is the base library and SLVT is used where timing needs it, on at most 35% o
 Size
 ----
 
-The first estimate at T = 6 is about 7,500 flops (2,750 um2 as scan flops), 6,000 um2 of cells at synthesis and 45,000 to 50,000 placed cells after the clock tree, repair and the SRAM hold buffers. T is chosen within 5 to 7 from the first synthesis count, so as to come nearest to 50,000 placed cells. T is a functional parameter (more taps give a deeper stopband), so the choice adds no logic that the filter does not use. The count and the choice are recorded in runs/.
+The plan's estimate at T = 6 was about 7,500 flops, 6,000 um2 of cells at synthesis and 45,000 to 50,000 placed cells after the clock tree, repair and the SRAM hold buffers. T is chosen within 5 to 7 from the first synthesis count, so as to come nearest to 50,000 placed cells. T is a functional parameter (more taps give a deeper stopband), so the choice adds no logic that the filter does not use.
+
+The first synthesis at T = 6 gave 27,015 cells and 7,644 registers (3,963 um2 of standard cells besides the SRAMs), and 28,855 placed cells before the clock tree. That is far below the plan, because the multipliers and the line-register selects came out smaller than estimated. At T = 7 synthesis gives 30,642 cells and 8,640 registers, and placement 32,400 cells before the clock tree, which with the tree and hold buffers comes nearest to 50,000 of the three allowed values. T = 7 is therefore the block's value from then on. The runs are recorded in runs/.
