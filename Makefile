@@ -45,6 +45,13 @@ $(BUILD)/sfb.png: $(BUILD)/place_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place_detail.def IMAGE=$@ \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
 
+# small copy of a picture for runs/, e.g. make runs/placed.png PICTURE_DEF=build/sfb/place_detail.def
+PICTURE_DEF ?= $(BUILD)/place_detail.def
+runs/%.png: FORCE
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(BUILD)/$*.full.png RESOLUTION=0.15 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1 || { tail $(BUILD)/logs/picture_$*.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/$*.full.png OUT=$@ WIDTH=560 klayout -zz -r scripts/shrink_picture.py
+
 # floorplan and scan targets
 CHECKED_DEF ?= $(BUILD)/place_detail.def
 check-floorplan: $(CHECKED_DEF)

@@ -12,4 +12,7 @@ set hidden {}
 foreach option {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7} {
     lappend hidden -display_option [list $option false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE)
+# microns per pixel
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)

@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs, whose views are typical only, so every figure that rests on them is an estimate) and the specified uncertainty. Before the clock tree, clocks are ideal. Each record below gives the cause, the fix and the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - T
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `01 <01_first_synthesis.rst>`_
+     - working tree before 6656735
+     - 6
+     - detailed placement
+     - +50.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 27,015 synth, 28,855 placed
+     - 11,743 synth; core 189.9 x 135.8 um
+   * - `02 <02_seven_taps.rst>`_
+     - 6656735 (RTL), cffdf3e (flow)
+     - 7
+     - detailed placement
+     - +49.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,642 synth, 32,427 placed
+     - 12,338 synth; core 194.8 x 139.3 um
+
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs use 8 threads.
