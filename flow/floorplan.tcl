@@ -172,7 +172,11 @@ set north_low [expr {$die_width - $register_pin_span}]
 set_io_pin_constraint -pin_names [get_ports {tf_*}] -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names [get_ports {dac_data* core_rst_n}] -region right:$east_low-[expr {$die_height - $core_margin}]
 set_io_pin_constraint -pin_names [get_ports {reg_*}] -region top:$north_low-[expr {$die_width - $core_margin}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[join $scan_pin_span -]
+# Scan pins keep to the part of their span that no SRAM covers, so that the scan_en root
+# buffer can stand on a row right beside its pin.
+set scan_low [expr {max([lindex $scan_pin_span 0], [um [[[find_macro *u_delay_line*u_sram1*] getBBox] xMax]] + $macro_halo)}]
+set scan_high [expr {min([lindex $scan_pin_span 1], [um [[[find_macro *u_coefficient*u_sram0*] getBBox] xMin]] - $macro_halo)}]
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:$scan_low-$scan_high
 set_io_pin_constraint -pin_names [get_ports core_clk] -region right:[expr {$die_height / 2 - 1}]-[expr {$die_height / 2 + 1}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
