@@ -3,6 +3,7 @@
 BUILD := build/sfb
 THREADS ?= 8
 FUNC_SDC := constraints/sfb_func.sdc
+SHIFT_SDC := constraints/sfb_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
@@ -11,11 +12,13 @@ OPENROAD ?= openroad
 include tools/flow.mk
 include tools/simulation.mk
 
-.PHONY: synth floorplan place flow picture ci-flow check-floorplan check-floorplan-bad operand-distance clean FORCE
+.PHONY: synth floorplan place cts route gds views signoff flow picture ci-flow check-floorplan check-floorplan-bad operand-distance clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place_detail.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route_detail.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
@@ -27,7 +30,10 @@ scan_swap_INPUTS := $(BUILD)/pdn.odb flow/scan_swap.tcl flow/netlist.tcl $(FLOW_
 place_global_INPUTS := $(BUILD)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON)
 scan_stitch_INPUTS := $(BUILD)/place_global.odb flow/scan_stitch.tcl flow/netlist.tcl $(FLOW_COMMON)
 place_detail_INPUTS := $(BUILD)/scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
-STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail
+cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
+route_global_INPUTS := $(BUILD)/cts.odb flow/route_global.tcl flow/corners.tcl $(FLOW_COMMON)
+route_detail_INPUTS := $(BUILD)/route_global.odb flow/route_detail.tcl flow/corners.tcl $(FLOW_COMMON)
+STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of
 # that content and of the tool versions, and is rewritten only when the hash differs.
@@ -70,6 +76,7 @@ operand-distance: $(BUILD)/place_detail.def
 	DEF=$(BUILD)/place_detail.def $(OPENROAD) -no_init -exit scripts/operand_distance.tcl
 
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
+$(BUILD)/route_detail.def $(BUILD)/route_detail.v: $(BUILD)/route_detail.odb
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
 
 # continuous integration: the flow through the scan stitch, then its checks
@@ -88,10 +95,10 @@ cases:
 check-cases:
 	python3 model/generate_cases.py --check
 
-# continuous integration: bench and mutants, the flow through the scan stitch with its
+# continuous integration: bench, coverage and mutants, the flow through the scan stitch with its
 # checks, equivalence of the stitched netlist, and the own checks on their bad inputs
 ci: check-cases
-	signoff run signoff/sfb.toml --only lock,design,bench,mutants
+	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
