@@ -68,3 +68,50 @@ max = 2.0
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "no register is wider than 12 bits, so write data bits 31:12 are ignored, as the interface specifies"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_q", "u_register_port.u_core_reset_status_sync.stage_q"]
+reason = "the core reset enters a two-flop synchronizer in the core, and a second one in the register domain that shows CORE_RESET and refuses core accesses"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset_sync.stage_q"]
+reason = "the register reset enters a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.enable_q", "u_register_port.request_q", "u_core_access.acknowledge_q", "u_sequencer.idle_q"]
+reason = "ENABLE, the request and acknowledge of the four-phase handshake, and the core's idle state, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write_q", "u_register_port.request_address_q", "u_register_port.request_write_data_q"]
+to = ["u_core_access.write_q", "u_core_access.address_q", "u_core_access.write_data_q"]
+reason = "held while the request is high; the core takes them in the cycle in which its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_access.response_data_q", "u_core_access.response_refused_q"]
+to = ["u_register_port.read_data_q", "u_register_port.refused_q"]
+reason = "held while the acknowledge is high; the register side takes them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.shift_q"]
+to = ["u_core_access.shift_q"]
+reason = "SHIFT is written only while ENABLE is 0, and the core copies it once, when its synchronized ENABLE takes it out of idle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.*"]
+to = ["scan_out"]
+reason = "in the functional mode scan_out shows the last register of its chain and carries no data; the chains cross clocks only through lockup latches in the shift mode"
