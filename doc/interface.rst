@@ -87,27 +87,27 @@ Registers
 
 Addresses are 32-bit word addresses. Bits that a register does not list read 0 and ignore writes. Reads of an address not listed return zero and writes to it are ignored. Writes to the read-only registers (CONFIG, the counters and their read-and-clear addresses) are ignored too. All of these are local accesses, never refused.
 
-======  ==================  ======  =======  ==================================================================
-Addr    Name                Access  Reset    Fields
-======  ==================  ======  =======  ==================================================================
-0x000   CONTROL             RW      0        bit 0 ENABLE
-0x001   SHIFT               RW      0        bits 2:0 SHIFT, the arithmetic right shift s. A write while
-                                             ENABLE is 1 is refused.
-0x002   STATUS              R/W1C   see      bit 0 REFUSED (sticky; writing 1 clears it), bit 1 CORE_IDLE,
-                                             bit 2 CORE_RESET
-0x003   CONFIG              R       T        bits 3:0 TAPS, the value of T
-0x010   SATURATIONS_0       R core  0        bits 15:0 saturation count of lane 0
-0x011   SATURATIONS_1       R core  0        lane 1
-0x012   SATURATIONS_2       R core  0        lane 2
-0x013   SATURATIONS_3       R core  0        lane 3
-0x014   UNDERRUNS           R core  0        bits 15:0 underrun count
-0x015   FRAMING_ERRORS      R core  0        bits 15:0 framing error count
-0x018   as 0x010 to 0x015,  R core           reading returns the count and clears it in the same core cycle,
- to     read and clear                       so no event is lost between the read and the clear
+======  ==================  =======  =======  ==================================================================
+Addr    Name                Access   Reset    Fields
+======  ==================  =======  =======  ==================================================================
+0x000   CONTROL             RW       0        bit 0 ENABLE
+0x001   SHIFT               RW       0        bits 2:0 SHIFT, the arithmetic right shift s. A write while
+                                              ENABLE is 1 is refused.
+0x002   STATUS              R/W1C    see      bit 0 REFUSED (sticky; writing 1 clears it), bit 1 CORE_IDLE,
+                                              bit 2 CORE_RESET
+0x003   CONFIG              R        T        bits 3:0 TAPS, the value of T
+0x010   SATURATIONS_0       R core   0        bits 15:0 saturation count of lane 0
+0x011   SATURATIONS_1       R core   0        lane 1
+0x012   SATURATIONS_2       R core   0        lane 2
+0x013   SATURATIONS_3       R core   0        lane 3
+0x014   UNDERRUNS           R core   0        bits 15:0 underrun count
+0x015   FRAMING_ERRORS      R core   0        bits 15:0 framing error count
+0x018   as 0x010 to 0x015,  R core            reading returns the count and clears it in the same core cycle,
+ to     read and clear                        so no event is lost between the read and the clear
 0x01D
-0x800   COEFFICIENT i       RW core          i = address - 0x800, for i < 240T: coefficient g[i]; bits 11:0 on a
- + i                        idle                  write, sign-extended to 32 bits on a read
-======  ==================  ======  =======  ==================================================================
+0x800   COEFFICIENT i       RW core           i = address - 0x800, for i < 240T: coefficient g[i]; bits 11:0 on a
+ + i                        idle              write, sign-extended to 32 bits on a read
+======  ==================  =======  =======  ==================================================================
 
 "R core" and "RW core" registers are core accesses: they cross into core_clk through the four-phase handshake. Counter reads are served whenever the core is out of reset, running or not. Coefficient accesses are served only while the core is idle and sees ENABLE at 0, so software clears ENABLE and waits for STATUS.CORE_IDLE before loading coefficients. The core takes the write flag, address and data of a request in the cycle in which it first sees the request, so a register reset that drops the request later cannot change what is written. Addresses 0x800 + i with i >= 240T are unlisted. All counts are 16 bits and stop at 65,535. The counts reset to zero with the core and are not touched by a register reset. The coefficients are kept in SRAM and survive both resets and every enable. Their content after power-up is unknown until they are written.
 
@@ -119,7 +119,7 @@ Where requests meet
 =============================================================  =============================================================================
 Case                                                           Outcome
 =============================================================  =============================================================================
-Coefficient access while ENABLE is 1, or while the core is    Refused.
+Coefficient access while ENABLE is 1, or while the core is     Refused.
 running, starting or stopping (STATUS.CORE_IDLE is 0)
 Coefficient access while the core is idle and ENABLE is 0      Served. A write replaces one coefficient; the other coefficients of the
                                                                word are unchanged.

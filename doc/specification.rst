@@ -25,7 +25,7 @@ Arithmetic
 
 Output sample n = 240h + r belongs to hop h and hop phase r = 4c + l, where c = 0..59 is the cycle of the hop and l = 0..3 the lane. With g the prototype, x(v) input vector v and s the shift field (0 to 7):
 
-.. code-block:: none
+::
 
    acc[n] = sum over t = 0..T-1 of g[r + 240t] * x(h - t)[n mod 256]
    y[n]   = sat14((acc[n] + 2^(s-1)) >>> s)     for s = 1..7
@@ -35,7 +35,7 @@ A product of a 16-bit sample and a 12-bit coefficient has 28 bits, and a sum of 
 
 Indexing the vector by n mod 256 applies the circular shift of the oversampled bank. Because 240h mod 256 = 256 - 16h mod 256, the 16-sample word used in frame f = c div 4 of hop h is
 
-.. code-block:: none
+::
 
    word(h, f) = (15h + f) mod 16
 
@@ -48,7 +48,7 @@ Input timing and hop phase
 
 The block pulls one vector per hop, and the hop phase follows the source. After an enable the first vector is taken at once. If its last beat is transferred in cycle L, hop 0 starts F = 29 cycles later, and output sample n = 240h + 4c + l leaves on dac_data in cycle
 
-.. code-block:: none
+::
 
    L + 41 + 60h + c
 
@@ -109,7 +109,7 @@ Coefficient store
 
 The two coefficient SRAMs hold 60 words each, one per hop phase c. Word c of SRAM j holds the 2T coefficients for lanes 2j and 2j+1:
 
-.. code-block:: none
+::
 
    field (l mod 2) * T + t  =  g[4c + l + 240t]     for lane l in {2j, 2j+1}
    field i occupies bits 12i+11 to 12i
@@ -182,7 +182,7 @@ Floorplan
 
 The die follows from the first synthesis. Standard cells (with scan flops and taps) plus the five SRAMs (5 x 33.25 x 46.8 = 7,781 um2) fill 50% of the core less the 22 x 22 um keep-out, in a 1.4:1 rectangle with the wide side horizontal. At 7,000 um2 of cells that is
 
-.. code-block:: none
+::
 
    core area = (7,000 + 7,781) / 0.5 + 484 = 30,046 um2
    width     = sqrt(1.4 x 30,046) = 205 um,   height = 205 / 1.4 = 146 um
@@ -208,7 +208,7 @@ Transform input to register     788.8 - 330 = 458.8 ps, counted from the mean cl
 Register to tf_ready, dac_data  788.8 - 330 or 410 = 458.8 or 378.8 ps
 Register port, each way         4,000 - 120 - 1,800 = 2,080 ps
 SRAM read to operand register   788.8 - 218 x 1.1 clock to output = 549 ps for wire and setup
-Operand register to first stage one cycle for the wire to the multiplier and its first half
+Operand to multiplier           one cycle for the wire to the multiplier and its first stage
 ==============================  ==================================================================
 
 The SRAMs need 50 ps of hold at every corner on every input, while a local register's clock-to-output at FF is about 15 ps, so each SRAM input needs two or three hold buffers. The placed count allows about 3,000 of them.

@@ -5,7 +5,7 @@ With T = 7, synthesis gave 30,642 cells and 8,640 registers (12,338 um2 includin
 
 The worst paths are the second stage of the multipliers, from the carry-save rows to the 28-bit product:
 
-.. code-block:: none
+::
 
    Startpoint: u_lane0.g_tap[2].u_multiplier.sum_q[0]
    Endpoint: u_lane0.g_tap[2].u_multiplier.product_q[27]

@@ -3,7 +3,7 @@ Run 03: scan pins clear of the coefficient SRAM
 
 The first CI run on a clean clone at T = 7 failed the floorplan check on one rule:
 
-.. code-block:: none
+::
 
    FAIL scan_enable: 8666 of 8666 scan enables through 206 repeaters; the pin drives 1 cells, 1 of them over 20 um away
 

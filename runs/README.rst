@@ -39,7 +39,6 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - not run
      - 30,642 synth, 32,427 placed
      - 12,338 synth; core 194.8 x 139.3 um
-
    * - `03 <03_scan_pins.rst>`_
      - 86eb922
      - 7
@@ -51,4 +50,5 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - not run
      - 30,642 synth, 32,609 placed
      - 12,338 synth; core 194.8 x 139.3 um
+
 Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01 and 02 use 8 threads, run 03 uses 4 (the CI setting of that test), so their placements differ slightly.
