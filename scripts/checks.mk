@@ -1,0 +1,75 @@
+# Own checks beside the sign-off command, and the bad inputs that each must fail on.
+# The Makefile gives BUILD, RTL_FILES and OPENROAD. The checks read the flow's outputs
+# and never build them, so a missing netlist or DEF fails the check.
+
+CHECKS := build/checks
+CHECK_THREADS ?= 2
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+CHECK_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv
+
+SCAN_NETLIST ?= $(BUILD)/scan_stitch.v
+RESET_NETLIST ?= $(BUILD)/synth.v
+VT_NETLIST ?= $(BUILD)/synth.v
+READ_PORT_DEF ?= $(BUILD)/place_detail.def
+COVERAGE_DIR ?= build/coverage
+
+.PHONY: own-checks own-checks-bad scan-chains scan-chains-bad vt-share vt-share-bad \
+        read-ports read-ports-bad coverage
+
+own-checks: scan-chains scan-shift reset-x latency vt-share read-ports
+own-checks-bad: scan-chains-bad scan-shift-bad reset-x-bad latency-bad vt-share-bad read-ports-bad
+
+# A check passes when it exits 0 (status) and prints its PASS line, and a bad input is seen to
+# fail when the check exits non-zero with its FAIL line.
+expect_pass = grep -E '^$(1) (PASS|FAIL)' $(2) || tail -n 20 $(2); [ $$status -eq 0 ] && grep -q '^$(1) PASS' $(2)
+expect_fail = grep -E '^$(1) (PASS|FAIL)' $(2) || tail -n 20 $(2); [ $$status -ne 0 ] && grep -q '^$(1) FAIL' $(2) \
+  && echo "$(1) failed on its bad input, as expected"
+
+# kit cell models
+# The kit's Verilog models come in RVT only, so a copy is renamed to each threshold
+# flavour of the netlists. Their primitives are guarded and load once.
+$(CHECKS)/cells/asap7_%.v: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# scan chains
+scan-chains:
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --hex $(CHECKS)/scan/chains.hex > $(CHECKS)/scan/chains.log 2>&1; \
+	  status=$$?; $(call expect_pass,scan_chains,$(CHECKS)/scan/chains.log)
+
+scan-chains-bad:
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py tests/cases/scan_chains/broken.v --chains 2 > $(CHECKS)/scan/chains_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,scan_chains,$(CHECKS)/scan/chains_bad.log)
+
+# threshold voltage mix of a netlist; on a DEF the slvt rule of check-floorplan counts it
+vt-share:
+	@mkdir -p $(CHECKS)
+	python3 scripts/vt_share.py $(VT_NETLIST) > $(CHECKS)/vt_share.log 2>&1; \
+	  status=$$?; $(call expect_pass,vt_share,$(CHECKS)/vt_share.log)
+
+vt-share-bad:
+	@mkdir -p $(CHECKS)
+	python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v > $(CHECKS)/vt_share_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,vt_share,$(CHECKS)/vt_share_bad.log)
+
+# read ports: setup slack at SS and path length from bank entry to operand register
+read-ports:
+	@mkdir -p $(CHECKS)
+	DEF=$(READ_PORT_DEF) $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/read_ports.tcl > $(CHECKS)/read_ports.log 2>&1; \
+	  status=$$?; grep -E '^(bank|read port)' $(CHECKS)/read_ports.log; $(call expect_pass,read_ports,$(CHECKS)/read_ports.log)
+
+read-ports-bad:
+	@mkdir -p $(CHECKS)
+	DEF=$(READ_PORT_DEF) DAMAGE=tests/cases/read_ports/damage.tcl $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+	  scripts/read_ports.tcl > $(CHECKS)/read_ports_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,read_ports,$(CHECKS)/read_ports_bad.log)
+	grep -q '^bank 2 lane 1 .* MISS' $(CHECKS)/read_ports_bad.log
+
+# The sign-off command's own coverage check, run on its own.
+coverage:
+	signoff run signoff/sfb.toml --only coverage --out $(COVERAGE_DIR) -j $(CHECK_THREADS) -v
+
+include tools/checks.mk
