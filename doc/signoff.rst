@@ -1,0 +1,38 @@
+Sign-off
+========
+
+The block is signed off by the ``signoff`` command, configured in signoff/sfb.toml, which includes the specification's limits in signoff/sfb.limits.toml. Only a whole run that ends in SIGNOFF PASS, together with the passing own checks below, signs the block off. Items that still fail stand in signoff/pending and tb/pending with their figures.
+
+The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, and a goal that holds the static IR drop to the block's share of 2%.
+
+Own checks
+----------
+
+These cover the targets that the command does not measure. Each prints one PASS or FAIL line with its figure, exits non-zero on a failure or on an input it cannot read, and is seen to fail on its bad input in tests/cases.
+
+==================================  ==============================================================  =======================================
+Check                               What it does                                                    Target
+==================================  ==============================================================  =======================================
+``make check-floorplan``            reads the placed or routed DEF: utilization, outline,           scripts/check_floorplan.tcl
+                                    keep-out, pin sides, SRAM orientation and channels, scan
+                                    chains and scan_en tree, routing layers, SLVT share
+``make operand-distance``           bank to data operand register distance of every read port       scripts/operand_distance.tcl
+                                    (15 um from the bank, 50 um from any bank flop)
+``make scan-chains``                traces every chain from scan_in to scan_out in the netlist:     scripts/scan_chains.py
+                                    16 chains within 2%, every scan flop on exactly one chain
+``make scan-shift``                 flushes 0011 and a walking one through all 16 chains of the     tb/scan_shift_tb.sv
+                                    stitched netlist at 200 MHz, with length and polarity
+``make reset-x``                    four-state simulation from X of the RTL and of a netlist:       tb/reset_x_tb.sv
+                                    tf_ready, reg_ack, reg_rdata and dac_data known after reset,
+                                    dac_data zero
+``make latency``                    coefficient SRAM address to dac_data, in every lane: exactly    tb/latency_tb.sv
+                                    8 cycles, at most 10
+``make vt-share``                   SLVT share of a netlist's cells, at most 35%                    scripts/vt_share.py
+``make read-ports``                 for each of the 4T read ports, setup slack at SS and the        scripts/read_ports.tcl
+                                    longest path from a bank flop to the operand register
+                                    (routed length on a routed DEF), at most 50 um
+==================================  ==============================================================  =======================================
+
+The scan shift check runs with both clocks in phase and no delays, so lockup-latch timing is left to the shift mode's timing check. The latency check runs on the RTL and carries over to the netlists through the equivalence check. The read-port report uses OpenROAD's extraction, not the sign-off's.
+
+Flat timing across a hierarchy does not apply: the block is one level, hardened flat, so its own timing run is already flat.
