@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from sfb_model import (  # noqa: E402
     BEATS_PER_VECTOR, BRANCHES, EVENT_FRAMING, EVENT_SATURATION, EVENT_UNDERRUN,
-    HOP_CYCLES, HOP_SAMPLES, HOP_START, OUTPUT_DELAY, TAPS_ALLOWED, WINDOW_CLOSE,
+    HOP_CYCLES, HOP_SAMPLES, HOP_START, OUTPUT_DELAY, STOP_SPAN, TAPS_ALLOWED, WINDOW_CLOSE,
     WINDOW_OPEN, Offer, Session, Vector, coefficient_word, self_test,
 )
 
@@ -42,6 +42,7 @@ OP_WAIT_IDLE = 0x13
 OP_WAIT_DONE = 0x14
 OP_SESSION = 0x20
 OP_START_STOP = 0x21
+OP_STOP_AIMED = 0x22
 OP_CORE_RESET = 0x30
 OP_REG_RESET = 0x31
 OP_FIGURE_TIME = 0x40
@@ -50,6 +51,11 @@ OP_CHECK_DELAYS = 0x42
 OP_END = 0xFF
 
 NOW = 0xFFFFFFFF
+
+# A disable that the testbench aims is seen by the core first in one of
+# AIM_SPAN cycles: ENABLE changes at one of two register edges, 4.9 core
+# cycles apart, and the core's synchronizer takes two or three cycles.
+AIM_SPAN = 7
 
 FIGURE_STREAM_START = 0
 FIGURE_STREAM_END = 1
@@ -178,12 +184,15 @@ class Case:
 
     def session(self, first: Vector, offers: list[Offer], first_gaps: list[int] | None = None,
                 stop_at: int | None = None, reset_at: int | None = None, blackout: bool = False,
-                delay_check: bool = False, enable: bool = True):
+                delay_check: bool = False, enable: bool = True, stops: list[int] | None = None,
+                observed: bool = False, program: bool = True):
         """Plays one session and returns the model's result.
 
         The testbench starts the session, then sets ENABLE, and drives the
         first vector itself, each beat first_gaps[j] cycles after the
-        previous transfer.
+        previous transfer. With stops, the core sees the enable low in one
+        of those cycles. Without program, only the session's rows are
+        written, for a stop to start or to switch to.
         """
         assert self.coefficients is not None, "coefficients must be loaded first"
         first_gaps = first_gaps or [0] * first.length
@@ -194,7 +203,10 @@ class Case:
             assert first_gaps[0] == 0 and ids[0][0] == self.held[0], "the held beat must open the next vector"
 
         model = Session(self.taps, self.coefficients, self.shift, first, offers, ids)
-        result = model.run(stop_at=stop_at, reset_at=reset_at)
+        if stops is not None:
+            result = model.run_stops(stops, observed)
+        else:
+            result = model.run(stop_at=stop_at, reset_at=reset_at)
         delay = result.first_output if delay_check else 0
         if delay_check:
             assert delay == OUTPUT_DELAY, f"{self.name}: first sample of hop 0 is zero"
@@ -210,15 +222,71 @@ class Case:
                 samples |= (value & 0x3FFF) << (14 * lane)
             block.append(samples | (row.ready << 56) | (row.valid << 58) | (row.last << 59)
                          | (row.events << 60) | (row.beat << 66))
-        self.program.append(op(OP_SESSION, len(self.blocks)))
+        if program:
+            self.program.append(op(OP_SESSION, len(self.blocks)))
         self.blocks.append(block)
         self.results.append(result)
-        if enable:
+        if enable and program:
             self.write(CONTROL, 1, local=True)
 
         last_row = result.rows[-1]
         self.held = (last_row.beat, last_row.last) if last_row.valid else None
         return result
+
+    def aimed_session(self, first: Vector, offers: list[Offer], target: int, spread: int,
+                      boundary: int | None = None, first_gaps: list[int] | None = None,
+                      delay_check: bool = False, program: bool = True) -> tuple[list, list[int]]:
+        """A session that a disable aimed at cycle `target` ends (see aimed_stop).
+
+        With a boundary, tf_ready must be high up to the stop, whose cycle the
+        testbench then sees. A stop before the boundary and one from it on
+        end different hops, so the session has a variant for each, the
+        earlier one first.
+        """
+        low, high = target - spread, target + spread + AIM_SPAN - 1
+        if boundary is None:
+            groups = [list(range(low, high + 1))]
+        else:
+            assert low < boundary <= high
+            groups = [list(range(low, boundary)), list(range(boundary, high + 1))]
+        held = self.held
+        results, numbers = [], []
+        for group in groups:
+            self.held = held
+            numbers.append(len(self.blocks))
+            results.append(self.session(first, offers, first_gaps=first_gaps, stops=group,
+                                        observed=boundary is not None, delay_check=delay_check,
+                                        program=program and not results))
+        if boundary is not None:
+            early, late = results
+            assert late.hops == early.hops + 1
+            assert self.blocks[numbers[0]][0] >> 24 == self.blocks[numbers[1]][0] >> 24
+            for row, other in zip(early.rows, late.rows):
+                assert (row.valid, row.last, row.beat) == (other.valid, other.last, other.beat)
+            assert (early.rows[-1].valid, early.rows[-1].beat) == (late.rows[-1].valid, late.rows[-1].beat)
+            divergence = OUTPUT_DELAY + HOP_CYCLES * early.hops
+            assert high < divergence - 1
+            for row, other in zip(early.rows[:divergence - 1], late.rows):
+                assert (row.samples, row.events) == (other.samples, other.events)
+        return results, numbers
+
+    def aimed_stop(self, target: int, spread: int, boundary: int | None = None, variants: list[int] | None = None,
+                   restart: int | None = None, poll: bool = False, observed: bool = False) -> None:
+        """Clears ENABLE so that the core sees it low first within a span of
+        AIM_SPAN cycles that starts within `spread` of L + target. Where
+        tf_ready is high up to the stop (observed, always with a boundary),
+        the testbench checks that it falls inside the span, and a fall from
+        L + boundary on switches to the second of the session's variants.
+        With restart, ENABLE is set again at once and that session follows;
+        with poll, STATUS is read until CORE_IDLE is set."""
+        low = (target & 0xFFFFFFFF) | (spread << 64)
+        if boundary is not None:
+            low |= (boundary << 32) | (variants[1] << 72) | (1 << 82)
+            observed = True
+        if restart is not None:
+            low |= (1 << 80) | (restart << 88)
+        low |= (int(poll) << 81) | (int(observed) << 84)
+        self.program.append(op(OP_STOP_AIMED, low))
 
     def end(self) -> list[int]:
         self.program.append(op(OP_END))
@@ -536,6 +604,28 @@ def register_reset(case: Case) -> None:
     case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(2), delay_check=True)
     stop(case, stop_cycle(2))
     finish(case)
+
+    # Register reset with vector 3 half sent: the core stops with the vector
+    # cut off and no underrun, and after the next enable its last 16 beats
+    # arrive as a short first vector.
+    window = 3 * HOP_CYCLES + WINDOW_OPEN
+    reset_at = window + 21
+    stops = list(range(reset_at, reset_at + STOP_SPAN + 1))
+    stream = vectors(rng, 4, amplitude=6)
+    stream[0] = with_first_sample(stream[0], 300)
+    cut = Offer(stream[3], window, [0] * 16 + [stops[-1] + 2 - window - 16] + [0] * 15)
+    result = case.session(stream[0], full_load(stream[1:3]) + [cut], stops=stops, delay_check=True)
+    case.reg_reset(reset_at, hold=6)
+    case.write(SHIFT, case.shift, immediate=True, local=True)
+    case.status(0)
+    assert result.hops == 3 and result.counts[EVENT_UNDERRUN] == 0
+    assert result.source_vector == 2 and result.source_beat == 16 and result.source_offered
+    hops = 3
+    restarted = case.session(stream[3].tail(16), full_load(vectors(rng, hops, amplitude=6)),
+                             stop_at=stop_cycle(hops - 1))
+    stop(case, stop_cycle(hops - 1))
+    finish(case)
+    assert restarted.slots[0] is None and restarted.counts[EVENT_FRAMING] == 1
     case.check_delays()
 
     # register reset with a coefficient write outstanding, at three distances
@@ -551,6 +641,24 @@ def register_reset(case: Case) -> None:
             if member != index:
                 case.read_coefficient(member)
         case.read(SHIFT, 0, local=True)
+        case.status(0)
+
+    # The shortest register reset in mid coefficient write, followed at once
+    # by a write to another word. The dropped write may land or not, but the
+    # next one must, and the rest of both words must survive.
+    for advance, phase, other_phase in ((0, 5, 2), (1, 14, 13), (2, 23, 24), (3, 32, 35), (4, 44, 46)):
+        index = 3 * HOP_SAMPLES + 4 * phase + 1
+        other = 1 * HOP_SAMPLES + 4 * other_phase + 3
+        old_value = case.coefficients[index]
+        new_value = -old_value - 1
+        case.reg_reset(NOW, hold=4, write=(COEFFICIENT + index, new_value), advance=advance)
+        case.coefficients[other] = -case.coefficients[other] - 1
+        case.write(COEFFICIENT + other, case.coefficients[other], immediate=True)
+        case.read_coefficient(other)
+        case.read_either(COEFFICIENT + index, old_value, new_value)
+        for member in coefficient_word(index, case.taps) + coefficient_word(other, case.taps):
+            if member not in (index, other):
+                case.read_coefficient(member)
         case.status(0)
 
 
@@ -750,6 +858,59 @@ def enable_disable(case: Case) -> None:
     case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(hops - 1), delay_check=True)
     stop(case, stop_cycle(hops - 1))
     finish(case)
+
+    # Stops aimed at the last cycles of hop h and the first of hop h+1. The
+    # source skips vector h+1, so tf_ready is high in its window and then for
+    # the backlog, and its fall shows the cycle of the stop. Each session is
+    # enabled again at once, and vector h+2 is the next one's first.
+    plans = [(1, -2), (2, -2), (3, -1), (1, -2), (2, 0), (4, -2), (1, -1), (3, -2)]
+    stream = vectors(rng, 1, amplitude=TYPICAL_AMPLITUDE)
+    first = with_first_sample(stream[0], 300)
+    previous = None
+    for hops_before, offset in plans:
+        boundary = HOP_START + HOP_CYCLES * (hops_before + 1)
+        stream = vectors(rng, hops_before + 1, amplitude=TYPICAL_AMPLITUDE)
+        stream[-1] = with_first_sample(stream[-1], 300)
+        offers = full_load(stream[:-1]) + [Offer(stream[-1], boundary + 9)]
+        results, numbers = case.aimed_session(first, offers, boundary + offset, 2, boundary,
+                                              delay_check=True, program=previous is None)
+        if previous is not None:
+            case.aimed_stop(*previous, restart=numbers[0])
+        previous = (boundary + offset, 2, boundary, numbers)
+        first = stream[-1]
+        assert all(result.counts[EVENT_UNDERRUN] == 1 for result in results)
+    case.aimed_stop(*previous, poll=True)
+    finish(case)
+
+    # the same stops, with STATUS read until CORE_IDLE is set
+    for hops_before, offset in ((2, -2), (1, -1), (3, -2)):
+        boundary = HOP_START + HOP_CYCLES * (hops_before + 1)
+        stream = vectors(rng, hops_before + 1, amplitude=TYPICAL_AMPLITUDE)
+        stream[-1] = with_first_sample(stream[-1], 300)
+        offers = full_load(stream[:-1]) + [Offer(stream[-1], boundary + 9)]
+        results, numbers = case.aimed_session(first, offers, boundary + offset, 2, boundary, delay_check=True)
+        case.aimed_stop(boundary + offset, 2, boundary, numbers, poll=True)
+        finish(case)
+        first = stream[-1]
+
+    # Disabled with vector 3 half sent: the window is cut off with no
+    # underrun, and after the next enable its last 16 beats arrive as a short
+    # first vector.
+    window = 3 * HOP_CYCLES + WINDOW_OPEN
+    target = window + 25
+    stream = [first] + vectors(rng, 3, amplitude=TYPICAL_AMPLITUDE)
+    cut = Offer(stream[3], window, [0] * 16 + [22] + [0] * 15)
+    results, numbers = case.aimed_session(stream[0], full_load(stream[1:3]) + [cut], target, 3, delay_check=True)
+    result = results[0]
+    assert result.hops == 3 and result.counts[EVENT_UNDERRUN] == 0
+    assert result.source_vector == 2 and result.source_beat == 16 and result.source_offered
+    hops = 3
+    rest = vectors(rng, hops, amplitude=TYPICAL_AMPLITUDE)
+    restarted = case.session(stream[3].tail(16), full_load(rest), stop_at=stop_cycle(hops - 1), program=False)
+    case.aimed_stop(target, 3, restart=len(case.blocks) - 1, observed=True)
+    stop(case, stop_cycle(hops - 1))
+    finish(case)
+    assert restarted.slots[0] is None and restarted.counts[EVENT_FRAMING] == 1
     case.check_delays()
 
 

@@ -30,6 +30,10 @@ START_READY_LOW = 28
 # the core's own synchronizer (about 20 core cycles in all).
 STOP_SPAN = 24
 
+# A row's tf_ready that may be either level, where the cycle of a stop is
+# known only to within a few cycles
+READY_EITHER = 2
+
 # Counter events, in the order of the counter registers
 EVENT_SATURATION = (0, 1, 2, 3)
 EVENT_UNDERRUN = 4
@@ -200,7 +204,14 @@ class Session:
         self.offers = offers
         self.beat_ids = beat_ids
 
-    def run(self, stop_at: int | None = None, reset_at: int | None = None) -> SessionResult:
+    def run(self, stop_at: int | None = None, reset_at: int | None = None, exact: bool = False) -> SessionResult:
+        """Plays the session up to its stop or core reset.
+
+        A stop requested at cycle stop_at may reach the core up to STOP_SPAN
+        cycles later, and the session must then come out the same for every
+        cycle of that span. With exact set, stop_at is the first cycle in
+        which the core sees the enable low.
+        """
         assert (stop_at is None) != (reset_at is None)
         rows: list[Row] = []
         slots: dict[int, list[int] | None] = {0: self.first.samples() if self.first.well_formed else None}
@@ -225,7 +236,8 @@ class Session:
             assert stop_at >= 1
             stop_hop = (stop_at - HOP_START) // HOP_CYCLES
             hop_begin = HOP_START + HOP_CYCLES * stop_hop
-            assert stop_at + STOP_SPAN < hop_begin + HOP_CYCLES, "stop may land in the next hop"
+            if not exact:
+                assert stop_at + STOP_SPAN < hop_begin + HOP_CYCLES, "stop may land in the next hop"
             end = OUTPUT_DELAY + HOP_CYCLES * (stop_hop + 1) - 1
             hop_end = hop_begin + HOP_CYCLES - 1
         else:
@@ -247,8 +259,9 @@ class Session:
                 ready = 1
             else:
                 ready = 0
+            # a stop closes the port at once and cuts off a vector in progress
             if stopped:
-                if cycle <= hop_end:
+                if cycle <= hop_end and not exact:
                     assert ready == 0 and receiving is None, \
                         f"stop at {stop_at} meets an open window in cycle {cycle}"
                 ready = 0
@@ -303,7 +316,7 @@ class Session:
             # on, and the block owes the source a vector only if nothing was
             # in progress and nothing ended inside the window
             closing = self._closing(cycle)
-            if stop_hop is not None and closing is not None and closing > stop_hop + 1:
+            if stop_hop is not None and closing is not None and (closing > stop_hop + 1 or stopped):
                 closing = None
             if closing is not None and closing not in done:
                 row.events |= 1 << EVENT_UNDERRUN
@@ -343,6 +356,27 @@ class Session:
         source_offered = bool(rows and rows[-1].valid)
         return SessionResult(rows, slots, max(hops, 0), counts, last_cycles,
                              offer_index, beat, source_offered, first_output)
+
+    def run_stops(self, stops: list[int], observed: bool = False) -> SessionResult:
+        """A stop seen in any one of the cycles `stops`, which must all end
+        the same hop and give the same output; tf_ready may differ. With
+        observed, tf_ready is high up to every one of them, so its fall
+        shows the stop's cycle."""
+        results = [self.run(stop_at=stop, exact=True) for stop in stops]
+        if observed:
+            for stop, result in zip(stops, results):
+                assert stop >= 2 and result.rows[stop - 2].ready == 1, f"tf_ready low before the stop at {stop}"
+        merged = results[0]
+        for result in results[1:]:
+            assert result.hops == merged.hops and result.counts == merged.counts, "stops differ in outcome"
+            assert result.slots == merged.slots and len(result.rows) == len(merged.rows)
+            assert result.source_vector == merged.source_vector and result.source_beat == merged.source_beat
+            for row, other in zip(merged.rows, result.rows):
+                assert (row.valid, row.last, row.beat, row.samples, row.events) == \
+                    (other.valid, other.last, other.beat, other.samples, other.events), "stops differ in a row"
+                if row.ready != other.ready:
+                    row.ready = READY_EITHER
+        return merged
 
     def _first_offer(self, index: int, earliest: int) -> int | None:
         if index >= len(self.offers):

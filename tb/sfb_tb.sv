@@ -14,6 +14,7 @@ module sfb_tb;
   localparam logic [7:0] OP_WAIT_DONE = 8'h14;
   localparam logic [7:0] OP_SESSION = 8'h20;
   localparam logic [7:0] OP_START_STOP = 8'h21;
+  localparam logic [7:0] OP_STOP_AIMED = 8'h22;
   localparam logic [7:0] OP_CORE_RESET = 8'h30;
   localparam logic [7:0] OP_REG_RESET = 8'h31;
   localparam logic [7:0] OP_FIGURE_TIME = 8'h40;
@@ -37,6 +38,10 @@ module sfb_tb;
   localparam int ERROR_LIMIT = 20;
   localparam real WATCHDOG_NS = 4.0e5;
   localparam int WAIT_LIMIT = 20000;
+  localparam longint AIM_LEAD = 40;
+  localparam int AIM_EDGES = 8;
+  localparam real EDGE_GUARD = 0.01;
+  localparam int POLL_LIMIT = 64;
 
   localparam logic [11:0] STATUS = 12'h002;
   localparam logic [11:0] CONFIG = 12'h003;
@@ -48,6 +53,8 @@ module sfb_tb;
   real reg_period = 4.0;
   real reg_phase;
   realtime core_edge_time;
+  realtime core_step;
+  realtime reg_edge_time;
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
 
@@ -128,6 +135,11 @@ module sfb_tb;
   longint ready_free_until = 0;
   int rows;
   longint counter_clear_cycle = -1;
+  longint watch_from = -1;
+  longint watch_until = -1;
+  longint watch_boundary = -1;
+  int watch_variant;
+  longint fall_cycle = -1;
 
   longint first_tail_last [MAX_SESSIONS];
   longint final_tail_last [MAX_SESSIONS];
@@ -140,6 +152,7 @@ module sfb_tb;
   longint base_low [6];
   longint base_high [6];
   longint history [6][int'(HISTORY)];
+  realtime edge_times [int'(HISTORY)];
 
   task automatic begin_session(input int number);
     logic [127:0] header;
@@ -182,7 +195,10 @@ module sfb_tb;
     logic [1:0] ready_rule;
 
     cycle = cycle + 1;
+    if (cycle > 1)
+      core_step = $realtime - core_edge_time;
     core_edge_time = $realtime;
+    edge_times[int'(cycle % HISTORY)] = $realtime;
     ready = tf_ready;
     transfer = tf_valid && tf_ready;
     expected = '0;
@@ -242,6 +258,10 @@ module sfb_tb;
       default: ;
     endcase
 
+    // Around an aimed stop tf_ready is held to its fall instead, below.
+    if (watch_from >= 0 && cycle >= watch_from && cycle <= watch_until)
+      ready_rule = 2'd2;
+
     // Output and flow control against the model
     if (checking) begin
       if (dac_data !== expected)
@@ -250,6 +270,17 @@ module sfb_tb;
       if (ready_rule != 2'd2 && tf_ready !== ready_rule[0])
         fail($sformatf("tf_ready %b, model %b (session %0d, cycle L+%0d)",
                        tf_ready, ready_rule[0], session, cycle - last_cycle));
+    end
+
+    // tf_ready's fall after an aimed stop, which names the hop in progress
+    if (watch_from >= 0 && cycle >= watch_from && cycle <= watch_until) begin
+      if (!ready && fall_cycle < 0) begin
+        fall_cycle = cycle;
+        if (watch_boundary >= 0 && cycle >= watch_boundary && session != watch_variant)
+          switch_session(watch_variant);
+      end else if (ready && fall_cycle >= 0) begin
+        fail("tf_ready rose again after a stop");
+      end
     end
 
     // Expected counts
@@ -345,6 +376,7 @@ module sfb_tb;
     end
     previous_ack = reg_ack;
     ack_taken = reg_ack && reg_req;
+    reg_edge_time = $realtime;
     rdata_taken = reg_rdata;
     -> reg_tick;
   end
@@ -525,6 +557,152 @@ module sfb_tb;
     end
     ready_free_until = cycle + START_STOP_CYCLES;
     player = PLAYER_IDLE;
+  endtask
+
+  // The variant of a session that a stop has chosen takes over its rows.
+  task automatic switch_session(input int number);
+    logic [127:0] header;
+    int previous;
+    previous = session;
+    block = int'(program_memory[session_table + number][31:0]);
+    header = program_memory[block];
+    rows = int'(header[23:0]);
+    if (int'(header[39:24]) != first_beats)
+      fail("session variants differ in their first vector");
+    delay_expected[number] = delay_expected[previous];
+    delay_expected[previous] = 0;
+    delay_seen[number] = delay_seen[previous];
+    tail_lasts[number] = tail_lasts[previous];
+    first_tail_last[number] = first_tail_last[previous];
+    final_tail_last[number] = final_tail_last[previous];
+    rows_checked[number] = rows_checked[previous];
+    rows_checked[previous] = 0;
+    session = number;
+  endtask
+
+  function automatic realtime time_of(input longint at);
+    if (at <= cycle)
+      return edge_times[int'(at % HISTORY)];
+    return core_edge_time + real'(at - cycle) * core_step;
+  endfunction
+
+  // The core must not be seen idle before the session's last sample has
+  // left, given the synchronizer's lag of at least two register cycles, and
+  // must be seen idle within 16 cycles of the hop's end and three register
+  // cycles more (one more for the read).
+  task automatic poll_idle();
+    logic [31:0] rdata;
+    longint first;
+    longint done;
+    longint last_sample;
+    int polls = 0;
+    last_sample = last_cycle + longint'(rows);
+    do begin
+      access(1'b0, STATUS, 32'h0, 1'b0, 1'b0, rdata, first, done);
+      if (rdata[1] && reg_edge_time < time_of(last_sample) + 2.0 * reg_period - core_step)
+        fail($sformatf("STATUS.CORE_IDLE set %0.1f ns after the last sample, cycle L+%0d",
+                       reg_edge_time - time_of(last_sample), last_sample - last_cycle));
+      if (!rdata[1] && reg_edge_time > time_of(last_sample + 5) + 4.0 * reg_period)
+        fail("STATUS.CORE_IDLE not set 16 cycles after the last hop and four register cycles more");
+      if (++polls > POLL_LIMIT) begin
+        fail("STATUS.CORE_IDLE never set");
+        $finish;
+      end
+    end while (!rdata[1]);
+    $display("CORE_IDLE seen %0.1f ns after the last sample", reg_edge_time - time_of(last_sample));
+    release_request();
+  endtask
+
+  // ENABLE cleared so that the core sees it low first within a known span
+  // of cycles. The write is transferred on the second register edge after
+  // reg_req rises, and the interface leaves open whether ENABLE changes at
+  // that edge or at the one before, where the request is first sampled. The
+  // core sees it two to three cycles later, so the span runs from two cycles
+  // after the first core edge past the earlier register edge to three cycles
+  // after the first past the later one. The edge is chosen so that the span
+  // starts within spread of L + target. Where tf_ready is high up to the
+  // stop, its fall gives the cycle exactly, and a stop seen from L + boundary
+  // on ends one hop later, in the session variant given.
+  task automatic stop_aimed(input logic [127:0] word);
+    longint target;
+    longint spread;
+    int best = -1;
+    longint best_early = 0;
+    longint best_late = 0;
+    longint best_after = 0;
+    longint after [2];
+    realtime edge_time;
+    real edges;
+    real margin;
+    bit clear;
+    logic [31:0] rdata;
+    longint first;
+    longint done;
+
+    target = longint'(word[31:0]);
+    spread = longint'(word[71:64]);
+    wait_session_cycle(target - AIM_LEAD);
+    @(negedge reg_clk);
+    for (int edge_number = 0; edge_number < AIM_EDGES; edge_number++) begin
+      clear = 1'b1;
+      for (int late = 0; late < 2; late++) begin
+        edge_time = $realtime + reg_period * (real'(edge_number) + 0.5 + real'(late));
+        edges = (edge_time - core_edge_time) / core_step;
+        margin = (edges - $floor(edges)) * core_step;
+        after[late] = cycle + longint'($floor(edges)) + 1 - last_cycle;
+        if (margin < EDGE_GUARD || core_step - margin < EDGE_GUARD)
+          clear = 1'b0;
+      end
+      if (!clear || after[0] + 2 < target - spread || after[0] + 2 > target + spread)
+        continue;
+      if (best < 0 || (after[0] + 2 > target ? after[0] + 2 - target : target - after[0] - 2)
+                      < (best_early > target ? best_early - target : target - best_early)) begin
+        best = edge_number;
+        best_early = after[0] + 2;
+        best_late = after[1] + 3;
+        best_after = after[1] + last_cycle;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("no register edge for a stop at L+%0d", target));
+      return;
+    end
+    if (word[84]) begin
+      fall_cycle = -1;
+      watch_from = best_early + last_cycle - 1;
+      watch_until = best_late + last_cycle;
+      watch_boundary = word[82] ? longint'(word[63:32]) + last_cycle : -1;
+      watch_variant = int'(word[79:72]);
+      if (watch_boundary >= 0 && best_early + last_cycle >= watch_boundary)
+        switch_session(watch_variant);
+    end
+    repeat (best) @(negedge reg_clk);
+    access(1'b1, 12'h000, 32'h0, 1'b1, 1'b0, rdata, first, done);
+    if (done != best_after - 1)
+      fail($sformatf("stop transferred before cycle %0d, aimed before %0d", done, best_after - 1));
+
+    // enabled again at once, so the next session starts as soon as the core has stopped
+    if (word[80]) begin
+      start_session(int'(word[95:88]));
+      access(1'b1, 12'h000, 32'h1, 1'b0, 1'b1, rdata, first, done);
+    end
+
+    if (word[84]) begin
+      while (cycle <= watch_until)
+        @(core_tick);
+      if (fall_cycle < 0)
+        fail($sformatf("tf_ready did not fall in cycles L+%0d to L+%0d of the stop", best_early, best_late));
+      else if (fall_cycle - last_cycle < best_early)
+        fail($sformatf("tf_ready fell in cycle L+%0d, before the stop's first cycle L+%0d",
+                       fall_cycle - last_cycle, best_early));
+      $display("stop aimed at L+%0d, seen in L+%0d (L+%0d to L+%0d)", target, fall_cycle - last_cycle,
+               best_early, best_late);
+      watch_from = -1;
+    end else begin
+      $display("stop aimed at L+%0d, seen in L+%0d to L+%0d", target, best_early, best_late);
+    end
+    if (word[81])
+      poll_idle();
   endtask
 
   task automatic start_session(input int number);
@@ -727,6 +905,7 @@ module sfb_tb;
         OP_WAIT_DONE: wait_done();
         OP_SESSION: start_session(int'(word[31:0]));
         OP_START_STOP: start_stop();
+        OP_STOP_AIMED: stop_aimed(word);
         OP_CORE_RESET: core_reset(word);
         OP_REG_RESET: reg_reset(word);
         OP_FIGURE_TIME: begin
