@@ -36,3 +36,14 @@ Check                               What it does                                
 The scan shift check runs with both clocks in phase and no delays, so lockup-latch timing is left to the shift mode's timing check. The latency check runs on the RTL and carries over to the netlists through the equivalence check. The read-port report uses OpenROAD's extraction, not the sign-off's.
 
 Flat timing across a hierarchy does not apply: the block is one level, hardened flat, so its own timing run is already flat.
+
+Mutant survivors
+----------------
+
+The last mutant run caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
+
+- rtl/sfb_core_access.sv, the condition that takes the request's fields, inverted (93): the fields are taken again in later cycles, but the register side holds them for as long as the core uses them, and a register reset is too long to change them before the core has finished.
+- rtl/sfb_core_access.sv, the withdrawn-request flag stuck at 0 (100, 102): a coefficient access outlasts a counter read by one or two register cycles only, so the core always finishes a dropped access while the register side is still in reset, and the stray acknowledge is never seen. The flag guards against a slower store.
+- rtl/sfb_coefficient_store.sv, the read-data load stuck on (90): the result register then reloads in every cycle without a write, which differs only if the coefficient SRAM output changes between a read and its response, and no port access can make it do so.
+
+These stay listed here as a known weakness of the bench rather than hidden by a change to the design.
