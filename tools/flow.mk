@@ -7,9 +7,9 @@ EQCHECK ?= eqcheck
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
 
-LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC)
+LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
 
-.PHONY: check-flow-bad eqcheck
+.PHONY: check-flow-bad check-route-bad eqcheck
 
 # synthesis
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
@@ -26,9 +26,21 @@ $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth.v $(LAYPNR) -exit flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/floorplan.log; exit 1; }
 
-$(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_stitch.odb $(BUILD)/place_detail.odb: $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
+$(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_stitch.odb $(BUILD)/place_detail.odb \
+  $(BUILD)/cts.odb $(BUILD)/route_global.odb $(BUILD)/route_detail.odb: $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/logs/$*.log || true
+
+# hand-off views, each corner in a session of its own
+$(BUILD)/views/sfb_%.lib: $(BUILD)/route_detail.odb flow/views.tcl
+	$(LAYOUT_ENV) CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
+
+# The router check must fail on a routed layout with a moved cell.
+check-route-bad: $(BUILD)/route_detail.odb
+	! $(LAYOUT_ENV) DAMAGE=tests/cases/route_bad/damage.tcl \
+	  $(LAYPNR) -exit flow/check_routing.tcl > $(BUILD)/logs/check_route_bad.log 2>&1
+	grep -q 'router violations remain' $(BUILD)/logs/check_route_bad.log
+	@echo "the router check failed on the damaged layout, as expected"
 
 # The stage checks must stop a stage on constraints that match nothing and on an
 # unconstrained input.
