@@ -77,6 +77,27 @@ operand-distance: $(BUILD)/place_detail.def
 
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
 $(BUILD)/route_detail.def $(BUILD)/route_detail.v: $(BUILD)/route_detail.odb
+
+# GDS of the routed block with the kit's cell layouts; the SRAMs have none in the kit and
+# stay black boxes
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(shell printf 'source flow/settings.tcl\nputs "$$tech_lef $$cell_lefs $$macro_lef"\n' | tclsh)
+CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(BUILD)/sfb.gds
+$(BUILD)/sfb.gds: $(BUILD)/route_detail.def scripts/stream_gds.py
+	DEF=$(BUILD)/route_detail.def GDS=$@.new LYT=$(KIT_DIR)/KLayout/asap7.lyt LEFS="$(LEF_FILES)" \
+	  CELL_GDS="$(CELL_GDS)" BLACK_BOXES=fakeram7_64x256 \
+	  klayout -zz -r scripts/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+# hand-off views: abstract, Liberty and SPEF at each corner, netlist and constraints
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/sfb_$(corner).lib)
+
+# the whole sign-off, on the routed block and its GDS
+signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v
+	signoff run signoff/sfb.toml
+
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
 
 # continuous integration: the flow through the scan stitch, then its checks
@@ -102,3 +123,7 @@ ci: check-cases
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
+	$(MAKE) own-checks own-checks-bad READ_PORT_DEF=$(BUILD)/scan_stitch.def
+
+# own checks beside the sign-off command
+include scripts/checks.mk

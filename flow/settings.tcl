@@ -77,7 +77,24 @@ set scan_balance 0.02
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_enable_root_master BUFx12f_ASAP7_75t_L
 
+# clock tree
+# The skew limit covers the tree's own skew and what routing adds, and keeps the port
+# registers well inside 30 ps of the mean arrival.
+set cts_max_skew 25
+set clock_delay_master BUFx4_ASAP7_75t_L
+set clock_follow_tolerance 10
+set setup_margin 15
+set hold_margin 8
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+set bottom_routing_layer M2
+set routing_adjustment 0.25
+set route_design_margin 10
+set route_setup_margin 10
+set route_hold_margin 8
+set final_hold_margin 3
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/sfb/synth.v"
-def = "build/sfb/place_detail.def"
+def = "build/sfb/route_detail.def"
+gds = "build/sfb/sfb.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
