@@ -67,6 +67,7 @@ check-floorplan: $(CHECKED_DEF)
 check-floorplan-bad: $(CHECKED_DEF)
 	! DEF=$(CHECKED_DEF) DAMAGE=tests/cases/floorplan_bad/damage.tcl \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	grep -q 'FAIL keepout: .* [1-9][0-9]* wires below M5' $(BUILD)/logs/check_floorplan_bad.log
 	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
 	  grep -q "FAIL $$rule" $(BUILD)/logs/check_floorplan_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; done
 	@echo "check_floorplan failed on the damaged layout, as expected"

@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    # fill and decap cells of a routed layout count as free core
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master getType] eq "CORE_WELLTAP"} continue
     incr cells
@@ -62,6 +64,45 @@ verdict utilization [expr {$core_utilization == 0.50 && $utilization >= 0.49 && 
     [format "%.1f%% of the core less the keep-out (start %.0f%%, at most 60%% once placed)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict outline [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect && $core_aspect == 1.4}] [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+
+# Routed wires are walked point by point, and each segment or via below M5 is tested
+# against the keep-out.
+proc wire_below_m5_in_keepout {wire} {
+    lassign $::keepout x0 y0 x1 y1
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+            set previous {}
+            continue
+        }
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set layer [$decoder getLayer]
+            lassign [$decoder getPoint] x y
+            if {$previous ne {} && [$layer getRoutingLevel] < 5} {
+                lassign $previous px py
+                if {min($x, $px) < $x1 && $x0 < max($x, $px) && min($y, $py) < $y1 && $y0 < max($y, $py)} {
+                    lappend found [$layer getName]
+                } elseif {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    lappend found [$layer getName]
+                }
+            }
+            set previous [list $x $y]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+            if {$previous ne {}} {
+                lassign $previous x y
+                set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                set bottom [$via getBottomLayer]
+                if {[$bottom getRoutingLevel] < 5 && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    lappend found "via from [$bottom getName]"
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
 
 # keep-out
 set intruders {}
@@ -87,12 +128,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlaps $shape $keepout]} {
-                set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
-                if {[$layer getRoutingLevel] < 5} { lappend low_wiring "[$net getName] on [$layer getName]" }
-            }
-        }
+        foreach layer [wire_below_m5_in_keepout $wire] { lappend low_wiring "[$net getName] on $layer" }
     }
 }
 set blocked {}

@@ -70,3 +70,14 @@ foreach inst [$block getInsts] {
     $inst swapMaster $twin
     if {[incr swapped] > 0.4 * [llength $cells]} break
 }
+
+# a signal wire on M2 across the keep-out
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} break
+}
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED
+$encoder addPoint [expr {[$die xMax] - 30000}] [expr {[$die yMin] + 10080}]
+$encoder addPoint [expr {[$die xMax] - 2000}] [expr {[$die yMin] + 10080}]
+$encoder end
