@@ -95,8 +95,11 @@ $(BUILD)/sfb.gds: $(BUILD)/route_detail.def scripts/stream_gds.py
 VIEW_CORNERS := slow typical fast
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/sfb_$(corner).lib)
 
-# the whole sign-off, on the routed block and its GDS
-signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v
+# the whole sign-off, with the own checks on the routed block first
+ROUTED := $(BUILD)/route_detail
+signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v $(ROUTED).def
+	$(MAKE) check-floorplan CHECKED_DEF=$(ROUTED).def
+	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def
 	signoff run signoff/sfb.toml
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb

@@ -5,6 +5,8 @@ Tweed-SFB is the polyphase synthesis filter bank of the downstream path of a DOC
 
 The ports, registers and every outcome seen at them are specified in the interface specification (doc/interface.rst). This page covers the arithmetic, the internal schedule, the floorplan, clocking and the budgets behind them.
 
+The RTL is frozen at commit 6656735, with T = 7. From then on an RTL change needs a reason from a report, a review or a failing test. At the frozen RTL, 50% starting utilization gives a die of 199.098 x 143.640 um (core 194.778 x 139.320 um).
+
 Main figures
 ------------
 
