@@ -177,7 +177,7 @@ Clock gates (ICG cells behind a wrapper) gate each MAC lane's registers, each wi
 Scan
 ----
 
-Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement, with scan_en buffered from the south edge. Only the reset synchronizers' flops stay off the chains, because a chain through them would release reset during shift. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
+Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement, with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540, and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
 
 Floorplan
 ---------
