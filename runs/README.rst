@@ -50,5 +50,27 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - not run
      - 30,642 synth, 32,609 placed
      - 12,338 synth; core 194.8 x 139.3 um
+   * - `04 <04_first_full_pass.rst>`_
+     - 1f86c76
+     - 7
+     - whole sign-off
+     - +48.0
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 37,967 placed
+     - 13,749 placed; die 199.1 x 143.6 um
+   * - `05 <05_signoff_pass.rst>`_
+     - 124638e
+     - 7
+     - SIGNOFF PASS
+     - +48.0
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 37,967 placed
+     - 13,749 placed; die 199.1 x 143.6 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01 and 02 use 8 threads, run 03 uses 4 (the CI setting of that test), so their placements differ slightly.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02, 04 and 05 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. The hold column is the worst hold slack at FF.
