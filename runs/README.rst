@@ -72,5 +72,16 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,642 synth, 37,967 placed
      - 13,749 placed; die 199.1 x 143.6 um
+   * - `06 <06_clean_signoff.rst>`_
+     - 124638e, clean checkout
+     - 7
+     - SIGNOFF PASS
+     - +48.0
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 37,967 placed
+     - 13,749 placed; die 199.1 x 143.6 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02, 04 and 05 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. The hold column is the worst hold slack at FF.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02, 04, 05 and 06 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. The hold column is the worst hold slack at FF.
