@@ -4,8 +4,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; this ceiling is twice that.
-cells = 100000
+# Planned size, corrected after the first synthesis: about 38,000 placed cells at
+# seven taps, the largest allowed. This ceiling is twice that.
+cells = 76000
 
 [limits]
 ir_drop_pct = 3.0
@@ -85,3 +86,10 @@ max = 60
 [[goal]]
 figure = "bench_underruns"
 max = 0
+
+# Outline, set at RTL freeze: 50% starting utilization of the frozen RTL's cells and
+# SRAMs, with the keep-out and the die margins, is about 28,600 um2 (200.1 x 142.9 um at
+# 1.4:1). The bound allows two rows of rounding to the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 28700
