@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core size
-# Taps depend on the core, so the size is solved twice.
+# die size
+# The 1.4:1 outline is the die's, which the top places and reads from the LEF, so the
+# margins are solved for inside it: (1.4 h - 2 m)(h - 2 m) = core area. The die height
+# is rounded up to whole rows and its width to whole sites, so the start stays at or just
+# under 50%. Taps depend on the core, so the size is solved twice.
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
 set site_width [um [[$tap getSite] getWidth]]
@@ -50,17 +53,22 @@ set tap_area_total 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
     set free_area [expr {($cell_area + $tap_area_total + $macro_area) / $core_utilization}]
     set core_area [expr {$free_area + $keepout_size * $keepout_size}]
-    set core_width [expr {sqrt($core_area * $core_aspect)}]
-    set core_height [expr {$core_area / $core_width}]
+    set b [expr {2 * $core_margin * (1 + $core_aspect)}]
+    set c [expr {4 * $core_margin * $core_margin - $core_area}]
+    set die_height [expr {($b + sqrt($b * $b - 4 * $core_aspect * $c)) / (2 * $core_aspect)}]
+    set core_width [expr {$core_aspect * $die_height - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
     set rows [expr {$core_height / $row_height}]
     set tap_area_total [expr {$rows * ($core_width / $tap_distance + 2) * $tap_area}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {ceil(($core_aspect * $die_height - 2 * $core_margin) / $site_width - 1e-9) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 (scan), taps %.1f um2, SRAMs %.1f um2" $cell_area $tap_area_total $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2, %.4f:1), start %.2f%%" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+    [expr {100 * ($cell_area + $tap_area_total + $macro_area) / ($core_width * $core_height - $keepout_size * $keepout_size)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

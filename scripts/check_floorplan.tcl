@@ -62,8 +62,12 @@ set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keepout_size * $keepou
 set utilization [expr {($cell_area + $macro_area) / $free_core}]
 verdict utilization [expr {$core_utilization == 0.50 && $utilization >= 0.49 && $utilization <= 0.60}] \
     [format "%.1f%% of the core less the keep-out (start %.0f%%, at most 60%% once placed)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict outline [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect && $core_aspect == 1.4}] [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+# The die is 1.4:1 within the rounding of its height to a row and its width to a site.
+set site [[lindex [$block getRows] 0] getSite]
+set rounding [expr {([um [$site getWidth]] + $core_aspect * [um [$site getHeight]]) / $die_height}]
+set aspect [expr {$die_width / $die_height}]
+verdict outline [expr {$core_aspect == 1.4 && abs($aspect - $core_aspect) <= $rounding}] \
+    [format "die %.3f x %.3f um, %.4f:1 (1.4 within %.4f)" $die_width $die_height $aspect $rounding]
 
 # Routed wires are walked point by point, and each segment or via below M5 is tested
 # against the keep-out.
