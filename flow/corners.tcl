@@ -1,6 +1,7 @@
 # Both corners and both modes for the stages from the clock tree on
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] hold_classes.tcl]
 
 set mode_sdc [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
 

@@ -40,10 +40,61 @@ puts [format "cts: %d delay buffers on reg_clk, mean arrival %.1f ps against cor
 read_modes
 estimate_parasitics -placement
 
+# SRAM clocks ahead of the flops
+# The SRAMs ask 50 ps of hold on every input, more than a flop's clock-to-output, and
+# the tree built them to the flops' arrival, so most of their inputs needed a hold
+# buffer. Each SRAM's clock pin is moved up the tree to a core_clk buffer near it, the
+# nearest one with which the pin arrives about sram_clock_lead ahead of the mean at
+# FF. The SRAM input paths keep over 300 ps of setup slack at SS, and the read paths
+# gain the lead.
+set block [ord::get_db_block]
+set mean [mean_clock_arrival core_clk fast]
+set target [expr {$mean - $sram_clock_lead}]
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_*core_clk [[$driver getInst] getName]]} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_min_rise]
+    if {$arrival <= $target && $arrival >= $target - $sram_clock_window} {
+        lappend tree_nets [list $net {*}[[$driver getInst] getLocation]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set clock_pin [$inst findITerm clk]
+    lassign [$clock_pin getAvgXY] found x y
+    set candidates [lsort -integer -index 1 [lmap candidate $tree_nets {
+        lassign $candidate net nx ny
+        list $net [expr {abs($nx - $x) + abs($ny - $y)}]
+    }]]
+    # the nearest that meets the lead, or else the earliest of those tried
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net distance
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+        if {$best eq "" || $arrival < [lindex $best 2]} { set best [list $net $distance $arrival] }
+        if {$arrival <= $target + $sram_clock_tolerance} break
+    }
+    if {$best eq ""} { error "no core_clk buffer arrives $sram_clock_lead ps ahead of the mean" }
+    lassign $best net distance arrival
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts [format "cts: %s clocked from %s, %.1f um away, at %.1f ps at FF against the mean %.1f ps" \
+        [$inst getName] [$net getName] [expr {$distance / double([$block getDefUnits])}] $arrival $mean]
+}
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # repair
 repair_design_with_enable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+report_hold_classes $reports_dir/cts_hold_before.txt "cts: FF hold before repair" $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 
@@ -64,5 +115,12 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $reports_dir/cts_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports_dir/cts_hold_ends.txt
+report_hold_classes $reports_dir/cts_hold_after.txt "cts: FF hold after repair" $hold_margin 1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        puts [format "cts: %s clock at FF %.1f ps, core_clk mean %.1f ps" [$inst getName] \
+            [get_property [get_pins [$inst getName]/clk] arrival_min_rise] [mean_clock_arrival core_clk fast]]
+    }
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports_dir/cts_paths.txt
 save_stage cts

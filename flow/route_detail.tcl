@@ -14,8 +14,10 @@ detailed_route -output_drc $reports_dir/route_detail_drc.rpt \
 # margin at global route, so hold is repaired once more and the touched nets rerouted.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_worst_slack -min
+report_hold_classes $reports_dir/route_detail_hold_before.txt "route_detail: FF hold before repair" $final_hold_margin
+report_hold_loss $reports_dir/route_global_hold_slacks.txt "route_detail: since global route"
 global_route -start_incremental
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports_dir/route_detail_drc.rpt \
@@ -45,4 +47,5 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $reports_dir/route_detail_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports_dir/route_detail_hold_ends.txt
+report_hold_classes $reports_dir/route_detail_hold_after.txt "route_detail: FF hold after repair" $final_hold_margin 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports_dir/route_detail_paths.txt

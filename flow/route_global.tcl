@@ -18,7 +18,8 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design_with_enable $route_design_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+report_hold_classes $reports_dir/route_global_hold_before.txt "route_global: FF hold before repair" $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/route_global_congestion.rpt
@@ -39,5 +40,7 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $reports_dir/route_global_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports_dir/route_global_hold_ends.txt
+report_hold_classes $reports_dir/route_global_hold_after.txt "route_global: FF hold after repair" $route_hold_margin 1
+write_hold_slacks $reports_dir/route_global_hold_slacks.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports_dir/route_global_paths.txt
 save_stage route_global

@@ -84,7 +84,10 @@ set cts_max_skew 25
 set clock_delay_master BUFx4_ASAP7_75t_L
 set clock_follow_tolerance 10
 set setup_margin 15
-set hold_margin 8
+set hold_margin 0
+set sram_clock_lead 35
+set sram_clock_window 30
+set sram_clock_tolerance 5
 
 # routing
 set signal_layers M2-M7
@@ -94,7 +97,11 @@ set bottom_routing_layer M2
 set routing_adjustment 0.25
 set route_design_margin 10
 set route_setup_margin 10
-set route_hold_margin 8
-set final_hold_margin 3
+# Hold is repaired to the specified uncertainty alone, with margins only where measured.
+# Global route: hold slack lost by the extracted route, 99th percentile over the
+# endpoints within 30 ps, 3.4 to 4.6 ps in three runs. Detailed route: sign-off's
+# extraction read the worst hold 1.4 ps lower than the flow's in the first full pass.
+set route_hold_margin 4.5
+set final_hold_margin 2
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
