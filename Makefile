@@ -12,13 +12,14 @@ OPENROAD ?= openroad
 include tools/flow.mk
 include tools/simulation.mk
 
-.PHONY: synth floorplan place cts route gds views signoff flow picture ci-flow check-floorplan check-floorplan-bad operand-distance clean FORCE
+.PHONY: synth floorplan place cts route eco gds views signoff flow picture ci-flow check-floorplan check-floorplan-bad operand-distance clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place_detail.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route_detail.odb
+eco: $(BUILD)/eco.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
@@ -30,10 +31,12 @@ scan_swap_INPUTS := $(BUILD)/pdn.odb flow/scan_swap.tcl flow/netlist.tcl $(FLOW_
 place_global_INPUTS := $(BUILD)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON)
 scan_stitch_INPUTS := $(BUILD)/place_global.odb flow/scan_stitch.tcl flow/netlist.tcl $(FLOW_COMMON)
 place_detail_INPUTS := $(BUILD)/scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
-cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
-route_global_INPUTS := $(BUILD)/cts.odb flow/route_global.tcl flow/corners.tcl $(FLOW_COMMON)
-route_detail_INPUTS := $(BUILD)/route_global.odb flow/route_detail.tcl flow/corners.tcl $(FLOW_COMMON)
-STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail
+CORNER_COMMON := flow/corners.tcl flow/hold_classes.tcl $(FLOW_COMMON)
+cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNER_COMMON)
+route_global_INPUTS := $(BUILD)/cts.odb flow/route_global.tcl $(CORNER_COMMON)
+route_detail_INPUTS := $(BUILD)/route_global.odb flow/route_detail.tcl $(CORNER_COMMON)
+eco_INPUTS := $(BUILD)/route_detail.odb flow/eco.tcl $(CORNER_COMMON)
+STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of
 # that content and of the tool versions, and is rewritten only when the hash differs.
@@ -70,7 +73,10 @@ check-floorplan-bad: $(CHECKED_DEF)
 	grep -q 'FAIL keepout: .* [1-9][0-9]* wires below M5' $(BUILD)/logs/check_floorplan_bad.log
 	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
 	  grep -q "FAIL $$rule" $(BUILD)/logs/check_floorplan_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; done
-	@echo "check_floorplan failed on the damaged layout, as expected"
+	! DEF=$(CHECKED_DEF) DAMAGE=tests/cases/floorplan_bad/die_1386.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_1386.log 2>&1
+	grep -q 'FAIL outline: die 199.098 x 143.640 um' $(BUILD)/logs/check_floorplan_1386.log
+	@echo "check_floorplan failed on the damaged layout and on a 1.386:1 die, as expected"
 
 # bank to data operand register distances of the read ports
 operand-distance: $(BUILD)/place_detail.def
@@ -78,6 +84,7 @@ operand-distance: $(BUILD)/place_detail.def
 
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
 $(BUILD)/route_detail.def $(BUILD)/route_detail.v: $(BUILD)/route_detail.odb
+$(BUILD)/eco.def $(BUILD)/eco.v: $(BUILD)/eco.odb
 
 # GDS of the routed block with the kit's cell layouts; the SRAMs have none in the kit and
 # stay black boxes
@@ -85,19 +92,35 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 LEF_FILES := $(shell printf 'source flow/settings.tcl\nputs "$$tech_lef $$cell_lefs $$macro_lef"\n' | tclsh)
 CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 gds: $(BUILD)/sfb.gds
-$(BUILD)/sfb.gds: $(BUILD)/route_detail.def scripts/stream_gds.py
-	DEF=$(BUILD)/route_detail.def GDS=$@.new LYT=$(KIT_DIR)/KLayout/asap7.lyt LEFS="$(LEF_FILES)" \
+$(BUILD)/sfb.gds: $(BUILD)/eco.def scripts/stream_gds.py
+	DEF=$(BUILD)/eco.def GDS=$@.new LYT=$(KIT_DIR)/KLayout/asap7.lyt LEFS="$(LEF_FILES)" \
 	  CELL_GDS="$(CELL_GDS)" BLACK_BOXES=fakeram7_64x256 \
 	  klayout -zz -r scripts/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
 	mv $@.new $@
 
-# hand-off views: abstract, Liberty and SPEF at each corner, netlist and constraints
+# hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/sfb_$(corner).lib)
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/sfb.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sfb_$(corner).lib)
+
+$(VIEWS)/sfb.gds: $(BUILD)/sfb.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The typical session also writes the abstract, the netlist and both modes' constraints.
+$(VIEWS)/sfb.lef $(VIEWS)/sfb.v $(VIEWS)/sfb_func.sdc $(VIEWS)/sfb_shift.sdc: $(VIEWS)/sfb_typical.lib
+$(VIEWS)/sfb_%.spef: $(VIEWS)/sfb_%.lib
+
+# The abstract and the Liberty views are committed under views/.
+.PHONY: release-views
+RELEASED_VIEWS := $(VIEWS)/sfb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sfb_$(corner).lib)
+release-views: $(RELEASED_VIEWS)
+	@mkdir -p views
+	cp $(RELEASED_VIEWS) views/
 
 # the whole sign-off, with the own checks on the routed block first
-ROUTED := $(BUILD)/route_detail
-signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v $(ROUTED).def
+ROUTED := $(BUILD)/eco
+signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v $(ROUTED).def views
 	$(MAKE) check-floorplan CHECKED_DEF=$(ROUTED).def
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def
 	signoff run signoff/sfb.toml

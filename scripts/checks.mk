@@ -15,7 +15,7 @@ READ_PORT_DEF ?= $(BUILD)/place_detail.def
 COVERAGE_DIR ?= build/coverage
 
 .PHONY: own-checks own-checks-bad scan-chains scan-chains-bad vt-share vt-share-bad \
-        read-ports read-ports-bad coverage
+        read-ports read-ports-bad check-integration check-integration-bad coverage
 
 own-checks: scan-chains scan-shift reset-x latency vt-share read-ports
 own-checks-bad: scan-chains-bad scan-shift-bad reset-x-bad latency-bad vt-share-bad read-ports-bad
@@ -67,6 +67,25 @@ read-ports-bad:
 	  scripts/read_ports.tcl > $(CHECKS)/read_ports_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,read_ports,$(CHECKS)/read_ports_bad.log)
 	grep -q '^bank 2 lane 1 .* MISS' $(CHECKS)/read_ports_bad.log
+
+# integration of the hand-off views in a top of two instances, against the final routed block
+INTEGRATION_DIR = $(BUILD)/integration
+INTEGRATION_RUN = VIEWS=$(BUILD)/views DEF=$(BUILD)/eco.def THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit scripts/check_integration.tcl
+
+check-integration:
+	@mkdir -p $(INTEGRATION_DIR)
+	WORK=$(INTEGRATION_DIR)/views $(INTEGRATION_RUN) > $(INTEGRATION_DIR)/check.log 2>&1; \
+	  status=$$?; sed -n '/^\(PASS\|FAIL\) /,$$p' $(INTEGRATION_DIR)/check.log; $(call expect_pass,check_integration,$(INTEGRATION_DIR)/check.log)
+
+# The check must fail on damaged views, each fault on its own rule, and name the shifted arc.
+check-integration-bad:
+	@mkdir -p $(INTEGRATION_DIR)
+	WORK=$(INTEGRATION_DIR)/damaged DAMAGE=tests/cases/integration_bad/damage.tcl $(INTEGRATION_RUN) \
+	  > $(INTEGRATION_DIR)/check_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,check_integration,$(INTEGRATION_DIR)/check_bad.log)
+	@for rule in $$(cat tests/cases/integration_bad/expected.txt); do \
+	  grep -q "^FAIL $$rule:" $(INTEGRATION_DIR)/check_bad.log || { echo "check_integration missed $$rule"; exit 1; }; done
+	grep -q '^miss at slow: u_sfb0/tf_valid setup core_clk' $(INTEGRATION_DIR)/check_bad.log
 
 # The sign-off command's own coverage check, run on its own.
 coverage:

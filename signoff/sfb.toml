@@ -4,8 +4,17 @@ design = "design.json"
 
 [files]
 synth = "build/sfb/synth.v"
-def = "build/sfb/route_detail.def"
+def = "build/sfb/eco.def"
 gds = "build/sfb/sfb.gds"
+
+# released abstract and timing views, committed under views/ by make release-views
+[[rebuilt]]
+committed = "views/sfb.lef"
+built = "build/sfb/views/sfb.lef"
+
+[[rebuilt]]
+committed = "views/sfb_*.lib"
+built = "build/sfb/views/sfb_*.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
