@@ -27,12 +27,13 @@ $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	  || { tail -30 $(BUILD)/logs/floorplan.log; exit 1; }
 
 $(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_stitch.odb $(BUILD)/place_detail.odb \
-  $(BUILD)/cts.odb $(BUILD)/route_global.odb $(BUILD)/route_detail.odb: $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
+  $(BUILD)/cts.odb $(BUILD)/route_global.odb $(BUILD)/route_detail.odb $(BUILD)/eco.odb: $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/logs/$*.log || true
 
-# hand-off views, each corner in a session of its own
-$(BUILD)/views/sfb_%.lib: $(BUILD)/route_detail.odb flow/views.tcl
+# hand-off views of the final routed block, each corner in a session of its own
+$(BUILD)/views/sfb_%.lib: $(BUILD)/eco.odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(BUILD)/logs
 	$(LAYOUT_ENV) CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
 
 # The router check must fail on a routed layout with a moved cell.
