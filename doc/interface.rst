@@ -80,7 +80,7 @@ dac_data changes only at core_clk edges and is never stalled. It is zero in idle
 Register port
 -------------
 
-An access is transferred in the reg_clk cycle in which reg_req and reg_ack are both high. The requester raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four until that cycle. reg_ack is high for exactly one cycle for each access. reg_rdata carries the read data in that cycle and is zero in every other cycle and for writes. A new access may be requested in the cycle after the transfer. A local access is transferred in the second cycle of reg_req, and a local write takes effect at the edge that ends the first cycle of reg_req. A core access is transferred at most 16 reg_clk cycles after reg_req rises, including the time for the previous core access's handshake to return to idle. A refused access is acknowledged with no effect, returns zero and sets STATUS.REFUSED.
+An access is transferred in the reg_clk cycle in which reg_req and reg_ack are both high. The requester raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four until that cycle. reg_ack is high for exactly one cycle for each access. reg_rdata carries the read data in that cycle and is zero in every other cycle and for writes. A new access may be requested in the cycle after the transfer. A local access is transferred in the second cycle of reg_req. A local write takes effect, and a local read samples its register, at the edge that ends the first cycle of reg_req. A core access is transferred at most 16 reg_clk cycles after reg_req rises, including the time for the previous core access's handshake to return to idle. A refused access is acknowledged with no effect, returns zero and sets STATUS.REFUSED.
 
 Registers
 ---------

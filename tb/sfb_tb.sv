@@ -38,10 +38,17 @@ module sfb_tb;
   localparam int ERROR_LIMIT = 20;
   localparam real WATCHDOG_NS = 4.0e5;
   localparam int WAIT_LIMIT = 20000;
+  // The register edges tried for an aimed stop must reach past AIM_LEAD
+  // cycles and the spread. Edges closer than EDGE_GUARD count as
+  // simultaneous, two steps of the 1 ps time precision.
   localparam longint AIM_LEAD = 40;
-  localparam int AIM_EDGES = 8;
-  localparam real EDGE_GUARD = 0.01;
+  localparam int AIM_EDGES = 10;
+  localparam real EDGE_GUARD = 0.002;
   localparam int POLL_LIMIT = 64;
+  localparam int CHANGES = 64;
+  localparam real NEVER = 1.0e12;
+  localparam int PIN_STATE = 0;
+  localparam int IDLE_STATE = 1;
 
   localparam logic [11:0] STATUS = 12'h002;
   localparam logic [11:0] CONFIG = 12'h003;
@@ -207,6 +214,8 @@ module sfb_tb;
 
     if (checking && ($isunknown(tf_ready) || $isunknown(dac_data)))
       fail("tf_ready or dac_data unknown");
+    if (tf_ready === 1'b1)
+      settle(IDLE_STATE, 1'b0, $realtime - core_step, $realtime);
 
     case (player)
       PLAYER_START: begin
@@ -381,6 +390,141 @@ module sfb_tb;
     -> reg_tick;
   end
 
+  // Known states behind STATUS
+  //
+  // The core_rst_n pin and the core's idle state are kept as lists of
+  // changes, each known to happen between its earliest and latest time. A
+  // local read is taken at the edge that ends its first cycle, as a local
+  // write is, and STATUS there shows what its synchronizers took in at the
+  // register edge two cycles before. A change is thus read first at the edge
+  // more than two and at most three register cycles after it.
+  realtime change_earliest [2][CHANGES];
+  realtime change_latest [2][CHANGES];
+  bit change_value [2][CHANGES];
+  int change_count [2] = '{0, 0};
+  int status_checks [2] = '{0, 0};
+  bit [1:0] status_known;
+  realtime status_sample;
+  bit enable_set = 1'b0;
+  realtime start_effect = -1.0;
+  int start_probes = 0;
+
+  task automatic add_change(input int kind, input realtime earliest, input realtime latest, input bit value);
+    int slot;
+    slot = change_count[kind] % CHANGES;
+    change_earliest[kind][slot] = earliest;
+    change_latest[kind][slot] = latest;
+    change_value[kind][slot] = value;
+    change_count[kind]++;
+  endtask
+
+  // 0 or 1, or -1 where the state is not known
+  function automatic int state_at(input int kind, input realtime at);
+    int slot;
+    for (int index = change_count[kind] - 1; index >= 0 && index >= change_count[kind] - CHANGES; index--) begin
+      slot = index % CHANGES;
+      if (change_earliest[kind][slot] <= at)
+        return (at >= change_latest[kind][slot]) ? int'(change_value[kind][slot]) : -1;
+    end
+    return -1;
+  endfunction
+
+  // The latest change, if it began by `after`, is seen to be over at `at`.
+  task automatic settle(input int kind, input bit value, input realtime after, input realtime at);
+    int slot;
+    if (change_count[kind] == 0)
+      return;
+    slot = (change_count[kind] - 1) % CHANGES;
+    if (change_value[kind][slot] == value && change_earliest[kind][slot] <= after && change_latest[kind][slot] > at)
+      change_latest[kind][slot] = at;
+  endtask
+
+  function automatic realtime edge_after(input realtime at);
+    longint number;
+    if (at >= core_edge_time)
+      return core_edge_time + core_step * ($floor((at - core_edge_time) / core_step) + 1.0);
+    number = cycle;
+    while (time_of(number - 1) > at)
+      number--;
+    return time_of(number);
+  endfunction
+
+  // An enable from idle takes the core out of idle where it sees ENABLE,
+  // at the first core edge more than two cycles after the write's edge.
+  // Other starts and every stop end at a time that is not known here.
+  task automatic note_enable(input bit value, input realtime effect);
+    realtime seen_first;
+    realtime seen_last;
+    if (value && !enable_set && core_rst_n) begin
+      if (state_at(IDLE_STATE, effect) == 1 && state_at(PIN_STATE, effect - 4.0 * core_step) == 1) begin
+        seen_first = edge_after(effect + 2.0 * core_step - EDGE_GUARD);
+        seen_last = edge_after(effect + 2.0 * core_step + EDGE_GUARD);
+        add_change(IDLE_STATE, seen_first - EDGE_GUARD, seen_last + EDGE_GUARD, 1'b0);
+        start_effect = effect;
+      end else begin
+        add_change(IDLE_STATE, effect, NEVER, 1'b0);
+      end
+    end else if (!value && enable_set) begin
+      add_change(IDLE_STATE, effect, NEVER, 1'b1);
+    end
+    enable_set = value;
+  endtask
+
+  task automatic check_status(input logic [31:0] rdata, input realtime sample);
+    int pin;
+    int idle;
+    pin = state_at(PIN_STATE, sample - 2.0 * reg_period);
+    idle = state_at(IDLE_STATE, sample - 2.0 * reg_period);
+    status_sample = sample;
+    status_known = {idle >= 0, pin >= 0};
+    if (pin >= 0) begin
+      status_checks[PIN_STATE]++;
+      if (rdata[2] !== (pin == 0))
+        fail($sformatf("STATUS.CORE_RESET read %b, core_rst_n was %0d two register cycles before", rdata[2], pin));
+    end
+    if (idle >= 0) begin
+      status_checks[IDLE_STATE]++;
+      if (rdata[1] !== (idle == 1))
+        fail($sformatf("STATUS.CORE_IDLE read %b, the core's idle state was %0d two register cycles before",
+                       rdata[1], idle));
+    end
+
+    // a stop has ended
+    if (rdata[1])
+      settle(IDLE_STATE, 1'b1, sample - 3.0 * reg_period, sample);
+  endtask
+
+  // Reads STATUS after an enable from idle, alternately at the first register
+  // edge that must no longer show CORE_IDLE and at the last that must still.
+  task automatic probe_start();
+    logic [31:0] rdata;
+    longint first;
+    longint done;
+    int lag;
+    lag = 3 - start_probes % 2;
+    start_probes++;
+    if (lag == 3)
+      @(negedge reg_clk);
+    access(1'b0, STATUS, 32'h0, 1'b0, 1'b1, rdata, first, done);
+    if (status_sample - start_effect < real'(lag) * reg_period - EDGE_GUARD
+        || status_sample - start_effect > real'(lag) * reg_period + EDGE_GUARD)
+      fail($sformatf("STATUS read %0.1f ns after the enable, not at its register edge %0d",
+                     status_sample - start_effect, lag));
+    else if (!status_known[1])
+      fail("core state not known at the STATUS read after an enable");
+    start_effect = -1.0;
+  endtask
+
+  // The core leaves reset at the end of cycle M+2 and sees ENABLE two cycles
+  // later, M being the first core edge to sample the pin high.
+  task automatic release_core_reset();
+    clear_of_core_edge();
+    core_rst_n = 1'b1;
+    add_change(PIN_STATE, $realtime - EDGE_GUARD, $realtime + EDGE_GUARD, 1'b1);
+    if (enable_set)
+      add_change(IDLE_STATE, time_of(cycle + 5) - EDGE_GUARD, time_of(cycle + 5) + EDGE_GUARD, 1'b0);
+  endtask
+
   // Register accesses
   int request_number = 0;
 
@@ -432,6 +576,10 @@ module sfb_tb;
     drop_request_later();
     rdata = rdata_taken;
     done = cycle;
+    if (waited == LOCAL_CYCLES && address == 12'h000 && write)
+      note_enable(data[0], reg_edge_time - reg_period);
+    if (waited == LOCAL_CYCLES && address == STATUS && !write)
+      check_status(rdata, reg_edge_time - reg_period);
     if (local_check && !immediate && waited != LOCAL_CYCLES)
       fail($sformatf("local access to %03h took %0d cycles", address, waited));
     if (waited > CORE_CYCLES + (immediate ? RESET_EXIT_CYCLES : 0))
@@ -444,6 +592,8 @@ module sfb_tb;
     longint first;
     longint done;
     access(1'b1, address, data, immediate, local_check, rdata, first, done);
+    if (start_effect >= 0.0)
+      probe_start();
   endtask
 
   task automatic read_register(input logic [11:0] address, input logic [31:0] expect_value,
@@ -586,10 +736,9 @@ module sfb_tb;
     return core_edge_time + real'(at - cycle) * core_step;
   endfunction
 
-  // The core must not be seen idle before the session's last sample has
-  // left, given the synchronizer's lag of at least two register cycles, and
-  // must be seen idle within 16 cycles of the hop's end and three register
-  // cycles more (one more for the read).
+  // The core must not be idle before the session's last sample has left and
+  // must be idle within 16 cycles of the hop's end. A read shows the state
+  // at the register edge two cycles before its first edge.
   task automatic poll_idle();
     logic [31:0] rdata;
     longint first;
@@ -599,11 +748,11 @@ module sfb_tb;
     last_sample = last_cycle + longint'(rows);
     do begin
       access(1'b0, STATUS, 32'h0, 1'b0, 1'b0, rdata, first, done);
-      if (rdata[1] && reg_edge_time < time_of(last_sample) + 2.0 * reg_period - core_step)
+      if (rdata[1] && reg_edge_time - 3.0 * reg_period < time_of(last_sample) - core_step)
         fail($sformatf("STATUS.CORE_IDLE set %0.1f ns after the last sample, cycle L+%0d",
                        reg_edge_time - time_of(last_sample), last_sample - last_cycle));
-      if (!rdata[1] && reg_edge_time > time_of(last_sample + 5) + 4.0 * reg_period)
-        fail("STATUS.CORE_IDLE not set 16 cycles after the last hop and four register cycles more");
+      if (!rdata[1] && reg_edge_time - 3.0 * reg_period > time_of(last_sample + 5))
+        fail("STATUS.CORE_IDLE not set 16 cycles after the last hop and three register cycles more");
       if (++polls > POLL_LIMIT) begin
         fail("STATUS.CORE_IDLE never set");
         $finish;
@@ -613,23 +762,24 @@ module sfb_tb;
     release_request();
   endtask
 
-  // ENABLE cleared so that the core sees it low first within a known span
-  // of cycles. The write is transferred on the second register edge after
-  // reg_req rises, and the interface leaves open whether ENABLE changes at
-  // that edge or at the one before, where the request is first sampled. The
-  // core sees it two to three cycles later, so the span runs from two cycles
-  // after the first core edge past the earlier register edge to three cycles
-  // after the first past the later one. The edge is chosen so that the span
-  // starts within spread of L + target. Where tf_ready is high up to the
-  // stop, its fall gives the cycle exactly, and a stop seen from L + boundary
-  // on ends one hop later, in the session variant given.
+  // ENABLE cleared so that the core sees it low in a known cycle. The write
+  // takes effect at the register edge that ends its first cycle, and the
+  // core sees it two to three cycles later, at the first core edge more than
+  // two cycles after that register edge. tf_ready is low from that cycle on.
+  // The edge is chosen so that the cycle lies within spread of L + target.
+  // Where tf_ready is high up to the stop, it must fall in exactly that
+  // cycle, and a stop seen from L + boundary on ends one hop later, in the
+  // session variant given. The cases leave tf_ready open over the wider span
+  // that a write taking effect at either of its register edges would allow,
+  // and tf_ready is watched to the end of it.
   task automatic stop_aimed(input logic [127:0] word);
     longint target;
     longint spread;
     int best = -1;
-    longint best_early = 0;
-    longint best_late = 0;
+    longint best_seen = 0;
+    longint best_span_end = 0;
     longint best_after = 0;
+    realtime best_effect = 0.0;
     longint after [2];
     realtime edge_time;
     real edges;
@@ -656,11 +806,12 @@ module sfb_tb;
       if (!clear || after[0] + 2 < target - spread || after[0] + 2 > target + spread)
         continue;
       if (best < 0 || (after[0] + 2 > target ? after[0] + 2 - target : target - after[0] - 2)
-                      < (best_early > target ? best_early - target : target - best_early)) begin
+                      < (best_seen > target ? best_seen - target : target - best_seen)) begin
         best = edge_number;
-        best_early = after[0] + 2;
-        best_late = after[1] + 3;
+        best_seen = after[0] + 2;
+        best_span_end = after[1] + 3;
         best_after = after[1] + last_cycle;
+        best_effect = $realtime + reg_period * (real'(edge_number) + 0.5);
       end
     end
     if (best < 0) begin
@@ -669,11 +820,11 @@ module sfb_tb;
     end
     if (word[84]) begin
       fall_cycle = -1;
-      watch_from = best_early + last_cycle - 1;
-      watch_until = best_late + last_cycle;
+      watch_from = best_seen + last_cycle - 1;
+      watch_until = best_span_end + last_cycle;
       watch_boundary = word[82] ? longint'(word[63:32]) + last_cycle : -1;
       watch_variant = int'(word[79:72]);
-      if (watch_boundary >= 0 && best_early + last_cycle >= watch_boundary)
+      if (watch_boundary >= 0 && best_seen + last_cycle >= watch_boundary)
         switch_session(watch_variant);
     end
     repeat (best) @(negedge reg_clk);
@@ -691,15 +842,16 @@ module sfb_tb;
       while (cycle <= watch_until)
         @(core_tick);
       if (fall_cycle < 0)
-        fail($sformatf("tf_ready did not fall in cycles L+%0d to L+%0d of the stop", best_early, best_late));
-      else if (fall_cycle - last_cycle < best_early)
-        fail($sformatf("tf_ready fell in cycle L+%0d, before the stop's first cycle L+%0d",
-                       fall_cycle - last_cycle, best_early));
-      $display("stop aimed at L+%0d, seen in L+%0d (L+%0d to L+%0d)", target, fall_cycle - last_cycle,
-               best_early, best_late);
+        fail($sformatf("tf_ready did not fall in cycles L+%0d to L+%0d of the stop", best_seen - 1,
+                       best_span_end));
+      else if (fall_cycle - last_cycle != best_seen)
+        fail($sformatf("tf_ready fell in cycle L+%0d, %0.2f cycles after ENABLE was cleared, not in L+%0d",
+                       fall_cycle - last_cycle, (time_of(fall_cycle) - best_effect) / core_step, best_seen));
+      $display("stop aimed at L+%0d, seen in L+%0d, %0.2f cycles after ENABLE was cleared", target,
+               fall_cycle - last_cycle, (time_of(fall_cycle) - best_effect) / core_step);
       watch_from = -1;
     end else begin
-      $display("stop aimed at L+%0d, seen in L+%0d to L+%0d", target, best_early, best_late);
+      $display("stop aimed at L+%0d, due in L+%0d", target, best_seen);
     end
     if (word[81])
       poll_idle();
@@ -767,6 +919,10 @@ module sfb_tb;
     asserted = cycle;
     counter_clear_cycle = cycle + 3;
 
+    // sampled low at the next edge N, and the core is reset, so idle, at N+2
+    add_change(PIN_STATE, $realtime - EDGE_GUARD, $realtime + EDGE_GUARD, 1'b0);
+    add_change(IDLE_STATE, $realtime, time_of(cycle + 3) + EDGE_GUARD, 1'b1);
+
     // It is either served with the count from before the reset or refused
     // once CORE_RESET is seen.
     if (word[64]) begin
@@ -800,8 +956,7 @@ module sfb_tb;
     while (cycle < asserted + hold)
       @(core_tick);
     @(negedge reg_clk);
-    clear_of_core_edge();
-    core_rst_n = 1'b1;
+    release_core_reset();
   endtask
 
   task automatic reg_reset(input logic [127:0] word);
@@ -828,6 +983,9 @@ module sfb_tb;
 
     reg_rst_n = 1'b0;
     reg_reset_low = reg_cycle + 1;
+    if (enable_set)
+      add_change(IDLE_STATE, $realtime, NEVER, 1'b1);
+    enable_set = 1'b0;
 
     // The register side may still finish the write within two cycles of
     // seeing its reset; after that the requester gives up.
@@ -975,7 +1133,9 @@ module sfb_tb;
       end
     join_none
 
-    // both resets from time zero
+    // both resets from time zero, the register side released first
+    add_change(PIN_STATE, 0.0, 0.0, 1'b0);
+    add_change(IDLE_STATE, 0.0, 4.0 * core_period, 1'b1);
     repeat (3) @(reg_tick);
     reg_checking = 1'b1;
     wait (cycle >= 4);
@@ -983,8 +1143,16 @@ module sfb_tb;
     repeat (8) @(reg_tick);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    clear_of_core_edge();
-    core_rst_n = 1'b1;
+    repeat (4) @(reg_tick);
+    @(negedge reg_clk);
+    release_core_reset();
+
+    // CORE_RESET must still be read at the second register edge after the release.
+    @(negedge reg_clk);
+    access(1'b0, STATUS, 32'h0, 1'b1, 1'b0, rdata, first, done);
+    release_request();
+    if (!status_known[0])
+      fail("core_rst_n not known at the STATUS read after its release");
     repeat (8) @(reg_tick);
 
     access(1'b0, CONFIG, 32'h0, 1'b0, 1'b0, rdata, first, done);
@@ -1013,6 +1181,8 @@ module sfb_tb;
     checked = 0;
     for (int number = 0; number < session_count && number < MAX_SESSIONS; number++)
       checked += rows_checked[number];
+    $display("STATUS read against known states: %0d for CORE_RESET, %0d for CORE_IDLE, %0d after an enable",
+             status_checks[PIN_STATE], status_checks[IDLE_STATE], start_probes);
     if (errors == 0) begin
       $display("%0d enables, %0d cycles of model rows, %0d core cycles in all", session_count, checked, cycle);
       $display("BENCH PASS");
