@@ -5,6 +5,8 @@ THREADS ?= 8
 FUNC_SDC := constraints/sfb_func.sdc
 SHIFT_SDC := constraints/sfb_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
+SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
+export SIGNOFF_PARASITICS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
 OPENROAD ?= openroad
@@ -35,7 +37,7 @@ CORNER_COMMON := flow/corners.tcl flow/hold_classes.tcl $(FLOW_COMMON)
 cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNER_COMMON)
 route_global_INPUTS := $(BUILD)/cts.odb flow/route_global.tcl $(CORNER_COMMON)
 route_detail_INPUTS := $(BUILD)/route_global.odb flow/route_detail.tcl $(CORNER_COMMON)
-eco_INPUTS := $(BUILD)/route_detail.odb flow/eco.tcl $(CORNER_COMMON)
+eco_INPUTS := $(BUILD)/route_detail.odb $(SIGNOFF_PARASITICS)/SS.spef flow/eco.tcl $(CORNER_COMMON)
 STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of
@@ -85,6 +87,12 @@ operand-distance: $(BUILD)/place_detail.def
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
 $(BUILD)/route_detail.def $(BUILD)/route_detail.v: $(BUILD)/route_detail.odb
 $(BUILD)/eco.def $(BUILD)/eco.v: $(BUILD)/eco.odb
+
+# sign-off's own extraction of the routed block, on which the ECO stage judges it
+$(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics -D routed=route_detail \
+	  > $(BUILD)/logs/signoff_parasitics.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics.log; exit 1; }
 
 # GDS of the routed block with the kit's cell layouts; the SRAMs have none in the kit and
 # stay black boxes

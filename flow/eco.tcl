@@ -7,10 +7,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# What is left is judged in every scene on extracted wires: setup at SS and hold at FF in
-# both modes, and the slew, capacitance and fanout limits.
-proc eco_findings {} {
-    extract_parasitics -ext_model_file $::extraction_rules -for_timing
+# sign-off's parasitics
+# The routed block is judged on sign-off's own extraction of it, which read hold at FF
+# up to 4 ps lower than the flow's on a few paths. The constraints are read again with
+# it, so that the port budgets count from the mean arrival as sign-off finds it.
+# The kit has one set of extraction rules, so sign-off's files for the two corners are
+# the same wires and one of them serves every scene of both modes.
+set parasitics_file $::env(SIGNOFF_PARASITICS)/SS.spef
+if {![file exists $parasitics_file]} { error "sign-off's parasitics $parasitics_file are missing" }
+read_spef $parasitics_file
+read_modes
+
+# What is left is judged in every scene: setup at SS and hold at FF in both modes, and
+# the slew, capacitance and fanout limits.
+proc eco_findings {{extract 0}} {
+    if {$extract} {
+        extract_parasitics -ext_model_file $::extraction_rules -for_timing
+        read_modes
+    }
     set findings {}
     foreach scene {slow shift_slow} {
         set slack [worst_slack -max -scene $scene]
@@ -59,7 +73,7 @@ if {![llength $findings]} {
     check_placement -verbose
     check_routing $reports_dir/eco_check.rpt
 
-    set remaining [eco_findings]
+    set remaining [eco_findings 1]
     if {[llength $remaining]} { error "eco: left after repair: [join $remaining {; }]" }
 }
 

@@ -2,9 +2,14 @@
 include = "signoff/sfb.limits.toml"
 design = "design.json"
 
+# The ECO stage reads sign-off's own extraction of the routed block before it, made with
+# -D routed=route_detail; the sign-off itself reads the block after the ECO.
+[vars]
+routed = "eco"
+
 [files]
 synth = "build/sfb/synth.v"
-def = "build/sfb/eco.def"
+def = "build/sfb/$routed.def"
 gds = "build/sfb/sfb.gds"
 
 # released abstract and timing views, committed under views/ by make release-views
