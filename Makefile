@@ -25,7 +25,7 @@ eco: $(BUILD)/eco.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 synth_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl flow/settings.tcl
 floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 pdn_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -131,6 +131,7 @@ ROUTED := $(BUILD)/eco
 signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v $(ROUTED).def views
 	$(MAKE) check-floorplan CHECKED_DEF=$(ROUTED).def
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def
+	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb

@@ -94,7 +94,7 @@ estimate_parasitics -placement
 repair_design_with_enable
 repair_timing -setup -setup_margin $setup_margin
 report_hold_classes $reports_dir/cts_hold_before.txt "cts: FF hold before repair" $hold_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

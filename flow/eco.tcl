@@ -62,7 +62,7 @@ if {![llength $findings]} {
     global_route -start_incremental
     repair_design_with_enable
     repair_timing -setup
-    repair_timing -hold -hold_missed_only
+    repair_timing -hold {*}$hold_repair_options
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -17,7 +17,7 @@ report_worst_slack -min
 report_hold_classes $reports_dir/route_detail_hold_before.txt "route_detail: FF hold before repair" $final_hold_margin
 report_hold_loss $reports_dir/route_global_hold_slacks.txt "route_detail: since global route"
 global_route -start_incremental
-repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports_dir/route_detail_drc.rpt \

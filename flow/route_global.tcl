@@ -19,7 +19,7 @@ global_route -start_incremental
 repair_design_with_enable $route_design_margin
 repair_timing -setup -setup_margin $route_setup_margin
 report_hold_classes $reports_dir/route_global_hold_before.txt "route_global: FF hold before repair" $route_hold_margin
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/route_global_congestion.rpt

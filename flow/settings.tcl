@@ -99,7 +99,7 @@ set route_design_margin 10
 set route_setup_margin 10
 # Hold is repaired to the specified uncertainty alone, with margins only where measured.
 # Global route: hold slack lost by the extracted route, 99th percentile over the
-# endpoints within 30 ps, 3.4 to 4.6 ps in three runs. Detailed route: sign-off's
+# endpoints within 30 ps, 3.3 to 4.6 ps in four runs. Detailed route: sign-off's
 # extraction read the worst hold 1.4 ps lower than the flow's in the first full pass.
 set route_hold_margin 4.5
 set final_hold_margin 2

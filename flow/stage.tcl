@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# tool hooks
+# Options that only the place and route tool in use takes come from a file that its make
+# include names.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 set build_dir $::env(BUILD_DIR)
 set reports_dir $build_dir/reports
 file mkdir $reports_dir

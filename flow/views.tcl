@@ -75,10 +75,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing model
-# Sign-off times the inputs of a gate that carry one signal one at a time, so the model is
-# written the same way. Timed as switching together, two register-port inputs that fan
-# out to three pins of one gate came out up to 10.6 ps stricter than the block's own timing.
-set_joint_inputs 0
+# Sign-off times the inputs of a gate that carry one signal one at a time, and the model
+# must be written the same way: timed as switching together, two register-port inputs
+# that fan out to three pins of one gate came out up to 10.6 ps stricter than the block's
+# own timing. A tool that needs a setting for it gives one in its hook.
+if {[llength [info procs before_timing_model]]} { before_timing_model }
 write_timing_model -library_name sfb_$corner -cell_name sfb $views_dir/sfb_$corner.lib.raw
 
 # abstract obstructions
