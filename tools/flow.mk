@@ -7,7 +7,8 @@ EQCHECK ?= eqcheck
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
 
-LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: check-flow-bad check-route-bad eqcheck
 
@@ -32,7 +33,7 @@ $(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/logs/$*.log || true
 
 # hand-off views of the final routed block, each corner in a session of its own
-$(BUILD)/views/sfb_%.lib: $(BUILD)/eco.odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(SDC_FILES)
+$(BUILD)/views/sfb_%.lib: $(BUILD)/eco.odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 	@mkdir -p $(BUILD)/logs
 	$(LAYOUT_ENV) CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
 
