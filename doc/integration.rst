@@ -1,48 +1,82 @@
 Integration notes
 =================
 
-Tweed-SFB is delivered as one flat hard block. The chip carries two instances, one for each downstream RF port, and each instance abuts its transform block on the west and its DAC interface on the east.
+Tweed-SFB is delivered as one flat hard block of 199.962 x 142.830 um. The chip carries two instances, one for each downstream RF port. Each instance abuts its own transform block on the west and its own DAC interface on the east, and the two share nothing but the supplies and the register and scan buses that the top routes to them. Both are placed R0, since the pins follow the data flow from west to east and the keep-out must stay in the south-east corner beside the DAC.
 
 Views
 -----
 
-=====================  =========================================================
+``make views`` writes every view from the final routed database, after the ECO stage. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
+
+=====================  ============================================================================
 View                   Contents
-=====================  =========================================================
-GDS                    the routed block, with the five SRAMs merged in
-LEF                    outline, pins on their edges, obstructions up to M7
-Liberty                one view for each corner (slow, typical, fast), each
-                       written in a session of its own
-Netlist                the final Verilog netlist with scan stitched
-SPEF                   parasitics of each corner
-SDC                    the functional and scan-shift constraints (ps, fF)
-=====================  =========================================================
+=====================  ============================================================================
+GDS                    the routed block; the SRAMs are black boxes, since the kit has no layout of them
+LEF (views/sfb.lef)    outline, pins on their edges, M7 supply straps, obstructions on M1 to M7 over
+                       the outline except in the keep-out (see below)
+Liberty, slow          SS, 0.63 V, 100 C (views/sfb_slow.lib)
+Liberty, typical       TT, 0.70 V, 25 C (views/sfb_typical.lib)
+Liberty, fast          FF, 0.77 V, 0 C (views/sfb_fast.lib)
+Netlist                the final Verilog netlist with the scan chains stitched, fillers left out
+SPEF                   one file for each corner; the kit has one set of extraction rules, so the
+                       three hold the same wires
+SDC                    sfb_func.sdc and sfb_shift.sdc (ps, fF), each readable on its own
+=====================  ============================================================================
 
-Clocks
-------
+Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without input drivers, so that its clock-to-output and checks belong to that corner alone. The setup and hold arcs at the inputs already hold the block's 5% derates and its 8 ps hold and 25 ps setup uncertainty, while the clock-to-output arcs are nominal, so the top applies its own derates to them. The top must time with propagated clocks. With ideal clocks the timer drops the block's internal clock tree from the clock-to-output times, which then read 120 to 210 ps too early.
 
-core_clk comes from the DAC clock divider and enters mid-east. The block's DAC output registers are clocked by core_clk itself, so dac_data belongs to the divided clock at the boundary, on its rising edge. The top must time the DAC interface from the divider's output, with the 410 ps outside budget that the block assumes. The transform block must launch tf_data, tf_valid and tf_last from the same core_clk and capture tf_ready on it, with 330 ps outside the block each way. The port budgets count from the mean clock arrival at the block's registers, so the top balances its tree to the block's insertion delay, which the Liberty views give.
+The integration check (``make check-integration``) reads the LEF and the three Liberty views into a top of two instances. It checks the pins' edges and layers, the supply straps and the keep-out, and compares every port's setup, hold and clock-to-output at each corner with the routed block's own timing of the same paths, within 2% or 2 ps. Its figures are in runs/.
 
-reg_clk enters on the north edge and is asynchronous to core_clk. The register port's budget is 1.8 ns outside the block each way.
+Pins
+----
 
-In scan shift both clock ports take the 200 MHz tester clock, and the chains may cross between the two domains through lockup latches.
+=============================================  ======  =====  ===============================================
+Ports                                          Edge    Layer  Placement
+=============================================  ======  =====  ===============================================
+tf_valid, tf_ready, tf_last, tf_data[127:0]    west    M4     between DL0 and DL1, around mid-height
+dac_data[55:0], core_clk, core_rst_n           east    M4     above the keep-out; core_clk near mid-height
+reg_clk, reg_rst_n, reg_req, reg_write,        north   M5     the east 60 um of the edge
+reg_addr[11:0], reg_wdata[31:0], reg_ack,
+reg_rdata[31:0]
+scan_en, scan_in[15:0], scan_out[15:0]         south   M5     between DL1 and CF0
+VDD, VSS                                       top     M7     18 straps each, across the whole block
+=============================================  ======  =====  ===============================================
 
-Resets
-------
+Clocks and port budgets
+-----------------------
 
-core_rst_n and reg_rst_n are asynchronous, active low and synchronized inside the block. Each must be held low for at least four cycles of its clock, and a core reset for at least four reg_clk cycles as well, so that the register side sees it. Either can be applied alone.
+core_clk comes from the DAC clock divider and enters mid-east. The block's DAC output registers are clocked by core_clk itself, so dac_data belongs to the divided clock at the boundary, on its rising edge. The top times the DAC interface from the divider's output, with the 410 ps outside the block that the block assumes. The transform block launches tf_data, tf_valid and tf_last from the same core_clk and captures tf_ready on it, with 330 ps outside the block each way and 0 ps as the hold bound. reg_clk enters on the north edge and is asynchronous to core_clk, with 1.8 ns outside the block each way on the register port.
+
+The budgets count from the mean clock arrival at the block's port registers. The Liberty views give the block's insertion delay in their arcs, so the top's tree that clocks the transform block and the DAC interface is balanced to that arrival. Every port register of the block lies within 30 ps of the mean, the limit for ASAP7.
+
+In scan shift both clock ports take the 200 MHz tester clock. The shift-mode SDC times the two clocks together, with the scan ports at 1.0 ns outside the block on the 5.0 ns tester clock.
+
+Scan
+----
+
+Each instance has its own 16 chains of 539 to 540 flops, from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
+
+Reset sequence
+--------------
+
+core_rst_n and reg_rst_n are asynchronous, active low and synchronized inside the block. Each must be held low for at least four cycles of its clock, and a core reset for at least four reg_clk cycles as well, so that the register side sees it. Either can be applied alone. After power-up the top releases reg_rst_n and core_rst_n with both clocks running. Software then loads the coefficients with ENABLE at 0 and STATUS.CORE_IDLE set, writes SHIFT, and sets ENABLE. The two instances have separate resets, so one RF port can be reset while the other runs.
 
 Power
 -----
 
-The block's supply pins are M7 straps. The top connects them from its M8 and M9 grid and must place its vias along every strap. The static IR drop limit of 3% of the supply is the block's whole share; the top's own drop comes on top of it and must be budgeted by the chip. Each SRAM is counted at 5 mW.
+The block's supply pins are VDD and VSS straps on M7. The top connects them from its M8 and M9 grid and must place its vias along every strap. The chip allows 3% of static IR drop per rail. Of that, the block takes 2% from its M7 pins to its cells and the top 1% from the bumps to the block's M7 pins; the budget is derived in the specification (Vt and power). The block's drop with its M7 pins as the supply is recorded in runs/. Each SRAM is counted at 5 mW.
 
 Keep-out
 --------
 
-The 22 x 22 um south-east corner holds no cells and no block wiring below M5, rails included, for the process monitor and thermal sensor that the top places beside the DAC. The top may route through it on M5 and above only where the block's own M5 to M7 wiring leaves room.
+The 22 x 22 um at the south-east corner of each instance holds no cells and no block wiring below M5, rails included. The top places its process monitor and thermal sensor there, beside the DAC. The LEF leaves M1 to M4 and their vias free of obstructions in that corner, so the top's placer and router can use it as if it were outside the block. On M5 to M7 the LEF obstructs only the block's own shapes there, each grown by its layer's spacing: the power straps and the few signal wires that cross the corner above M4. The top reaches its sensor cells on M1 to M4 from the south or east edge of the corner and may cross the block above them on M5 to M7 between the obstructions.
+
+Estimates
+---------
+
+The SRAM views of the kit are typical only, and the block derates them by 10% at every corner. Every figure that rests on them is therefore an estimate: the setup and hold of paths into and out of the SRAMs at SS and FF, the read-port slacks, the SRAM hold buffers and the SRAMs' clock lead, the SRAMs' share of power (5 mW each), and the clock-to-output and input checks of the Liberty views wherever a port path passes an SRAM (none of the ports is registered at an SRAM, so the port figures themselves are not). The GDS has no SRAM layout, so DRC and LVS see the SRAMs only as their LEF pins.
 
 Register port and software
 --------------------------
 
-The register map and every outcome at the port are in the interface specification. Coefficients are loaded with the block disabled and idle (STATUS.CORE_IDLE). SHIFT is written before ENABLE. Counters may be read or read and cleared at any time while the core is out of reset.
+The register map and every outcome at the port are in the interface specification. Coefficients are loaded with the block disabled and idle (STATUS.CORE_IDLE). SHIFT is written before ENABLE. Counters may be read, or read and cleared, at any time while the core is out of reset.

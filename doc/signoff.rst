@@ -3,7 +3,9 @@ Sign-off
 
 The block is signed off by the ``signoff`` command, configured in signoff/sfb.toml, which includes the specification's limits in signoff/sfb.limits.toml. Only a whole run that ends in SIGNOFF PASS, together with the passing own checks below, signs the block off. Items that still fail stand in signoff/pending and tb/pending with their figures.
 
-The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, and a goal that holds the static IR drop to the block's share of 2%.
+``make signoff`` builds the block through the ECO stage, the GDS and the hand-off views, runs the floorplan check and the own checks on the final routed block, and then the whole sign-off. The ECO stage judges the routed block on the command's own extraction of it, made by ``signoff run --only parasitics`` on the routed DEF before the ECO, so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
+
+The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
 Own checks
 ----------
@@ -31,6 +33,10 @@ Check                               What it does                                
 ``make read-ports``                 for each of the 4T read ports, setup slack at SS and the        scripts/read_ports.tcl
                                     longest path from a bank flop to the operand register
                                     (routed length on a routed DEF), at most 50 um
+``make check-integration``          reads the released LEF and the Liberty of each corner into a   scripts/check_integration.tcl
+                                    top of two instances: pin edges and layers, M7 supply straps,
+                                    keep-out free below M5, and every port's setup, hold and
+                                    clock-to-output against the routed block within 2% or 2 ps
 ==================================  ==============================================================  =======================================
 
 The scan shift check runs with both clocks in phase and no delays, so lockup-latch timing is left to the shift mode's timing check. The latency check runs on the RTL and carries over to the netlists through the equivalence check. The read-port report uses OpenROAD's extraction, not the sign-off's.

@@ -5,7 +5,7 @@ Tweed-SFB is the polyphase synthesis filter bank of the downstream path of a DOC
 
 The ports, registers and every outcome seen at them are specified in the interface specification (doc/interface.rst). This page covers the arithmetic, the internal schedule, the floorplan, clocking and the budgets behind them.
 
-The RTL is frozen at commit 6656735, with T = 7. From then on an RTL change needs a reason from a report, a review or a failing test. At the frozen RTL, 50% starting utilization gives a die of 199.098 x 143.640 um (core 194.778 x 139.320 um).
+The RTL is frozen at commit 6656735, with T = 7. From then on an RTL change needs a reason from a report, a review or a failing test. At the frozen RTL, 50% starting utilization gives a die of 199.962 x 142.830 um at 1.4:1 (core 195.642 x 138.510 um).
 
 Main figures
 ------------
@@ -177,17 +177,26 @@ Clock gates (ICG cells behind a wrapper) gate each MAC lane's registers, each wi
 Scan
 ----
 
-Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement, with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540, and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
+Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement and reordered along the clock tree's leaves once the tree is built (see Hold), with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540, and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
 
 Floorplan
 ---------
 
-The die follows from the first synthesis. Standard cells (with scan flops and taps) plus the five SRAMs (5 x 33.25 x 46.8 = 7,781 um2) fill 50% of the core less the 22 x 22 um keep-out, in a 1.4:1 rectangle with the wide side horizontal. At 7,000 um2 of cells that is
+The die follows from the synthesized netlist. Standard cells (as scan flops, with the taps) plus the five SRAMs (5 x 33.25 x 46.8 = 7,781 um2) fill 50% of the core less the 22 x 22 um keep-out. The die, which is the core with a margin m = 2.16 um on each side, is a 1.4:1 rectangle with the wide side horizontal. The ratio is the die's because the die is the outline that the top places and reads from the LEF. With h the die height:
 
 ::
 
-   core area = (7,000 + 7,781) / 0.5 + 484 = 30,046 um2
-   width     = sqrt(1.4 x 30,046) = 205 um,   height = 205 / 1.4 = 146 um
+   core area              = (cells + taps + SRAMs) / 0.5 + 22 x 22
+   (1.4 h - 2m) (h - 2m)  = core area
+
+At the frozen RTL the cells take 5,381 um2 after the scan swap and the taps 147 um2, so
+
+::
+
+   core area = (5,381 + 147 + 7,781) / 0.5 + 484 = 27,100 um2
+   h = 142.83 um,   die width = 1.4 h = 199.96 um
+
+The height is rounded up to whole rows (0.27 um) and the width to whole sites (0.054 um), which gives a core of 195.642 x 138.510 um and a die of 199.962 x 142.830 um (28,561 um2, 1.4000:1) at 50.0% starting utilization. The outline goal in the limits is 28,700 um2, which allows two rows of rounding. The floorplan check holds the die to 1.4:1 within one site of width and one row of height.
 
 The SRAMs' 520 signal pins lie on one vertical edge on M4, so they are placed R0 or MY and never rotated, and each pin edge faces a logic channel of at least 20 um, never another SRAM's pins.
 
@@ -213,12 +222,31 @@ SRAM read to operand register   788.8 - 218 x 1.1 clock to output = 549 ps for w
 Operand to multiplier           one cycle for the wire to the multiplier and its first stage
 ==============================  ==================================================================
 
-The SRAMs need 50 ps of hold at every corner on every input, while a local register's clock-to-output at FF is about 15 ps, so each SRAM input needs two or three hold buffers. The placed count allows about 3,000 of them.
+Hold
+----
+
+Hold is repaired to the specified 8 ps uncertainty at FF in both modes, and at SS as well. Three kinds of path need more than the clock tree gives them, and each is treated at its cause:
+
+- The SRAMs ask 50 ps of hold on every input, more than a register's clock-to-output at FF (about 30 ps). Their clock pins are therefore taken from a buffer higher in the core_clk tree, so that they arrive about 35 ps ahead of the mean at FF. Their input paths have over 300 ps of setup slack at SS to spare, and the read paths gain the lead.
+- A scan chain stitched by location before the tree hops between neighbouring flops of different clock gates, whose leaves differ by up to 20 ps. Once the tree stands, each run of a chain is reordered to take every flop of a leaf before it moves on, the nearest leaf next, with a hop to a later leaf charged for its skew. Membership, lockup latches and the last flop of each run stay as stitched.
+- An input port has 0 ps as its hold bound at the mean clock arrival, while its capturing register may sit up to 30 ps after the mean. About 130 such paths need a hold buffer or two, and nothing else in the block can give that delay.
+
+Repair keeps nothing in hand beyond a margin at an endpoint that meets it. The margin is 0 at the clock tree, 4.5 ps at global route, which is the 99th percentile of the hold slack that the endpoints lost by the extracted route (3.3 to 4.6 ps in four runs), and 2 ps after detailed routing. The ECO stage then judges the routed block on the sign-off command's own extraction and mends what is left. The plan's allowance of about 3,000 hold buffers, which the first full pass exceeded at 4,470, came down to about 225; the classes and counts are recorded in runs/.
 
 Vt and power
 ------------
 
-LVT is the base library and SLVT is used where timing needs it, on at most 35% of the cells. The chip allows 3% of static IR drop on each rail, with 5 mW for each SRAM. The drops of the block and the top add, so the block takes 2% and leaves 1% to the top's M8 and M9 grid. The block's limit is tightened to 2% in its sign-off configuration.
+LVT is the base library and SLVT is used where timing needs it, on at most 35% of the cells.
+
+The chip allows 3% of static IR drop on each rail, from its bumps to the cells, with 5 mW for each SRAM. That drop is shared by two levels that add in series: the top's grid, from the bumps down through M9 and M8 to the block's M7 supply pins, and the block's own grid, from the M7 straps through M6 and M5 to the M2 and M1 rails. The block's budget is 2% per rail and the top's is 1%:
+
+::
+
+   chip      3% of 0.7 V = 21 mV per rail
+   block     2%          = 14 mV   M7 pins to the cells, the block's sign-off
+   top       1%          =  7 mV   bumps to the block's M7 pins, the top's sign-off
+
+The block takes the larger share because its current runs the longer way on the thinner layers, from the rails of every row up to the straps, while the top's thick M8 and M9 only carry it from the bumps to the straps above the block. The block is signed off alone with its M7 pins as the supply, so it is held to its 2% share. The 3% in the limits is the chip's total, and the block's sign-off configuration tightens it to 2% with a goal.
 
 Size
 ----

@@ -1,7 +1,7 @@
 Run 02: synthesis and placement at T = 7
 ========================================
 
-With T = 7, synthesis gave 30,642 cells and 8,640 registers (12,338 um2 including the SRAMs) and the core grew to 194.8 x 139.3 um. Detailed placement reached WNS +49.2 ps with TNS 0, against the milestone's bound of -41 ps, and 32,427 placed cells besides 3,258 taps. SLVT stays a small share (the floorplan check reads it on the placed layout).
+With T = 7, synthesis gave 30,642 cells and 8,640 registers (12,338 um2 including the SRAMs) and the core grew to 194.8 x 139.3 um. Detailed placement reached WNS +49.2 ps with TNS 0, against the specification's bound on placed timing of -41 ps, and 32,427 placed cells besides 3,258 taps. SLVT stays a small share (the floorplan check reads it on the placed layout).
 
 The worst paths are the second stage of the multipliers, from the carry-save rows to the 28-bit product:
 
