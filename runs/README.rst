@@ -84,4 +84,27 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 30,642 synth, 37,967 placed
      - 13,749 placed; die 199.1 x 143.6 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02, 04, 05 and 06 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. The hold column is the worst hold slack at FF.
+   * - `07 <07_closure.rst>`_
+     - b65197f to 3026544 (working tree)
+     - 7
+     - whole sign-off, FAIL (hold, views, record)
+     - +43.5
+     - 0
+     - -1.3 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 33,300 placed
+     - 13,448 placed; die 200.0 x 142.8 um
+   * - `08 <08_eco_signoff.rst>`_
+     - a3b2ace
+     - 7
+     - whole sign-off, all but record; then recorded
+     - +43.5
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 33,301 placed
+     - 13,448 placed; die 200.0 x 142.8 um
+
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 08 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF.
