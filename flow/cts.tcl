@@ -13,7 +13,6 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 
 # trees
-# The SRAMs' clock pins stay on the core_clk tree, which reaches them within its skew.
 clock_tree_synthesis -max_skew $cts_max_skew
 set ::clock_tree_built 1
 read_modes
@@ -43,13 +42,17 @@ estimate_parasitics -placement
 # SRAM clocks ahead of the flops
 # The SRAMs ask 50 ps of hold on every input, more than a flop's clock-to-output, and
 # the tree built them to the flops' arrival, so most of their inputs needed a hold
-# buffer. Each SRAM's clock pin is moved up the tree to a core_clk buffer near it, the
-# nearest one with which the pin arrives about sram_clock_lead ahead of the mean at
-# FF. The SRAM input paths keep over 300 ps of setup slack at SS, and the read paths
-# gain the lead.
+# buffer. Each SRAM's clock pin is taken from a core_clk tree net that arrives earlier,
+# through a buffer of its own placed beside the pin. The pin's 25 fF then hangs on that
+# buffer, and the tree net carries only the buffer's input and the wire to it, so its
+# registers keep their arrival. Of the nets that meet the lead at FF within the
+# tolerance, the nearest is taken. The SRAM input paths keep over 300 ps of setup slack at SS, and the read
+# paths gain the lead.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set mean [mean_clock_arrival core_clk fast]
 set target [expr {$mean - $sram_clock_lead}]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set tree_nets {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -59,33 +62,66 @@ foreach net [$block getNets] {
         lappend tree_nets [list $net {*}[[$driver getInst] getLocation]]
     }
 }
+
+# beside the clock pin, in the channel that the SRAM's pins face
+proc beside_pin {inst} {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set box [$inst getBBox]
+    set gap [expr {round(($::macro_halo + 0.5) * $::dbu)}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        return [list [expr {[$box xMin] - $gap - [$::sram_buffer_master getWidth]}] $y]
+    }
+    return [list [expr {[$box xMax] + $gap}] $y]
+}
+
+proc hang_sram_clock {inst net place} {
+    set name "sram_clock_[llength $::sram_clock_buffers]"
+    set buffer [odb::dbInst_create $::block $::sram_buffer_master $name]
+    set buffered [odb::dbNet_create $::block $name]
+    set clock_pin [$inst findITerm clk]
+    $clock_pin disconnect
+    $clock_pin connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $buffered]
+}
+
+set sram_clock_buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     set clock_pin [$inst findITerm clk]
+    set tree_net [$clock_pin getNet]
     lassign [$clock_pin getAvgXY] found x y
+    set place [beside_pin $inst]
     set candidates [lsort -integer -index 1 [lmap candidate $tree_nets {
         lassign $candidate net nx ny
         list $net [expr {abs($nx - $x) + abs($ny - $y)}]
     }]]
-    # the nearest that meets the lead, or else the earliest of those tried
     set best ""
     foreach candidate $candidates {
         lassign $candidate net distance
-        $clock_pin disconnect
-        $clock_pin connect $net
+        lassign [hang_sram_clock $inst $net $place] buffer buffered
         estimate_parasitics -placement
         set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
-        if {$best eq "" || $arrival < [lindex $best 2]} { set best [list $net $distance $arrival] }
-        if {$arrival <= $target + $sram_clock_tolerance} break
+        set miss [expr {abs($arrival - $target)}]
+        if {$best eq "" || $miss < [lindex $best 2]} { set best [list $net $distance $miss $arrival] }
+        $clock_pin disconnect
+        $clock_pin connect $tree_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffered
+        if {$miss <= $sram_clock_tolerance} break
     }
-    if {$best eq ""} { error "no core_clk buffer arrives $sram_clock_lead ps ahead of the mean" }
-    lassign $best net distance arrival
-    $clock_pin disconnect
-    $clock_pin connect $net
-    puts [format "cts: %s clocked from %s, %.1f um away, at %.1f ps at FF against the mean %.1f ps" \
-        [$inst getName] [$net getName] [expr {$distance / double([$block getDefUnits])}] $arrival $mean]
+    if {$best eq ""} { error "no core_clk tree net arrives ahead of [$inst getName]" }
+    lassign $best net distance miss arrival
+    lappend sram_clock_buffers [lindex [hang_sram_clock $inst $net $place] 0]
+    set note [expr {$miss <= $sram_clock_tolerance ? "" : ", outside the tolerance"}]
+    puts [format "cts: %s clocked through its buffer from %s, %.1f um away, lead %.1f ps at FF%s" \
+        [$inst getName] [$net getName] [expr {$distance / double($dbu)}] [expr {$mean - $arrival}] $note]
 }
 estimate_parasitics -placement
+puts [format "cts: core_clk mean arrival at FF %.1f ps before the SRAM moves, %.1f ps after" $mean [mean_clock_arrival core_clk fast]]
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
@@ -118,8 +154,8 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports_dir/ct
 report_hold_classes $reports_dir/cts_hold_after.txt "cts: FF hold after repair" $hold_margin 1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
-        puts [format "cts: %s clock at FF %.1f ps, core_clk mean %.1f ps" [$inst getName] \
-            [get_property [get_pins [$inst getName]/clk] arrival_min_rise] [mean_clock_arrival core_clk fast]]
+        puts [format "cts: %s clock lead at FF %.1f ps" [$inst getName] \
+            [expr {[mean_clock_arrival core_clk fast] - [get_property [get_pins [$inst getName]/clk] arrival_min_rise]}]]
     }
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports_dir/cts_paths.txt

@@ -6,7 +6,7 @@
 # head and its lockup latch or scan output is put in a new order: every flop of a leaf
 # before the chain moves on, the nearest leaf next, and a hop to a later leaf charged
 # for the skew that hold repair would have to buffer. Membership, lockup latches and the
-# last flop of every run stay as stitched.
+# first and last flop of every run stay as stitched.
 
 set scan_skew_price 2.0
 set block [ord::get_db_block]
@@ -104,12 +104,11 @@ foreach head $heads {
         if {[dict get $leaf $a] ne [dict get $leaf $b]} { incr cross_before }
     }
 
-    # greedy walk from the driver of the run's head
-    set driver [$head_net getFirstOutput]
-    set position [expr {$driver eq "NULL" ? [dict get $place $head] : [flop_center [$driver getInst]]}]
-    set current ""
-    set left [lrange $run 0 end-1]
-    set order {}
+    # greedy walk from the run's head, which stays first as the tail stays last
+    set current $head
+    set position [dict get $place $head]
+    set left [lrange $run 1 end-1]
+    set order [list $head]
     while {[llength $left]} {
         set best ""
         set best_cost Inf
@@ -132,7 +131,7 @@ foreach head $heads {
         set current $best
         set position [dict get $place $best]
     }
-    lappend order $tail
+    if {$tail ne $head} { lappend order $tail }
     foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
         if {[dict get $leaf $a] ne [dict get $leaf $b]} { incr cross_after }
     }

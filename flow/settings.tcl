@@ -86,8 +86,9 @@ set clock_follow_tolerance 10
 set setup_margin 15
 set hold_margin 0
 set sram_clock_lead 35
-set sram_clock_window 30
+set sram_clock_window 45
 set sram_clock_tolerance 5
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # routing
 set signal_layers M2-M7
