@@ -75,9 +75,9 @@ proc beside_pin {inst} {
 }
 
 proc hang_sram_clock {inst net place} {
-    set name "sram_clock_[llength $::sram_clock_buffers]"
-    set buffer [odb::dbInst_create $::block $::sram_buffer_master $name]
-    set buffered [odb::dbNet_create $::block $name]
+    set index [llength $::sram_clock_buffers]
+    set buffer [odb::dbInst_create $::block $::sram_buffer_master "sram_clock_buffer_$index"]
+    set buffered [odb::dbNet_create $::block "sram_clock_$index"]
     set clock_pin [$inst findITerm clk]
     $clock_pin disconnect
     $clock_pin connect $buffered
