@@ -84,9 +84,14 @@ check-floorplan-bad: $(CHECKED_DEF)
 operand-distance: $(BUILD)/place_detail.def
 	DEF=$(BUILD)/place_detail.def $(OPENROAD) -no_init -exit scripts/operand_distance.tcl
 
+# A stage writes its DEF and netlist beside its database. The recipe makes make read
+# their new dates, so that the GDS and the checks that read them follow in the same call.
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
+	@test -f $@
 $(BUILD)/route_detail.def $(BUILD)/route_detail.v: $(BUILD)/route_detail.odb
+	@test -f $@
 $(BUILD)/eco.def $(BUILD)/eco.v: $(BUILD)/eco.odb
+	@test -f $@
 
 # sign-off's own extraction of the routed block, on which the ECO stage judges it
 $(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def
@@ -135,6 +140,7 @@ signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v $(ROUTED).def views
 	signoff run signoff/sfb.toml
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
+	@test -f $@
 
 # continuous integration: the flow through the scan stitch, then its checks
 ci-flow: $(BUILD)/scan_stitch.odb
