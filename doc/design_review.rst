@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. Every fault below is fixed in the specification, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed last. Every fault below is fixed in the specification, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review of the plan
 ------------------------
@@ -156,3 +156,38 @@ Review of the specification
      - low
      - Writes to read-only registers are ignored and never refused; STATUS reads its live bits; a core access completes within 16 reg_clk cycles.
      - test=registers
+
+Review of the closure changes
+-----------------------------
+
+Two changes to the clock and scan structure came with the hold rework after the RTL freeze: the SRAM clock pins taken from earlier points of the core_clk tree, and the scan chains reordered along the tree's leaves. They were reviewed in the same way, by a reviewer who had no part in them, on the routed block of run 08 and its sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Each SRAM clock pin (25 fF, with 16 to 50 um of wire) hung straight on a leaf net of the tree slowed every register on that net, up to 32 ps at SS. The core_clk register spread grew from 25 to 47 ps, and the ICG of the tap-6 line register and DL1's clock pin reached 83 and 77 ps of slew at TT, past the 60 ps target, unseen by the sign-off's slew item, which counts register pins.
+     - medium
+     - Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the tree net that gives the lead.
+     - runs/10: worst clock-pin slew, register spread and skew figures
+   * - 25
+     - The records of runs 07 and 08 put the rise of the clock skew to 61 ps on the SRAMs' lead and the port skew of 29 ps on the reorder's new first flops. Both came from the SRAM pins' load on the leaf nets; the 29 ps flop is the last flop of chain 13, under a clock gate on DL2's net.
+     - medium
+     - The records are corrected.
+     - runs/07, runs/08
+   * - 26
+     - The SRAM clock step took the earliest candidate when none met the lead, with no word in the log: DL0 and DL1 led the mean by only 15 and 17 ps, and the lead had no upper bound.
+     - low
+     - The step takes the candidate nearest the lead and says in the log when it is outside the tolerance.
+     - the flow log, cts stage
+   * - 27
+     - The reorder chose each run's first flop by distance, which moved the scan ports' registers; on chain 0 the new first flop gave the scan_in hold path that failed run 07.
+     - low
+     - The first flop of every run stays as stitched, as the last does.
+     - runs/10, hold at FF

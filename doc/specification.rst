@@ -227,11 +227,11 @@ Hold
 
 Hold is repaired to the specified 8 ps uncertainty at FF in both modes, and at SS as well. Three kinds of path need more than the clock tree gives them, and each is treated at its cause:
 
-- The SRAMs ask 50 ps of hold on every input, more than a register's clock-to-output at FF (about 30 ps). Their clock pins are therefore taken from a buffer higher in the core_clk tree, so that they arrive about 35 ps ahead of the mean at FF. Their input paths have over 300 ps of setup slack at SS to spare, and the read paths gain the lead.
+- The SRAMs ask 50 ps of hold on every input, more than a register's clock-to-output at FF (about 30 ps). Each SRAM's clock pin is therefore driven by a clock buffer of its own, placed beside the pin and fed from the core_clk tree net that makes the pin arrive about 35 ps ahead of the mean at FF. The pin's 25 fF hangs on that buffer, not on the tree net, so the registers on the net keep their arrival. Their input paths have over 300 ps of setup slack at SS to spare, and the read paths gain the lead. After the clock tree's repair the leads are 26 to 39 ps at FF on placement estimates, and the step reports any SRAM whose lead misses the 5 ps tolerance (DL0, at 27 ps when it was chosen). They rest on the typical-only SRAM views and are estimates.
 - A scan chain stitched by location before the tree hops between neighbouring flops of different clock gates, whose leaves differ by up to 20 ps. Once the tree stands, each run of a chain is reordered to take every flop of a leaf before it moves on, the nearest leaf next, with a hop to a later leaf charged for its skew. Membership, lockup latches and the last flop of each run stay as stitched.
 - An input port has 0 ps as its hold bound at the mean clock arrival, while its capturing register may sit up to 30 ps after the mean. About 130 such paths need a hold buffer or two, and nothing else in the block can give that delay.
 
-Repair keeps nothing in hand beyond a margin at an endpoint that meets it. The margin is 0 at the clock tree, 4.5 ps at global route, which is the 99th percentile of the hold slack that the endpoints lost by the extracted route (3.3 to 4.6 ps in four runs), and 2 ps after detailed routing. The ECO stage then judges the routed block on the sign-off command's own extraction and mends what is left. The plan's allowance of about 3,000 hold buffers, which the first full pass exceeded at 4,470, came down to about 225; the classes and counts are recorded in runs/.
+Repair keeps nothing in hand beyond a margin at an endpoint that meets it. The margin is 0 at the clock tree, 4.5 ps at global route, which is the 99th percentile of the hold slack that the endpoints lost by the extracted route (3.3 to 4.6 ps in four runs), and 2 ps after detailed routing. The ECO stage then judges the routed block on the sign-off command's own extraction and mends what is left. The plan's allowance of about 3,000 hold buffers, which the first full pass exceeded at 4,470, came down to about 240; the classes and counts are recorded in runs/.
 
 Vt and power
 ------------

@@ -73,4 +73,4 @@ Clock skew (ps)                    13.9                 61.1
 IR drop, VDD                       0.79%                0.75%
 =================================  ===================  ===================
 
-The clock skew now includes the SRAMs' intended lead. The port skew rose from 7.2 to 29.0 ps, within its limit; run 08's record reads where it comes from. All SRAM figures rest on the typical-only views and are estimates.
+The clock skew of 61.1 ps and the port skew of 29.0 ps were first read as the SRAMs' intended lead and the reorder's new chain heads. The review of the closure changes (doc/design_review.rst, rows 24 and 25) showed that both came from the SRAM clock pins, 25 fF each with up to 50 um of wire, hung straight on leaf nets of the tree, which slowed every register on those nets by up to 32 ps. Run 10 drives each SRAM clock pin through a buffer of its own. All SRAM figures rest on the typical-only views and are estimates.

@@ -51,7 +51,7 @@ The largest differences between the Liberty views and the routed block's own tim
 Port skew
 ---------
 
-The port_skew figure rose from 7.2 ps in run 06 to 29.0 ps. It is the shift mode's, where the port registers are the first and last flops of the chains, and the limit there is 250 ps (5% of the tester clock). The reorder along the leaves picks a new first flop for each chain, and the one on u_line_registers.phase_line[1].sram_line[2] sits 29 ps after the mean at SS. In the functional mode the port registers lie within 15.1 ps of the mean at SS (limit 40.7 ps), against 3.9 ps in run 04. The farthest is u_core_reset_sync.stage_q[1], 15 ps ahead of the mean; why it moved from run 04 was not traced. Both stay well inside their limits and were left as they are.
+The port_skew figure rose from 7.2 ps in run 06 to 29.0 ps. It is the shift mode's, where the port registers include the last flops of the chains, and the limit there is 250 ps (5% of the tester clock). The flop at 29 ps is u_line_registers.phase_line[1].sram_line[2].word_q[66], the last flop of chain 13, where the stitch put it. Its clock gate hangs on the leaf net that DL2's clock pin was moved onto, and the SRAM pin's load made that leaf about 24 ps late. In the functional mode the port registers lie within 15.1 ps of the mean at SS (limit 40.7 ps), against 3.9 ps in run 04. The review of the closure changes found this (doc/design_review.rst, row 25), and run 10 takes the SRAM pins' load off the tree's leaves.
 
 Hold buffers
 ------------

@@ -106,5 +106,27 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,642 synth, 33,301 placed
      - 13,448 placed; die 200.0 x 142.8 um
+   * - `09 <09_clean_candidate.rst>`_
+     - e02f527, clean checkout
+     - 7
+     - SIGNOFF PASS (not released)
+     - +43.5
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 33,301 placed
+     - 13,448 placed; die 200.0 x 142.8 um
+   * - `10 <10_sram_clock_buffers.rst>`_
+     - 53cf51c
+     - 7
+     - whole sign-off, recorded; DRC and LVS again on a new GDS
+     - +46.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 33,331 placed
+     - 13,438 placed; die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 08 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 10 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF.
