@@ -128,5 +128,16 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,642 synth, 33,331 placed
      - 13,438 placed; die 200.0 x 142.8 um
+   * - `11 <11_release.rst>`_
+     - f2a3a0a (v1.0), clean checkout
+     - 7
+     - SIGNOFF PASS, release 1.0
+     - +46.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,642 synth, 33,331 placed
+     - 13,438 placed; die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 10 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 11 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF.
