@@ -191,3 +191,68 @@ Two changes to the clock and scan structure came with the hold rework after the 
      - low
      - The first flop of every run stays as stitched, as the last does.
      - runs/10, hold at FF
+
+Review of the 1.1 change
+------------------------
+
+Release 1.1 adds OUTPUT.OFFSET_BINARY as an ECO on the 1.0 layout. Its definition was read against the specification, the interface and the released flow before any work, and the plan of the change and of the ECO (the interface and specification text, the RTL and netlist patch equations, the stages and the frozen sign-off) was read again by a reviewer who had no part in it, before the RTL was written. Rows 28 to 31 are the findings on the definition, rows 32 to 37 those on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - dac_data was to carry 8192 in each lane during a core reset. At power-up with both resets low the core's copy has no known source until the register reset has cleared OUTPUT, so bits 13, 27, 41 and 55 were unknown from the fourth core edge and the reset check failed.
+     - high
+     - dac_data is 0 in reset in both formats, and the core reset clears the core's copy. The interface gives the cycle from which the new format's zero follows a core reset (M+6).
+     - make reset-x on the 1.1 RTL and the final netlist; test=output_format (core reset alone with OFFSET_BINARY at 1)
+   * - 29
+     - A register reset while running with OFFSET_BINARY at 1 cleared OUTPUT at the same edge as ENABLE, and with a plain synchronizer the rest of the hop and the drain (up to about 70 cycles) left in two's complement, so +100 reached an offset-binary DAC as -8092.
+     - high
+     - As for SHIFT, the core keeps its own copy, loaded from the synchronized bit only while idle. The crossing is a synchronizer followed by a qualified copy.
+     - test=output_format (register reset while running and while starting)
+   * - 30
+     - The released ECO stage's repair runs detailed placement over the whole block and places all fill again, with no 1.0 cell fixed, so the legalizer could move 1.0 cells.
+     - medium
+     - Every 1.0 instance is locked and kept from resizing; new cells take spans of fill near their aim and nothing else moves; fill is removed only under them; the ECO's cells carry the prefix eco11_.
+     - sign-off's frozen check against 1.0's final DEF, cells moved 0 (runs/12)
+   * - 31
+     - The released ECO stage opens route_detail and reads sign-off's extraction of it: reused, it would repair 1.0's block and overwrite 1.0's final database; pointed at the patched block it would judge the new nets without parasitics. An incremental route can also stop on untouched nets.
+     - medium
+     - The patch and the repair are stages of their own (eco_patch, eco_repair); the repair reads sign-off's extraction of the patched block; nets that the router names are routed again and counted.
+     - runs/12: eco_repair report on the patched block's own extraction; sign-off's nets_rerouted and cells figures
+   * - 32
+     - The bound after an OUTPUT write was stated with no conditions. A write taken during a core reset, a write taken while CORE_IDLE still read 1 after the core had left idle, and a register reset in idle each break it.
+     - medium
+     - The interface gives one rule for each case: the bound from the write's edge with the core idle and out of reset, M+6 after a core reset, the second cycle after the core's next idle cycle, and a register reset counted as a write of 0.
+     - test=output_format (taken writes timed to the edge, core reset); untested:output_write_in_reset and untested:output_idle_reset in tb/pending
+   * - 33
+     - The plan had no verification part: the 1.0 cases never write address 0x004, so mutants of the new logic survive and no bound is checked.
+     - medium
+     - The bench, model and cases get new runs for the format, refusals, bounds and both resets, as a patch in eco/ and new cases.
+     - sign-off's bench and mutants checks (runs/12)
+   * - 34
+     - The plan had no 1.1 sign-off configuration beyond the frozen table: crossings, equivalence, the RTL check and the committed views would all have judged 1.1 against 1.0's files.
+     - medium
+     - The sign-off configuration names the 1.1 design description, a synthesis of the 1.1 RTL in its own build folder, the OUTPUT crossing, the repaired DEF and the 1.1 views.
+     - sign-off's crossings, equiv, rtl and rebuilt checks (runs/12)
+   * - 35
+     - The frozen exceptions named only eco11_*, but the four new registers keep synthesis's names and are new clock sinks, and a fill pattern would hide fill removed anywhere else.
+     - low
+     - The exceptions name the four registers. The check compares no fill and counts no added cell against a kept item, and it fails on an exception that matches nothing, so eco11_* and the fill are not listed; the ECO stages' reports list every fill cell removed.
+     - runs/12
+   * - 36
+     - A new register placed only "beside a flop of its own clock" could end a chain on the synchronizer's first stage, and the plan's claim of chains within one flop was wrong.
+     - low
+     - Each new register joins a chain between two registers of its clock, the synchronizer's first stage right before its second; the specification says within 2%.
+     - make scan-chains on the final netlist (runs/12)
+   * - 37
+     - "With OFFSET_BINARY at 0 the block is 1.0's bit for bit" was not exact: a refused write to 0x004 sets REFUSED in 1.1, where 1.0 ignored the address.
+     - low
+     - The specification qualifies the sentence.
+     - test=output_format (refused writes); test=registers now takes 0x006 as its unlisted address

@@ -75,7 +75,18 @@ The framing count covers every vector, discarded ones too. A vector that is both
 DAC output
 ----------
 
-dac_data changes only at core_clk edges and is never stalled. It is zero in idle, in the start state, in reset (as given below), and in every cycle that carries no sample of a running hop. Lane l carries sample 4c + l in bits 14l+13 to 14l as a 14-bit two's complement value.
+dac_data changes only at core_clk edges and is never stalled. Lane l carries sample 4c + l in bits 14l+13 to 14l. It carries zero in idle, in the start state, and in every cycle that carries no sample of a running hop. During a core reset (as given below) dac_data is 0.
+
+The core's copy of OUTPUT.OFFSET_BINARY selects the format of every lane:
+
+==============  ==========================================  ======  ======  ======  ===========
+OFFSET_BINARY   Lane value                                  -8192   0       8191    core reset
+==============  ==========================================  ======  ======  ======  ===========
+0               14-bit two's complement                     8192    0       8191    0
+1               two's complement with bit 13 inverted       0       8192    16383   0
+==============  ==========================================  ======  ======  ======  ===========
+
+The table gives the lane's bits read as an unsigned number. The zero that dac_data carries while no hop runs follows the format too, so it leaves as 8192 in each lane with OFFSET_BINARY at 1. Saturation and its count do not depend on the format. A core reset clears the core's copy, so dac_data is 0 in reset in both formats, which an offset-binary DAC reads as full scale negative. The copy follows OUTPUT only while the core is idle, and holds its value through start, running and stopping, so a hop and its drain leave in one format.
 
 Register port
 -------------
@@ -96,6 +107,8 @@ Addr    Name                Access   Reset    Fields
 0x002   STATUS              R/W1C    see      bit 0 REFUSED (sticky; writing 1 clears it), bit 1 CORE_IDLE,
                                               bit 2 CORE_RESET
 0x003   CONFIG              R        T        bits 3:0 TAPS, the value of T
+0x004   OUTPUT              RW       0        bit 0 OFFSET_BINARY, the format of dac_data. A write while
+                                              ENABLE is 1 or STATUS.CORE_IDLE is 0 is refused.
 0x010   SATURATIONS_0       R core   0        bits 15:0 saturation count of lane 0
 0x011   SATURATIONS_1       R core   0        lane 1
 0x012   SATURATIONS_2       R core   0        lane 2
@@ -134,6 +147,22 @@ Core reset while a core access is outstanding                  Either served or 
                                                                cleared its count, which the core reset clears in any case.
 Core access in the first reg_clk cycle after core_rst_n rises  Refused, because CORE_RESET is still set for two to three cycles.
 SHIFT write while ENABLE is 1                                  Refused; the shift in use is unchanged.
+OUTPUT write while ENABLE is 1, or while STATUS.CORE_IDLE is   Refused; OUTPUT and the format in use are unchanged.
+0 with ENABLE at 0
+OUTPUT write while ENABLE is 0 and STATUS.CORE_IDLE is 1       Taken. The core's copy follows OUTPUT through a two-flop synchronizer in
+                                                               every cycle in which the core is idle and out of reset. Let E be the
+                                                               reg_clk edge at which OUTPUT changes and c1, c2, ... the core cycles that
+                                                               end at the first, second, ... core_clk edge after E. With the core idle
+                                                               and out of reset, dac_data carries the old format's zero in cycle c4 and
+                                                               the new one from cycle c6 at the latest (c5 or c6). OUTPUT must be
+                                                               written in an access before the one that sets ENABLE.
+OUTPUT write taken during a core reset                         dac_data is 0 in reset and carries the new format's zero from cycle M+6,
+                                                               as for a core reset below.
+OUTPUT write taken while CORE_IDLE still reads 1 after the     CORE_IDLE lags the core by two to three reg_clk cycles, so after ENABLE is
+core has left idle                                             set while the core is stopping, a write can be taken while the core is in
+                                                               start or stopping. The copy then takes it when the core is next idle, and
+                                                               dac_data carries the new format's zero from the second cycle after the
+                                                               core's first idle cycle, or from cycle c6 if that is later.
 SHIFT write while ENABLE is 0                                  Taken. The core copies SHIFT once, as it leaves idle on seeing ENABLE, so a
                                                                hop never sees a shift change and a stopping core drains with the shift it
                                                                ran with. SHIFT must be written in an access before the one that sets
@@ -146,8 +175,14 @@ ENABLE cleared while running                                   The core sees it 
                                                                no underrun is counted, and a vector in progress is cut off; after the next
                                                                enable its remaining beats arrive as a short first vector.
 ENABLE set while the core is still stopping                    The core finishes stopping, becomes idle for at least one cycle, and starts.
-Register reset while running                                   ENABLE and SHIFT return to zero, so the core stops as above with its old
-                                                               shift; the counts and coefficients are unchanged. If reg_rst_n is first
+Register reset while running                                   ENABLE, SHIFT and OUTPUT return to zero, so the core stops as above with
+                                                               its old shift and format: every sample of the hop in progress and of its
+                                                               drain leaves in the format it ran with. With OFFSET_BINARY at 1 the zero
+                                                               after the last sample leaves as 8192 until the core's copy takes OUTPUT's
+                                                               0 in idle, and as 0 from at most 19 cycles after the last sample on. The
+                                                               counts and coefficients are unchanged. A register reset while the core is
+                                                               idle clears OUTPUT as a write of 0 would, with E the edge at which the
+                                                               register side enters reset. If reg_rst_n is first
                                                                sampled low at the end of reg_clk cycle N, reg_ack is low from cycle N+2
                                                                until the register side leaves reset, two cycles after reg_rst_n is first
                                                                sampled high.
@@ -158,13 +193,18 @@ Register reset while a core access is outstanding              The access is dro
 Core reset while running or in mid-vector                      If core_rst_n is first sampled low at the end of cycle N, tf_ready is low
                                                                from cycle N+2 and dac_data is zero from cycle N+3. No beat is taken until
                                                                the core is out of reset. The delay line and the pipeline are emptied and
-                                                               the counts cleared. If ENABLE is still set, the core starts again as from a
-                                                               fresh enable. A vector whose first beats came before the reset then arrives
-                                                               short and counts as a framing error.
+                                                               the counts cleared, and the core's copy of OFFSET_BINARY is cleared. If
+                                                               ENABLE is still set, the core starts again as from a fresh enable. A vector
+                                                               whose first beats came before the reset then arrives short and counts as a
+                                                               framing error.
 Beat offered just after core_rst_n rises                       Not taken. If core_rst_n is first sampled high at the end of cycle M, the
                                                                core leaves reset at the end of cycle M+2, sees ENABLE through its own
                                                                synchronizer (which the core reset clears) two cycles later, and tf_ready
                                                                rises in cycle M+6 at the earliest.
+Core reset with OFFSET_BINARY at 1                             dac_data is 0 from cycle N+3 as above. If core_rst_n is first sampled high at
+                                                               the end of cycle M, dac_data is 0 up to cycle M+5 and carries 8192 in each
+                                                               lane from cycle M+6, since the core's copy comes through its own
+                                                               synchronizer, which the core reset clears, as ENABLE does.
 =============================================================  =============================================================================
 
 Source obligations

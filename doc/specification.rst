@@ -127,7 +127,9 @@ State                   Behaviour
 Idle                    No hop runs; dac_data is zero; tf_ready is low; coefficient
                         accesses are served while the synchronized enable is low.
                         The shift value is copied from the register side in the
-                        cycle in which the core leaves Idle for Start.
+                        cycle in which the core leaves Idle for Start. The copy
+                        of OFFSET_BINARY follows the synchronized OUTPUT in
+                        every cycle of Idle and holds in the other states.
 Start                   tf_ready is high until the first vector's tf_last; hop 0
                         starts 29 cycles after it.
 Running                 Hops run back to back; one window per hop.
@@ -170,6 +172,9 @@ response data, refused flag     qualified         held while the acknowledge is 
 SHIFT into core_clk             qualified         copied once, when the synchronized enable takes
                                                   the core out of Idle; written only while
                                                   ENABLE is 0
+OUTPUT into core_clk            synchronizer,     two flops, then the core's copy, which loads
+                                then qualified    only while Idle; written only while ENABLE is
+                                                  0 and STATUS.CORE_IDLE reads 1
 ==============================  ================  ==================================================
 
 Clock gates (ICG cells behind a wrapper) gate each MAC lane's registers, each window bank and each line register. The DAC output registers stay on the ungated tree so that the port registers on the east edge keep their arrival.
@@ -177,7 +182,7 @@ Clock gates (ICG cells behind a wrapper) gate each MAC lane's registers, each wi
 Scan
 ----
 
-Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement and reordered along the clock tree's leaves once the tree is built (see Hold), with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540, and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
+Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement and reordered along the clock tree's leaves once the tree is built (see Hold), with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540 (8,638 in chains of 539 to 543 after the 1.1 ECO), and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
 
 Floorplan
 ---------
@@ -246,6 +251,8 @@ The chip allows 3% of static IR drop on each rail, from its bumps to the cells, 
    block     2%          = 14 mV   M7 pins to the cells, the block's sign-off
    top       1%          =  7 mV   bumps to the block's M7 pins, the top's sign-off
 
+The sign-off command adds the specification's 5 mW for each SRAM to the SRAM's own Liberty power on the workload (about 3.7 mW at TT), so its power figure and the IR drop computed from it count 8.7 mW for each SRAM, 43.7 of the 75.5 mW of release 1.0. That is above the 5 mW that the requirements take for an SRAM, so the drop is judged with margin. The power by class (SRAMs, registers, clock tree, combinational cells, data and hold buffers) is recorded in runs/ for each release.
+
 The block takes the larger share because its current runs the longer way on the thinner layers, from the rails of every row up to the straps, while the top's thick M8 and M9 only carry it from the bumps to the straps above the block. The block is signed off alone with its M7 pins as the supply, so it is held to its 2% share. The 3% in the limits is the chip's total, and the block's sign-off configuration tightens it to 2% with a goal.
 
 Size
@@ -254,3 +261,31 @@ Size
 The plan's estimate at T = 6 was about 7,500 flops, 6,000 um2 of cells at synthesis and 45,000 to 50,000 placed cells after the clock tree, repair and the SRAM hold buffers. T is chosen within 5 to 7 from the first synthesis count, so as to come nearest to 50,000 placed cells. T is a functional parameter (more taps give a deeper stopband), so the choice adds no logic that the filter does not use.
 
 The first synthesis at T = 6 gave 27,015 cells and 7,644 registers (3,963 um2 of standard cells besides the SRAMs), and 28,855 placed cells before the clock tree. That is far below the plan, because the multipliers and the line-register selects came out smaller than estimated. At T = 7 synthesis gives 30,642 cells and 8,640 registers, and placement 32,400 cells before the clock tree, which with the tree and hold buffers comes nearest to 50,000 of the three allowed values. T = 7 is therefore the block's value from then on. The runs are recorded in runs/.
+
+Output format change (release 1.1)
+----------------------------------
+
+Release 1.1 adds OUTPUT.OFFSET_BINARY for DACs that take offset binary. The change is small and late, so it goes into the 1.0 layout as an ECO: every 1.0 cell stays where it is and keeps its size, and the frozen RTL and flow scripts still rebuild the 1.0 database exactly. The RTL and bench changes stand as a patch in eco/, which make applies to a copy of the sources.
+
+With OFFSET_BINARY at 0 the block is 1.0's bit for bit, as long as OUTPUT is not written: 1.0 ignored writes to address 0x004, while 1.1 refuses one that comes while ENABLE is 1 or the core is not seen idle, and sets REFUSED. With it at 1 the DAC output register of each lane takes bit 13 inverted, so the port carries y[n] + 8192 as an unsigned 14-bit value, and the idle zero leaves as 8192. The inversion is gated by the core reset, so dac_data is 0 in reset in both formats. The logic is:
+
+=====================================  ==================================================================
+Register or gate                       Function
+=====================================  ==================================================================
+u_register_port.offset_binary_q        OUTPUT bit 0, reg_clk, cleared by the register reset. A write is
+                                       taken while ENABLE is 0 and the synchronized core idle is 1, and
+                                       refused (REFUSED set) otherwise; a read returns it in bit 0
+u_core_access.u_offset_binary_sync     two-flop synchronizer into core_clk, cleared by the core reset
+u_core_access.offset_binary_q          the core's copy: loads the synchronized bit in every Idle cycle,
+                                       holds in Start, Running and Stopping, cleared by the core reset
+bit 13 of each lane's DAC register     D inverted while the copy is 1 and the core is out of reset
+=====================================  ==================================================================
+
+The ECO patch adds the four registers and about 30 gates, and changes the inputs of six 1.0 registers: REFUSED and bit 0 of the read data (each gains one term for address 0x004) and bit 13 of the four DAC output registers (an XOR on D). It is written by hand against the 1.0 netlist, in terms of the pins of 1.0's registers and ports, and the patched netlist is proved equal to the 1.1 RTL by the equivalence checker (make eqcheck-eco). Every cell and net that the ECO adds is named eco11_*, except the four registers, which keep the names that synthesis gives them so that sign-off's register matching and the crossing list find them.
+
+The ECO runs in two stages after the 1.0 flow, each on a database of its own:
+
+- eco_patch: opens 1.0's final database, marks every 1.0 instance as placed in place and not to be resized, and applies the patch. Each new cell is placed where the pins it joins lie (the register-side gates beside the register port, the core registers beside the core's other synchronizers, one XOR beside each DAC register), fill is removed only under it, and the new cells are legalized alone. The new registers join the scan chains between two registers of their own clock, never at a chain's end, with the synchronizer's first stage right before its second, so the 16 chains stay within 2% of each other. The touched nets, the new ones and any net that the router names, are routed again incrementally.
+- eco_repair: reads the patched database and sign-off's own extraction of it, judges setup, hold, slew, capacitance and fanout in every scene, and repairs with new cells only, renamed eco11_* before they are written. Its outputs are the release's final database, DEF and netlist.
+
+Both stages report the cells added, removed, resized and moved, and the nets rerouted. Sign-off judges the repaired block against 1.0's final database with a [frozen] table (placement, clock tree, pins, pin order, outline and ports), excepting only the ECO's cells and the fill removed under them.
