@@ -24,6 +24,7 @@ CONTROL = 0x000
 SHIFT = 0x001
 STATUS = 0x002
 CONFIG = 0x003
+OUTPUT = 0x004
 COUNTER = 0x010
 COUNTER_CLEAR = 0x018
 COEFFICIENT = 0x800
@@ -93,13 +94,24 @@ class Case:
         self.results = []
         self.coefficients: list[int] | None = None
         self.shift = 0
+        self.offset_binary = False
         self.held: tuple[int, int] | None = None
 
     # register access
 
-    def write(self, address: int, data: int, immediate: bool = False, local: bool = False) -> None:
+    def write(self, address: int, data: int, immediate: bool = False, local: bool = False,
+              probe: bool = True) -> None:
+        """Without probe, an enable from idle is not followed by the testbench's STATUS read."""
         self.program.append(op(OP_WRITE, (data & 0xFFFFFFFF) | (address << 32)
-                               | (int(immediate) << 44) | (int(local) << 45)))
+                               | (int(immediate) << 44) | (int(local) << 45) | (int(not probe) << 48)))
+
+    def write_output(self, data: int, taken: bool = True) -> None:
+        """An OUTPUT write whose outcome the testbench knows; a taken one
+        changes the idle zero within the interface's bound."""
+        self.program.append(op(OP_WRITE, (data & 0xFFFFFFFF) | (OUTPUT << 32)
+                               | (1 << 45) | (1 << 46) | (int(taken) << 47)))
+        if taken:
+            self.offset_binary = bool(data & 1)
 
     def read(self, address: int, expect: int, mask: int = 0xFFFFFFFF,
              immediate: bool = False, local: bool = False) -> None:
@@ -166,9 +178,11 @@ class Case:
         self.program.append(op(OP_CORE_RESET, low))
 
     def reg_reset(self, cycle: int = NOW, hold: int = 6, write: tuple[int, int] | None = None,
-                  advance: int = 2) -> None:
-        """Register reset, with a core write raised `advance` register cycles before it."""
-        low = (cycle & 0xFFFFFFFF) | (hold << 32)
+                  advance: int = 2, in_start: bool = False) -> None:
+        """Register reset, with a core write raised `advance` register cycles
+        before it; in_start tells that the core waits in its start state."""
+        low = (cycle & 0xFFFFFFFF) | (hold << 32) | (int(in_start) << 65)
+        self.offset_binary = False
         if write is not None:
             address, data = write
             low |= (1 << 64) | (address << 68) | ((data & 0xFFFFFFFF) << 80) | (advance << 112)
@@ -202,7 +216,7 @@ class Case:
         if self.held is not None:
             assert first_gaps[0] == 0 and ids[0][0] == self.held[0], "the held beat must open the next vector"
 
-        model = Session(self.taps, self.coefficients, self.shift, first, offers, ids)
+        model = Session(self.taps, self.coefficients, self.shift, first, offers, ids, self.offset_binary)
         if stops is not None:
             result = model.run_stops(stops, observed)
         else:
@@ -212,15 +226,12 @@ class Case:
             assert delay == OUTPUT_DELAY, f"{self.name}: first sample of hop 0 is zero"
 
         header = (len(result.rows) | (first.length << 24) | (int(not first.well_formed) << 40)
-                  | (int(blackout) << 41) | ((delay or 0) << 48))
+                  | (int(blackout) << 41) | (int(self.offset_binary) << 42) | ((delay or 0) << 48))
         block = [header]
         for beat in range(first.length):
             block.append(ids[0][beat] | (int(beat == first.last) << 16) | (first_gaps[beat] << 32))
         for row in result.rows:
-            samples = 0
-            for lane, value in enumerate(row.samples):
-                samples |= (value & 0x3FFF) << (14 * lane)
-            block.append(samples | (row.ready << 56) | (row.valid << 58) | (row.last << 59)
+            block.append(model.dac_data(row) | (row.ready << 56) | (row.valid << 58) | (row.last << 59)
                          | (row.events << 60) | (row.beat << 66))
         if program:
             self.program.append(op(OP_SESSION, len(self.blocks)))
@@ -362,7 +373,7 @@ def stop(case: Case, cycle: int) -> None:
 def start_only(case: Case) -> None:
     """Enable with no vector: the core waits in its start state."""
     case.program.append(op(OP_SESSION, len(case.blocks)))
-    case.blocks.append([0])
+    case.blocks.append([int(case.offset_binary) << 42])
     case.results.append(None)
     case.write(CONTROL, 1, local=True)
 
@@ -916,7 +927,7 @@ def enable_disable(case: Case) -> None:
 
 def registers(case: Case) -> None:
     taps = case.taps
-    unlisted = [0x004, 0x005, 0x007, 0x00F, 0x016, 0x017, 0x01E, 0x01F, 0x020, 0x103, 0x3FF, 0x400, 0x7FF,
+    unlisted = [0x005, 0x006, 0x007, 0x00F, 0x016, 0x017, 0x01E, 0x01F, 0x020, 0x103, 0x3FF, 0x400, 0x7FF,
                 COEFFICIENT + HOP_SAMPLES * taps, COEFFICIENT + HOP_SAMPLES * taps + 1, 0xFFF]
 
     # reset values
@@ -1085,6 +1096,127 @@ def random_traffic(case: Case) -> None:
     assert result.counts[EVENT_UNDERRUN] > 0 and result.counts[EVENT_FRAMING] > 0
 
 
+def output_format(case: Case) -> None:
+    rng = case.rng
+
+    # reset value; write data above bit 0 is ignored
+    case.read(OUTPUT, 0, local=True)
+    for data in (0xFFFFFFFE, 0x2, 0x80000000):
+        case.write_output(data)
+        case.read(OUTPUT, 0, local=True)
+    case.status(0)
+
+    # The idle zero after each taken write, at register phases spread over
+    # the core cycle. Writes of the value in use must change nothing.
+    for data, wait in ((0x1, 0), (0xFFFFFFFF, 3), (0x0, 1), (0xFFFFFFFD, 7), (0x7FFFFFFE, 2),
+                       (0x3, 5), (0xA, 4), (0x55, 6), (0x0, 2), (0x1, 3)):
+        case.write_output(data)
+        case.read(OUTPUT, data & 1, local=True)
+        case.wait_reg(wait)
+    case.status(0)
+
+    case.load_coefficients(random_coefficients(rng))
+    case.shift = 5
+    case.write(SHIFT, case.shift, local=True)
+
+    # A short workload in offset binary, with a write refused while running
+    # (ENABLE 1, CORE_IDLE 0) and one while stopping (ENABLE 0, CORE_IDLE 0)
+    hops = 8
+    stream = vectors(rng, hops + 1, amplitude=48, peaks=3)
+    stream[0] = with_first_sample(stream[0], 600)
+    result = case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(hops - 1), delay_check=True)
+    case.wait_cycle(HOP_START + 2 * HOP_CYCLES + 5)
+    case.write_output(0, taken=False)
+    case.status(REFUSED)
+    case.read(OUTPUT, 1, local=True)
+    case.clear_refused()
+    case.count(0)
+    stop(case, stop_cycle(hops - 1))
+    case.write_output(0xFFFFFFFE, taken=False)
+    case.status(REFUSED)
+    case.read(OUTPUT, 1, local=True)
+    case.clear_refused()
+    finish(case)
+    samples = {value for row in result.rows for value in row.samples}
+    assert {-8192, 8191, 0} <= samples, "the workload must reach both limits"
+    assert sum(result.counts[lane] for lane in EVENT_SATURATION) > 0
+
+    # refused in the first access after the enable, while STATUS.CORE_IDLE
+    # still reads 1, so only ENABLE refuses it
+    hops = 2
+    stream = vectors(rng, hops + 1, amplitude=TYPICAL_AMPLITUDE)
+    stream[0] = with_first_sample(stream[0], 300)
+    case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(hops - 1), enable=False)
+    case.write(CONTROL, 1, local=True, probe=False)
+    case.write_output(0, taken=False)
+    case.status(REFUSED)
+    case.read(OUTPUT, 1, local=True)
+    case.clear_refused()
+    stop(case, stop_cycle(hops - 1))
+    finish(case)
+
+    # Register reset in hop 3: the hop and its drain leave in offset binary,
+    # then the idle zero turns to 0 once the core copies OUTPUT in idle.
+    hops = 4
+    stream = vectors(rng, hops + 1, amplitude=38)
+    stream[0] = with_first_sample(stream[0], 300)
+    result = case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(hops - 1), delay_check=True)
+    case.reg_reset(stop_cycle(hops - 1), hold=6)
+    case.read(OUTPUT, 0, immediate=True, local=True)
+    case.read(CONTROL, 0, local=True)
+    case.status(0)
+    finish(case)
+    case.shift = 0
+    assert result.hops == hops
+
+    # register reset while the core waits in its start state
+    case.write_output(1)
+    start_only(case)
+    case.wait_reg(8)
+    case.program.append(op(OP_START_STOP))
+    case.reg_reset(NOW, hold=6, in_start=True)
+    case.read(OUTPUT, 0, immediate=True, local=True)
+    case.wait_idle()
+    case.status(0)
+
+    # Core reset in hop 2 with ENABLE still set: the core starts again in
+    # offset binary, with the vector cut by the reset arriving short.
+    case.shift = 5
+    case.write(SHIFT, case.shift, local=True)
+    case.write_output(0xFFFFFFFF)
+    stream = vectors(rng, 8, amplitude=TYPICAL_AMPLITUDE, peaks=2)
+    stream[0] = with_first_sample(stream[0], 300)
+    offers = full_load(stream[1:])
+    reset_at = HOP_START + 2 * HOP_CYCLES + 10
+    result = case.session(stream[0], offers, reset_at=reset_at, delay_check=True)
+    case.core_reset(reset_at, hold=48)
+    first = offers[result.source_vector].vector.tail(result.source_beat)
+    rest = [offer.vector for offer in offers[result.source_vector + 1:]]
+    hops = 3
+    case.session(first, full_load(rest[:hops]), stop_at=stop_cycle(hops - 1), blackout=True, enable=False)
+    case.read(OUTPUT, 1, local=True)
+    stop(case, stop_cycle(hops - 1))
+    finish(case)
+
+    # core reset alone, in idle
+    case.core_reset(NOW, hold=40)
+    case.wait_reg(4)
+    case.read(OUTPUT, 1, local=True)
+    case.read(SHIFT, case.shift, local=True)
+    case.wait_reg(6)
+
+    # back to two's complement for the next enable
+    case.write_output(0x2)
+    case.read(OUTPUT, 0, local=True)
+    hops = 2
+    stream = vectors(rng, hops + 1, amplitude=TYPICAL_AMPLITUDE)
+    stream[0] = with_first_sample(stream[0], 300)
+    case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(hops - 1), delay_check=True)
+    stop(case, stop_cycle(hops - 1))
+    finish(case)
+    case.check_delays()
+
+
 RUNS = {
     "workload": (workload, 101),
     "start_offsets": (start_offsets, 102),
@@ -1097,6 +1229,7 @@ RUNS = {
     "enable_disable": (enable_disable, 109),
     "registers": (registers, 110),
     "random_traffic": (random_traffic, 111),
+    "output_format": (output_format, 112),
 }
 
 

@@ -14,6 +14,8 @@ BEATS_PER_VECTOR = 32
 SAMPLES_PER_BEAT = 8
 OUTPUT_MIN = -8192
 OUTPUT_MAX = 8191
+OUTPUT_BITS = 14
+OFFSET_BIT = 1 << (OUTPUT_BITS - 1)
 BACKLOG_LIMIT = 15
 TAPS_ALLOWED = (5, 6, 7)
 
@@ -56,6 +58,19 @@ def scale(accumulator: int, shift: int) -> tuple[int, bool]:
         accumulator = (accumulator + (1 << (shift - 1))) >> shift
     result = sat14(accumulator)
     return result, result != accumulator
+
+
+def port_code(value: int, offset_binary: bool = False) -> int:
+    """A lane's bits on dac_data: two's complement, or offset binary with bit 13 inverted."""
+    code = value & ((1 << OUTPUT_BITS) - 1)
+    return code ^ OFFSET_BIT if offset_binary else code
+
+
+def dac_word(samples: tuple[int, ...], offset_binary: bool = False) -> int:
+    word = 0
+    for lane, value in enumerate(samples):
+        word |= port_code(value, offset_binary) << (OUTPUT_BITS * lane)
+    return word
 
 
 def sample_index(hop: int, phase: int, lane: int) -> int:
@@ -194,7 +209,8 @@ class Session:
     """
 
     def __init__(self, taps: int, coefficients: list[int], shift: int,
-                 first: Vector, offers: list[Offer], beat_ids: list[list[int]]):
+                 first: Vector, offers: list[Offer], beat_ids: list[list[int]],
+                 offset_binary: bool = False):
         assert taps in TAPS_ALLOWED
         assert len(coefficients) >= HOP_SAMPLES * taps
         self.taps = taps
@@ -203,6 +219,11 @@ class Session:
         self.first = first
         self.offers = offers
         self.beat_ids = beat_ids
+        self.offset_binary = offset_binary
+
+    def dac_data(self, row: Row) -> int:
+        """The row's dac_data; the core holds its format from the enable to the stop."""
+        return dac_word(row.samples, self.offset_binary)
 
     def run(self, stop_at: int | None = None, reset_at: int | None = None, exact: bool = False) -> SessionResult:
         """Plays the session up to its stop or core reset.
@@ -419,6 +440,12 @@ def self_test() -> None:
     assert scale((8191 << 7) + 63, 7) == (8191, False) and scale((8191 << 7) + 64, 7) == (8191, True)
     assert scale(-(8192 << 7) - 64, 7) == (-8192, False) and scale(-(8192 << 7) - 65, 7) == (-8192, True)
     assert 7 * (32768 * 2048) < 1 << 30
+
+    # output formats: -8192, 0 and 8191 in each
+    assert [port_code(value) for value in (-8192, 0, 8191)] == [8192, 0, 8191]
+    assert [port_code(value, True) for value in (-8192, 0, 8191)] == [0, 8192, 16383]
+    assert dac_word((0, 0, 0, 0), True) == 0x2000 << 42 | 0x2000 << 28 | 0x2000 << 14 | 0x2000
+    assert dac_word((-1, 1, -8192, 8191)) == 0x1FFF << 42 | 0x2000 << 28 | 1 << 14 | 0x3FFF
 
     assert sorted(coefficient_word(5, 6)) == sorted([4, 5, 244, 245, 484, 485, 724, 725, 964, 965, 1204, 1205])
 
