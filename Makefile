@@ -1,4 +1,4 @@
-# Tweed-SFB build: synthesis, floorplan and placement of the sfb block
+# Tweed-SFB build: release 1.0 from its frozen RTL and flow, and release 1.1 as an ECO on it
 
 BUILD := build/sfb
 THREADS ?= 8
@@ -6,15 +6,28 @@ FUNC_SDC := constraints/sfb_func.sdc
 SHIFT_SDC := constraints/sfb_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
+ROUTED := $(BUILD)/eco_repair
 export SIGNOFF_PARASITICS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
 OPENROAD ?= openroad
 
+# Release 1.1 adds OUTPUT.OFFSET_BINARY as an ECO on the 1.0 database. The patches in eco/
+# change a copy of the RTL and testbench; the netlist patch and the repair are stages of
+# their own on the 1.0 layout, which stays as built.
+ECO_BUILD := build/eco11
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_NETLIST_PATCH := eco/output_format.tcl
+RTL11_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+PATCH_PARASITICS := $(BUILD)/signoff_parasitics_patch/parasitics
+CHECK_RELEASE := CHECK_SOURCES=$(ECO_SOURCES)/
+
 include tools/flow.mk
 include tools/simulation.mk
 
-.PHONY: synth floorplan place cts route eco gds views signoff flow picture ci-flow check-floorplan check-floorplan-bad operand-distance clean FORCE
+.PHONY: synth floorplan place cts route eco eco-patch eco-repair eco-sources gds views signoff flow picture ci-flow \
+        check-floorplan check-floorplan-bad operand-distance clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -22,6 +35,8 @@ place: $(BUILD)/place_detail.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route_detail.odb
 eco: $(BUILD)/eco.odb
+eco-patch: $(BUILD)/eco_patch.odb
+eco-repair: $(BUILD)/eco_repair.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
@@ -38,7 +53,12 @@ cts_INPUTS := $(BUILD)/place_detail.odb flow/cts.tcl flow/scan_reorder.tcl $(COR
 route_global_INPUTS := $(BUILD)/cts.odb flow/route_global.tcl $(CORNER_COMMON)
 route_detail_INPUTS := $(BUILD)/route_global.odb flow/route_detail.tcl $(CORNER_COMMON)
 eco_INPUTS := $(BUILD)/route_detail.odb $(SIGNOFF_PARASITICS)/SS.spef flow/eco.tcl $(CORNER_COMMON)
-STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco
+
+ECO_COMMON := flow/eco_frozen.tcl $(ECO_HOOKS) $(CORNER_COMMON)
+eco_patch_INPUTS := $(BUILD)/eco.odb $(ECO_NETLIST_PATCH) flow/eco_patch.tcl $(ECO_COMMON)
+eco_repair_INPUTS := $(BUILD)/eco_patch.odb $(PATCH_PARASITICS)/SS.spef flow/eco_repair.tcl $(ECO_COMMON)
+STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco \
+          eco_patch eco_repair
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of
 # that content and of the tool versions, and is rewritten only when the hash differs.
@@ -92,6 +112,10 @@ $(BUILD)/route_detail.def $(BUILD)/route_detail.v: $(BUILD)/route_detail.odb
 	@test -f $@
 $(BUILD)/eco.def $(BUILD)/eco.v: $(BUILD)/eco.odb
 	@test -f $@
+$(BUILD)/eco_patch.def $(BUILD)/eco_patch.v: $(BUILD)/eco_patch.odb
+	@test -f $@
+$(BUILD)/eco_repair.def $(BUILD)/eco_repair.v: $(BUILD)/eco_repair.odb
+	@test -f $@
 
 # sign-off's own extraction of the routed block, on which the ECO stage judges it
 $(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def
@@ -99,14 +123,28 @@ $(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics -D routed=route_detail \
 	  > $(BUILD)/logs/signoff_parasitics.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics.log; exit 1; }
 
+# sign-off's own extraction of the patched block, on which the ECO's repair judges it
+$(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_patch -D routed=eco_patch \
+	  > $(BUILD)/logs/signoff_parasitics_patch.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_patch.log; exit 1; }
+
+# the 1.1 sources: the patches of eco/ applied to a copy of the RTL and testbench
+eco-sources: $(ECO_SOURCES)/applied
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
 # GDS of the routed block with the kit's cell layouts; the SRAMs have none in the kit and
 # stay black boxes
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 LEF_FILES := $(shell printf 'source flow/settings.tcl\nputs "$$tech_lef $$cell_lefs $$macro_lef"\n' | tclsh)
 CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 gds: $(BUILD)/sfb.gds
-$(BUILD)/sfb.gds: $(BUILD)/eco.def scripts/stream_gds.py
-	DEF=$(BUILD)/eco.def GDS=$@.new LYT=$(KIT_DIR)/KLayout/asap7.lyt LEFS="$(LEF_FILES)" \
+$(BUILD)/sfb.gds: $(ROUTED).def scripts/stream_gds.py
+	DEF=$(ROUTED).def GDS=$@.new LYT=$(KIT_DIR)/KLayout/asap7.lyt LEFS="$(LEF_FILES)" \
 	  CELL_GDS="$(CELL_GDS)" BLACK_BOXES=fakeram7_64x256 \
 	  klayout -zz -r scripts/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
 	mv $@.new $@
@@ -131,13 +169,16 @@ release-views: $(RELEASED_VIEWS)
 	@mkdir -p views
 	cp $(RELEASED_VIEWS) views/
 
-# the whole sign-off, with the own checks on the routed block first
-ROUTED := $(BUILD)/eco
-signoff: $(BUILD)/sfb.gds $(BUILD)/synth.v $(ROUTED).def views
+# The whole sign-off of release 1.1: the 1.0 database rebuilt, the patch proved and applied,
+# the repair, the views, and the own checks on the final block before the command.
+signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ROUTED).def views
+	$(MAKE) eqcheck-eco
 	$(MAKE) check-floorplan CHECKED_DEF=$(ROUTED).def
-	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def
+	$(MAKE) own-checks $(CHECK_RELEASE) SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v \
+	  READ_PORT_DEF=$(ROUTED).def
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
+	$(MAKE) power-classes
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
 	@test -f $@
@@ -158,14 +199,19 @@ cases:
 check-cases:
 	python3 model/generate_cases.py --check
 
-# continuous integration: bench, coverage and mutants, the flow through the scan stitch with its
-# checks, equivalence of the stitched netlist, and the own checks on their bad inputs
-ci: check-cases
+# continuous integration: bench, coverage and mutants of the 1.1 RTL, the frozen 1.0 flow through
+# the scan stitch with its checks, equivalence of the stitched netlist, the own checks on their
+# bad inputs, the proof of the 1.1 netlist patch on the stitched netlist (and its failure on a
+# damaged patch), and the four-state reset and latency of the 1.1 RTL and its synthesis
+ci: check-cases eco-sources
 	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) own-checks own-checks-bad READ_PORT_DEF=$(BUILD)/scan_stitch.def
+	$(MAKE) $(ECO_BUILD)/synth.v
+	$(MAKE) eqcheck-eco eqcheck-eco-bad
+	$(MAKE) reset-x latency $(CHECK_RELEASE) RESET_NETLIST=$(ECO_BUILD)/synth.v
 
 # own checks beside the sign-off command
 include scripts/checks.mk

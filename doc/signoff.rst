@@ -3,7 +3,9 @@ Sign-off
 
 The block is signed off by the ``signoff`` command, configured in signoff/sfb.toml, which includes the specification's limits in signoff/sfb.limits.toml. Only a whole run that ends in SIGNOFF PASS, together with the passing own checks below, signs the block off. Items that still fail stand in signoff/pending and tb/pending with their figures.
 
-``make signoff`` builds the block through the ECO stage, the GDS and the hand-off views, runs the floorplan check and the own checks on the final routed block, and then the whole sign-off. The ECO stage judges the routed block on the command's own extraction of it, made by ``signoff run --only parasitics`` on the routed DEF before the ECO, so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
+``make signoff`` rebuilds release 1.0 from its frozen RTL and flow through its ECO stage, applies the 1.1 netlist patch and the repair, proves the patch, builds the GDS and the hand-off views of the repaired block, runs the floorplan check and the own checks on it, and then the whole sign-off. Each ECO stage judges the block before it on the command's own extraction, made by ``signoff run --only parasitics`` on that DEF (``-D routed=route_detail`` for the 1.0 ECO stage, ``-D routed=eco_patch`` for the 1.1 repair), so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
+
+The configuration is that of release 1.1. It names the 1.1 design description (eco/design.json, the RTL and testbench as patched by eco/), a synthesis of the 1.1 RTL as the netlist that equiv compares with, and the repaired DEF. Its [frozen] table holds the repaired block to release 1.0's final DEF in placement, clock tree, pins, pin order, outline and ports. The four new registers are the only exceptions, because they are new sinks of existing clock leaves. The check counts no added cell against a kept item and compares no fill, so the ECO's other cells (eco11_*) and the fill removed under them need no exception, and it fails on an exception that matches nothing. The ECO stages' reports list every cell added and every fill cell removed.
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
@@ -33,6 +35,13 @@ Check                               What it does                                
 ``make read-ports``                 for each of the 4T read ports, setup slack at SS and the        scripts/read_ports.tcl
                                     longest path from a bank flop to the operand register
                                     (routed length on a routed DEF), at most 50 um
+``make eqcheck-eco``                proves the 1.1 netlist patch, applied to the stitched 1.0       tools/flow.mk, eco/output_format.tcl
+                                    netlist, equal to the 1.1 RTL; fails on a patch that leaves
+                                    lane 2's sign bit (``make eqcheck-eco-bad``)
+``make power-classes``              the sign-off power by class (SRAMs with their Liberty and       scripts/power_classes.py
+                                    their stated power apart, registers, clock tree, data and
+                                    hold buffers, combinational cells), which must add up to the
+                                    command's own figures
 ``make check-integration``          reads the released LEF and the Liberty of each corner into a   scripts/check_integration.tcl
                                     top of two instances: pin edges and layers, M7 supply straps,
                                     keep-out free below M5, and every port's setup, hold and
@@ -46,7 +55,7 @@ Flat timing across a hierarchy does not apply: the block is one level, hardened 
 Mutant survivors
 ----------------
 
-The last mutant run caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
+The last mutant run (on the 1.1 RTL) caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn mutant lay in the new output-format logic (the ENABLE term of the OUTPUT write, 95) and was caught; the new run test=output_format was also probed with 19 mutants of that logic written by hand (each refusal term, the read-back bit, both resets, the copy's load condition, the synchronizer and the XOR), and caught all of them. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
 
 - rtl/sfb_core_access.sv, the condition that takes the request's fields, inverted (93): the fields are taken again in later cycles, but the register side holds them for as long as the core uses them, and a register reset is too long to change them before the core has finished.
 - rtl/sfb_core_access.sv, the withdrawn-request flag stuck at 0 (100, 102): a coefficient access outlasts a counter read by one or two register cycles only, so the core always finishes a dropped access while the register side is still in reset, and the stray acknowledge is never seen. The flag guards against a slower store.

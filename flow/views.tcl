@@ -13,7 +13,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 foreach lib [corner_libs $kit_corner] { read_liberty $lib }
-read_db $build_dir/eco.odb
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "eco"}]
+read_db $build_dir/$final_stage.odb
 
 proc read_lines {path} {
     set in [open $path]

@@ -14,6 +14,12 @@ VT_NETLIST ?= $(BUILD)/synth.v
 READ_PORT_DEF ?= $(BUILD)/place_detail.def
 COVERAGE_DIR ?= build/coverage
 
+# The RTL and testbench of the simulated checks: the repository's own, or the 1.1 copy
+# with CHECK_SOURCES=build/eco11/src/
+CHECK_SOURCES ?=
+CHECK_RTL = $(addprefix $(CHECK_SOURCES),$(RTL_FILES))
+CHECK_TB = $(CHECK_SOURCES)tb
+
 .PHONY: own-checks own-checks-bad scan-chains scan-chains-bad vt-share vt-share-bad \
         read-ports read-ports-bad check-integration check-integration-bad coverage
 
@@ -70,7 +76,7 @@ read-ports-bad:
 
 # integration of the hand-off views in a top of two instances, against the final routed block
 INTEGRATION_DIR = $(BUILD)/integration
-INTEGRATION_RUN = VIEWS=$(BUILD)/views DEF=$(BUILD)/eco.def THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit scripts/check_integration.tcl
+INTEGRATION_RUN = VIEWS=$(BUILD)/views DEF=$(ROUTED).def THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit scripts/check_integration.tcl
 
 check-integration:
 	@mkdir -p $(INTEGRATION_DIR)
@@ -90,5 +96,30 @@ check-integration-bad:
 # The sign-off command's own coverage check, run on its own.
 coverage:
 	signoff run signoff/sfb.toml --only coverage --out $(COVERAGE_DIR) -j $(CHECK_THREADS) -v
+
+# power by class from the sign-off command's own per-instance table, against its report
+SIGNOFF_OUT ?= build/signoff/sfb
+POWER_DEF ?= $(ROUTED).def
+POWER_BAD = $(CHECKS)/power_bad
+
+.PHONY: power-classes power-classes-bad
+
+power-classes:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_classes.py $(SIGNOFF_OUT) --def $(POWER_DEF) --csv $(CHECKS)/power_classes.csv \
+	  > $(CHECKS)/power_classes.log 2>&1; \
+	  status=$$?; sed -n '/^=/,/^$$/p' $(CHECKS)/power_classes.log; $(call expect_pass,power_classes,$(CHECKS)/power_classes.log)
+
+# Each damage of the run's table must fail, on the message its first line expects.
+power-classes-bad:
+	@mkdir -p $(POWER_BAD)/power
+	cp $(SIGNOFF_OUT)/report.json $(POWER_BAD)/report.json
+	@for damage in tests/cases/power_classes/*.sed; do \
+	  log=$(POWER_BAD)/$$(basename $$damage .sed).log; \
+	  sed -f $$damage $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv; \
+	  python3 scripts/power_classes.py $(POWER_BAD) --def $(POWER_DEF) > $$log 2>&1; \
+	  status=$$?; { $(call expect_fail,power_classes,$$log); } || exit 1; \
+	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "power_classes missed $$damage"; exit 1; }; \
+	done
 
 include tools/checks.mk

@@ -13,6 +13,25 @@ def fail(message):
 source = pya.QImage(os.environ["IN"])
 if source.isNull():
     fail(f"cannot read {os.environ['IN']}")
+# Cells to mark, as "x y" in um, one per line; the picture shows the die at RESOLUTION um
+# per pixel with an even margin around it.
+if os.environ.get("MARKS"):
+    resolution = float(os.environ["RESOLUTION"])
+    die_width, die_height = (float(value) for value in os.environ["DIE"].split())
+    margin_x = (source.width() - die_width / resolution) / 2
+    margin_y = (source.height() - die_height / resolution) / 2
+    painter = pya.QPainter(source)
+    pen = pya.QPen(pya.QColor(255, 0, 255))
+    pen.setWidth(4)
+    painter.setPen(pen)
+    with open(os.environ["MARKS"]) as marks:
+        for line in marks:
+            x, y = (float(value) for value in line.split())
+            column = margin_x + x / resolution
+            row = source.height() - margin_y - y / resolution
+            painter.drawEllipse(pya.QPointF(column, row), 12, 12)
+    painter.end()
+
 small = source.scaledToWidth(int(os.environ.get("WIDTH", "560")), pya.Qt.SmoothTransformation)
 if not small.save(os.environ["OUT"], "PNG"):
     fail(f"cannot write {os.environ['OUT']}")

@@ -1,16 +1,25 @@
-# Tweed-SFB sign-off configuration; the locked limits hold the specification's part.
+# Tweed-SFB sign-off configuration of release 1.1, the output-format ECO on the 1.0 layout;
+# the locked limits hold the specification's part.
 include = "signoff/sfb.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
-# The ECO stage reads sign-off's own extraction of the routed block before it, made with
-# -D routed=route_detail; the sign-off itself reads the block after the ECO.
+# The ECO stages read sign-off's own extraction of the block before them, made with
+# -D routed=route_detail and -D routed=eco_patch; the sign-off reads the repaired block.
 [vars]
-routed = "eco"
+routed = "eco_repair"
 
+# The patched netlist is compared with a synthesis of the 1.1 RTL.
 [files]
-synth = "build/sfb/synth.v"
+synth = "build/eco11/synth.v"
 def = "build/sfb/$routed.def"
 gds = "build/sfb/sfb.gds"
+
+# Release 1.0's final layout is the frozen start of the ECO.
+[frozen]
+start = "build/sfb/eco.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+except = ["u_register_port.offset_binary_q*", "u_core_access.offset_binary_q*", "u_core_access.u_offset_binary_sync.*"]
+reason = "the ECO's four registers are new sinks of the clock leaves of their neighbours; they keep the names that synthesis gives them. The ECO's other cells (eco11_*) change no kept item, and fill is not compared, so neither is listed; the ECO stages' reports list the fill removed under the new cells"
 
 # released abstract and timing views, committed under views/ by make release-views
 [[rebuilt]]
@@ -118,6 +127,12 @@ scheme = "qualified"
 from = ["u_core_access.response_data_q", "u_core_access.response_refused_q"]
 to = ["u_register_port.read_data_q", "u_register_port.refused_q"]
 reason = "held while the acknowledge is high; the register side takes them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.offset_binary_q"]
+to = ["u_core_access.u_offset_binary_sync.stage_q"]
+reason = "OUTPUT.OFFSET_BINARY through two flops into core_clk; the core's copy after them loads only while idle, and OUTPUT is written only while ENABLE is 0 and the core is seen idle"
 
 [[crossing]]
 scheme = "qualified"
