@@ -8,6 +8,7 @@ EQCHECK ?= eqcheck
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
 
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+ECO_HOOKS := tools/eco_hooks.tcl
 LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: check-flow-bad check-route-bad eqcheck
@@ -22,6 +23,15 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
 	@if grep -q 'SDC-002' $(BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
 	mv $@.new $@
 
+# synthesis of the 1.1 RTL, for the equivalence of the patched block
+$(ECO_BUILD)/synth.v: $(ECO_SOURCES)/applied tools/synthesis.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/synth_stages
+	THREADS=$(THREADS) RTL_FILES="$(RTL11_FILES)" SDC_FILE=$(FUNC_SDC) NETLIST=$@.new \
+	STAGES_DIR=$(ECO_BUILD)/synth_stages REPORTS_DIR=$(ECO_BUILD)/reports \
+	$(GATESYN) tools/synthesis.tcl > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	@if grep -q 'SDC-002' $(ECO_BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
+	mv $@.new $@
+
 # layout stages
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth.v $(LAYPNR) -exit flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 \
@@ -32,10 +42,21 @@ $(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/logs/$*.log || true
 
+# ECO stages on the frozen 1.0 layout
+$(BUILD)/eco_patch.odb: $(BUILD)/stamps/eco_patch.sha
+	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) ECO_PATCH=$(ECO_NETLIST_PATCH) $(LAYPNR) -exit flow/eco_patch.tcl \
+	  > $(BUILD)/logs/eco_patch.log 2>&1 || { tail -30 $(BUILD)/logs/eco_patch.log; exit 1; }
+	@grep -E '^eco: [0-9]+ cells added' $(BUILD)/logs/eco_patch.log
+
+$(BUILD)/eco_repair.odb: $(BUILD)/stamps/eco_repair.sha
+	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SIGNOFF_PARASITICS=$(PATCH_PARASITICS) $(LAYPNR) -exit flow/eco_repair.tcl \
+	  > $(BUILD)/logs/eco_repair.log 2>&1 || { tail -30 $(BUILD)/logs/eco_repair.log; exit 1; }
+	@grep -E '^eco: ([0-9]+ cells added|to repair|nothing)' $(BUILD)/logs/eco_repair.log
+
 # hand-off views of the final routed block, each corner in a session of its own
-$(BUILD)/views/sfb_%.lib: $(BUILD)/eco.odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
+$(BUILD)/views/sfb_%.lib: $(ROUTED).odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 	@mkdir -p $(BUILD)/logs
-	$(LAYOUT_ENV) CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
+	$(LAYOUT_ENV) CORNER=$* FINAL_STAGE=$(notdir $(ROUTED)) $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
 
 # The router check must fail on a routed layout with a moved cell.
 check-route-bad: $(BUILD)/route_detail.odb
@@ -61,15 +82,18 @@ check-flow-bad: $(BUILD)/place_global.odb
 # left out of both designs.
 EQCHECK_STAGE ?= scan_stitch
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQCHECK_RTL ?= $(RTL_FILES)
+EQCHECK_HINTS ?= $(BUILD)/synth_stages
+EQCHECK_NETLIST ?= $(BUILD)/$(EQCHECK_STAGE).v
 eqcheck: $(BUILD)/$(EQCHECK_STAGE).odb
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top sfb $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/reference.v $(EQCHECK_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-	  $(BUILD)/$(EQCHECK_STAGE).v > $(EQCHECK_DIR)/in/netlist.v
+	  $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
 	grep -q '^ wire \[15:0\] scan_out;' $(EQCHECK_DIR)/in/netlist.v
-	cp -r $(BUILD)/synth_stages $(EQCHECK_DIR)/in/stages
+	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -92,3 +116,31 @@ eqcheck: $(BUILD)/$(EQCHECK_STAGE).odb
 
 space := $(subst ,, )
 comma := ,
+
+# The netlist patch of 1.1 is proved against the 1.1 RTL on the stitched 1.0 netlist, with
+# the hints of the 1.1 synthesis. With the 1.0 synthesis's hints, and on the routed netlist
+# with the tree and repair in it, eqcheck found no relation between the registers in 12
+# minutes (INCONCLUSIVE); sign-off's equiv and rtl checks judge the routed block.
+$(BUILD)/eco_patch_logic.odb: $(BUILD)/scan_stitch.odb $(ECO_NETLIST_PATCH) flow/eco_patch.tcl flow/eco_frozen.tcl
+	$(LAYOUT_ENV) ECO_PATCH=$(ECO_NETLIST_PATCH) ECO_START=scan_stitch ECO_LOGIC_ONLY=1 $(LAYPNR) -exit flow/eco_patch.tcl \
+	  > $(BUILD)/logs/eco_patch_logic.log 2>&1 || { tail -30 $(BUILD)/logs/eco_patch_logic.log; exit 1; }
+
+.PHONY: eqcheck-eco eqcheck-eco-bad
+eqcheck-eco: $(BUILD)/eco_patch_logic.odb $(ECO_BUILD)/synth.v
+	$(MAKE) eqcheck EQCHECK_STAGE=eco_patch_logic EQCHECK_RTL="$(RTL11_FILES)" EQCHECK_HINTS=$(ECO_BUILD)/synth_stages \
+	  EQCHECK_DIR=$(realpath $(BUILD))/eqcheck_eco
+
+# The proof must fail on a patch that leaves the sign bit of lane 2 as it was.
+ECO_BAD = $(BUILD)/eco_bad
+eqcheck-eco-bad: $(BUILD)/scan_stitch.odb $(ECO_BUILD)/synth.v
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/reports
+	sed -f tests/cases/eco_patch_bad/damage.sed $(ECO_NETLIST_PATCH) > $(ECO_BAD)/output_format.tcl
+	! cmp -s $(ECO_NETLIST_PATCH) $(ECO_BAD)/output_format.tcl
+	cp $(BUILD)/scan_stitch.odb $(ECO_BAD)/
+	THREADS=$(THREADS) BUILD_DIR=$(ECO_BAD) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  ECO_PATCH=$(ECO_BAD)/output_format.tcl ECO_START=scan_stitch ECO_LOGIC_ONLY=1 $(LAYPNR) -exit flow/eco_patch.tcl \
+	  > $(ECO_BAD)/eco_patch_logic.log 2>&1 || { tail -30 $(ECO_BAD)/eco_patch_logic.log; exit 1; }
+	! $(MAKE) eqcheck EQCHECK_STAGE=eco_patch_logic EQCHECK_NETLIST=$(ECO_BAD)/eco_patch_logic.v EQCHECK_RTL="$(RTL11_FILES)" \
+	  EQCHECK_HINTS=$(ECO_BUILD)/synth_stages EQCHECK_DIR=$(realpath $(BUILD))/eqcheck_eco_bad > $(ECO_BAD)/eqcheck.log 2>&1
+	grep -q 'Verdict: NOT-EQUIVALENT' $(realpath $(BUILD))/eqcheck_eco_bad/eqcheck.log
+	@echo "the patch proof failed on the damaged patch, as expected"
