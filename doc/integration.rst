@@ -6,7 +6,7 @@ Tweed-SFB is delivered as one flat hard block of 199.962 x 142.830 um. The chip 
 Views
 -----
 
-``make views`` writes every view from the final routed database, after the ECO stage. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
+``make views`` writes every view from the final routed database of release 1.1, after its repair stage. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
 
 =====================  ============================================================================
 View                   Contents
@@ -54,17 +54,22 @@ In scan shift both clock ports take the 200 MHz tester clock. The shift-mode SDC
 Scan
 ----
 
-Each instance has its own 16 chains of 539 to 540 flops, from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
+Each instance has its own 16 chains of 539 to 543 flops (release 1.1), from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
 
 Reset sequence
 --------------
 
-core_rst_n and reg_rst_n are asynchronous, active low and synchronized inside the block. Each must be held low for at least four cycles of its clock, and a core reset for at least four reg_clk cycles as well, so that the register side sees it. Either can be applied alone. After power-up the top releases reg_rst_n and core_rst_n with both clocks running. Software then loads the coefficients with ENABLE at 0 and STATUS.CORE_IDLE set, writes SHIFT, and sets ENABLE. The two instances have separate resets, so one RF port can be reset while the other runs.
+core_rst_n and reg_rst_n are asynchronous, active low and synchronized inside the block. Each must be held low for at least four cycles of its clock, and a core reset for at least four reg_clk cycles as well, so that the register side sees it. Either can be applied alone. After power-up the top releases reg_rst_n and core_rst_n with both clocks running. Software then loads the coefficients with ENABLE at 0 and STATUS.CORE_IDLE set, writes SHIFT and OUTPUT, and sets ENABLE. The two instances have separate resets, so one RF port can be reset while the other runs.
+
+Output format
+-------------
+
+OUTPUT.OFFSET_BINARY (address 0x004, release 1.1) selects two's complement (0, the reset value) or offset binary (1) for all four lanes of dac_data, for DACs that take offset binary. It is written like SHIFT, with ENABLE at 0 and STATUS.CORE_IDLE set, in an access before the one that sets ENABLE; a write at any other time is refused and sets STATUS.REFUSED. With offset binary the idle zero leaves as 8192 in each lane. During a core reset dac_data is 0 in both formats, which an offset-binary DAC reads as full scale negative, so the top should hold such a DAC muted (or ignore its input) while the block's core is in reset and for six core_clk cycles after core_rst_n is released, until the idle zero of 8192 appears. A register reset clears OUTPUT, but a hop that runs and its drain keep the format they started with.
 
 Power
 -----
 
-The block's supply pins are VDD and VSS straps on M7. The top connects them from its M8 and M9 grid and must place its vias along every strap. The chip allows 3% of static IR drop per rail. Of that, the block takes 2% from its M7 pins to its cells and the top 1% from the bumps to the block's M7 pins; the budget is derived in the specification (Vt and power). The block's drop with its M7 pins as the supply is recorded in runs/. Each SRAM is counted at 5 mW.
+The block's supply pins are VDD and VSS straps on M7. The top connects them from its M8 and M9 grid and must place its vias along every strap. The chip allows 3% of static IR drop per rail. Of that, the block takes 2% from its M7 pins to its cells and the top 1% from the bumps to the block's M7 pins; the budget is derived in the specification (Vt and power). The block's drop with its M7 pins as the supply is recorded in runs/. The sign-off power figure, on which the drop is computed, counts each SRAM at its Liberty power on the workload (about 3.7 mW at TT) plus the 5 mW that the specification states for it, 8.7 mW in all, so the SRAMs' 43.7 mW are more than half the block's 75.5 mW in release 1.0 and the drop is judged with that margin; runs/ gives the power by class.
 
 Keep-out
 --------
@@ -74,7 +79,7 @@ The 22 x 22 um at the south-east corner of each instance holds no cells and no b
 Estimates
 ---------
 
-The SRAM views of the kit are typical only, and the block derates them by 10% at every corner. Every figure that rests on them is therefore an estimate: the setup and hold of paths into and out of the SRAMs at SS and FF, the read-port slacks, the SRAM hold buffers and the SRAMs' clock lead, the SRAMs' share of power (5 mW each), and the clock-to-output and input checks of the Liberty views wherever a port path passes an SRAM (none of the ports is registered at an SRAM, so the port figures themselves are not). The GDS has no SRAM layout, so DRC and LVS see the SRAMs only as their LEF pins.
+The SRAM views of the kit are typical only, and the block derates them by 10% at every corner. Every figure that rests on them is therefore an estimate: the setup and hold of paths into and out of the SRAMs at SS and FF, the read-port slacks, the SRAM hold buffers and the SRAMs' clock lead, the SRAMs' share of power (their Liberty power plus the stated 5 mW each), and the clock-to-output and input checks of the Liberty views wherever a port path passes an SRAM (none of the ports is registered at an SRAM, so the port figures themselves are not). The GDS has no SRAM layout, so DRC and LVS see the SRAMs only as their LEF pins.
 
 Register port and software
 --------------------------
