@@ -118,13 +118,14 @@ $(BUILD)/eco_repair.def $(BUILD)/eco_repair.v: $(BUILD)/eco_repair.odb
 	@test -f $@
 
 # sign-off's own extraction of the routed block, on which the ECO stage judges it
-$(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def
+$(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def | $(ECO_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics -D routed=route_detail \
 	  > $(BUILD)/logs/signoff_parasitics.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics.log; exit 1; }
 
-# sign-off's own extraction of the patched block, on which the ECO's repair judges it
-$(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def
+# sign-off's own extraction of the patched block, on which the ECO's repair judges it; the
+# configuration names the 1.1 sources, so they are written first
+$(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_patch -D routed=eco_patch \
 	  > $(BUILD)/logs/signoff_parasitics_patch.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_patch.log; exit 1; }
