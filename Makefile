@@ -83,6 +83,18 @@ runs/%.png: FORCE
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1 || { tail $(BUILD)/logs/picture_$*.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/$*.full.png OUT=$@ WIDTH=560 klayout -zz -r scripts/shrink_picture.py
 
+# the repaired block with the cells of the 1.1 ECO ringed: its gates and buffers and its
+# four registers, from the final DEF
+ECO_CELL_PATTERN := ^ *- (eco11_[a-z0-9_]*(_gate|hold[0-9]+)|u_register_port\.offset_binary_q|u_core_access\.offset_binary_q|u_core_access\.u_offset_binary_sync)
+runs/eco_cells.png: $(ROUTED).def flow/picture.tcl scripts/shrink_picture.py
+	grep -E '$(ECO_CELL_PATTERN)' $(ROUTED).def | awk '{ for (i = 1; i < NF; i++) if ($$i == "(") { print $$(i+1) / 1000, $$(i+2) / 1000; break } }' \
+	  > $(BUILD)/eco_cells.txt
+	test -s $(BUILD)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/eco_cells.full.png RESOLUTION=0.15 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_eco_cells.log 2>&1 || { tail $(BUILD)/logs/picture_eco_cells.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/eco_cells.full.png OUT=$@ WIDTH=700 MARKS=$(BUILD)/eco_cells.txt RESOLUTION=0.15 \
+	  DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(ROUTED).def)" klayout -zz -r scripts/shrink_picture.py
+
 # floorplan and scan targets
 CHECKED_DEF ?= $(BUILD)/place_detail.def
 check-floorplan: $(CHECKED_DEF)

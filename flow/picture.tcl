@@ -12,13 +12,6 @@ set hidden {}
 foreach option {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7} {
     lappend hidden -display_option [list $option false]
 }
-# cells to mark, by name pattern, e.g. the cells of an ECO
-if {[info exists ::env(HIGHLIGHT)]} {
-    foreach pattern $::env(HIGHLIGHT) {
-        select -type Inst -name $pattern -highlight 0
-    }
-}
-
 # microns per pixel
 set resolution 0.1
 if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
