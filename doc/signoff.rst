@@ -62,3 +62,12 @@ The last mutant run (on the 1.1 RTL) caught 30 of 30 mutants over all modules an
 - rtl/sfb_coefficient_store.sv, the read-data load stuck on (90): the result register then reloads in every cycle without a write, which differs only if the coefficient SRAM output changes between a read and its response, and no port access can make it do so.
 
 These stay listed here as a known weakness of the bench rather than hidden by a change to the design.
+
+A second draw (``signoff run --only mutants --seed 5``, on the 1.1 RTL) also passed its bars (28 of 30 and 18 of 20) and caught its one mutant in the output-format logic (the core reset of the OUTPUT synchronizer, by test=output_format), but left four survivors in 1.0 logic that the first draw did not pick. We applied each by hand to a copy of the RTL and compared tf_ready, dac_data, reg_ack and reg_rdata cycle by cycle with the clean RTL in all twelve runs in Verilator, and found no difference. None of them changes what the ports show under the interface's rules:
+
+- rtl/sfb_clock_gate.sv, the clock inverted at the clock gate of bank 3's slot entry 1 (12): the slot then loads at the falling edge in the middle of its write cycle instead of at the edge that ends it. The slot select follows the low bit of the hop phase, which alternates in every live cycle, so a slot is read at the end of the cycle after its write and is written next only in the cycle after that read. Only with scan_en high, which opens every gate, does a read meet the early load, and scan_en is low in functional use.
+- rtl/sfb_coefficient_store.sv, the DECODE condition of the SRAM select inverted (28): the select then reloads in every state except DECODE. It is always bit 1 of the index, whichever tap the divide step found, because 240 is a multiple of 16, so it differs only in the DECODE cycle itself, where neither the SRAM pins nor the read-modify-write use it.
+- rtl/sfb_core_access.sv, coefficient_done inverted in the withdrawn-access term (95): the term drives the state, the acknowledge and the refusal flag together, so the core returns to waiting for a request as soon as it sees the request withdrawn rather than when the store is done, and the store still finishes the access. Only a register reset withdraws a request, and the register side cannot raise the next one for at least five register cycles, while the store finishes within seven core cycles.
+- rtl/sfb_core_access.sv, coefficient_done inverted as the condition of the refused response (111): the refusal flag is then cleared in every cycle of the wait for the store instead of when it is done. The store takes at least six cycles, so the flag is already clear when the acknowledge rises, and the register side reads it only with the acknowledge, which a withdrawn access never raises.
+
+A probe in the same runs showed that none of them withdraws a coefficient access, so the core's branch for a request withdrawn by a register reset is never taken by the released bench. A case that takes it (coefficient writes raised in the first register cycle of a register reset) was written and tried against an acknowledge-only form of mutant 95, which it catches, but it is not in the release 1.1 bench, and the branch stays untested.

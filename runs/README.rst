@@ -139,5 +139,27 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,642 synth, 33,331 placed
      - 13,438 placed; die 200.0 x 142.8 um
+   * - `12 <12_output_format_eco.rst>`_
+     - 3c498d9 (release 1.1 candidate), on run 11's 1.0 database
+     - 7
+     - ECO of release 1.1 on the 1.0 layout, patch and repair; SIGNOFF PASS, recorded
+     - +46.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,667 synth (1.1), 33,367 placed
+     - 13,443 placed; die 200.0 x 142.8 um
+   * - `13 <13_release_1_1.rst>`_
+     - b86a90d (release 1.1), clean checkout
+     - 7
+     - SIGNOFF PASS, release 1.1, frozen against 1.0
+     - +46.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,667 synth (1.1), 33,367 placed
+     - 13,443 placed; die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 11 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 13 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it; the synthesis count is that of the 1.1 RTL, which sign-off's equivalence compares with.
