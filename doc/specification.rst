@@ -281,11 +281,11 @@ u_core_access.offset_binary_q          the core's copy: loads the synchronized b
 bit 13 of each lane's DAC register     D inverted while the copy is 1 and the core is out of reset
 =====================================  ==================================================================
 
-The ECO patch adds the four registers and about 30 gates, and changes the inputs of six 1.0 registers: REFUSED and bit 0 of the read data (each gains one term for address 0x004) and bit 13 of the four DAC output registers (an XOR on D). It is written by hand against the 1.0 netlist, in terms of the pins of 1.0's registers and ports, and the patched netlist is proved equal to the 1.1 RTL by the equivalence checker (make eqcheck-eco). Every cell and net that the ECO adds is named eco11_*, except the four registers, which keep the names that synthesis gives them so that sign-off's register matching and the crossing list find them.
+The ECO patch adds the four registers and 31 gates, and changes the inputs of six 1.0 registers: REFUSED and bit 0 of the read data (each gains one term for address 0x004) and bit 13 of the four DAC output registers (an XOR on D). It is written by hand against the 1.0 netlist, in terms of the pins of 1.0's registers and ports, and the patched netlist is proved equal to the 1.1 RTL by the equivalence checker (make eqcheck-eco). Every cell and net that the ECO adds is named eco11_*, except the four registers, which keep the names that synthesis gives them so that sign-off's register matching and the crossing list find them.
 
 The ECO runs in two stages after the 1.0 flow, each on a database of its own:
 
 - eco_patch: opens 1.0's final database, marks every 1.0 instance as placed in place and not to be resized, and applies the patch. Each new cell is placed where the pins it joins lie (the register-side gates beside the register port, the core registers beside the core's other synchronizers, one XOR beside each DAC register), fill is removed only under it, and the new cells are legalized alone. The new registers join the scan chains between two registers of their own clock, never at a chain's end, with the synchronizer's first stage right before its second, so the 16 chains stay within 2% of each other. The touched nets, the new ones and any net that the router names, are routed again incrementally.
-- eco_repair: reads the patched database and sign-off's own extraction of it, judges setup, hold, slew, capacitance and fanout in every scene, and repairs with new cells only, renamed eco11_* before they are written. Its outputs are the release's final database, DEF and netlist.
+- eco_repair: reads the patched database and sign-off's own extraction of it, judges setup, hold (at FF and SS), slew, capacitance and fanout in every scene, and repairs with new cells only, renamed eco11_* before they are written. The rows are full of fill, so hold is mended by a delay buffer that the stage puts before each endpoint under the margin and moves into fill like the patch's cells. Its outputs are the release's final database, DEF and netlist.
 
-Both stages report the cells added, removed, resized and moved, and the nets rerouted. Sign-off judges the repaired block against 1.0's final database with a [frozen] table (placement, clock tree, pins, pin order, outline and ports), excepting only the ECO's cells and the fill removed under them.
+Both stages report the cells added, removed, resized and moved, and the nets rerouted. Sign-off judges the repaired block against 1.0's final database with a [frozen] table (placement, clock tree, pins, pin order, outline and ports). The four new registers, new sinks of the clock tree, are its only exceptions, since the check compares no fill and counts no added cell against the other kept items.
