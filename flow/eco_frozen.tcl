@@ -169,12 +169,13 @@ proc place_in_fill {cells aim} {
         foreach entry $rows {
             lassign $entry ylow yhigh xlow xhigh site orient
             if {abs(($ylow + $yhigh) / 2 - $y) > 12 * $row_height} continue
-            # spans covered by fill alone, from one other cell to the next
+            # Spans covered by fill alone, from one other cell to the next. Rows at one
+            # height are split by the SRAMs, so cells of the other segments are passed over.
             set start $xlow
             set contents [lsort -integer -index 0 [dict get $row_items $ylow]]
             foreach item [concat $contents [list [list $xhigh $xhigh "" 0]]] {
                 lassign $item cell_low cell_high cell fill
-                if {$fill} continue
+                if {$fill || ($cell ne "" && ($cell_high <= $xlow || $cell_low >= $xhigh))} continue
                 set span_low [expr {$xlow + int(ceil(double($start - $xlow) / $site)) * $site}]
                 if {$cell_low - $span_low >= $width} {
                     set left [expr {min(max($span_low, $x - $width / 2), $cell_low - $width)}]
