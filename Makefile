@@ -1,4 +1,5 @@
-# Tweed-SFB build: release 1.0 from its frozen RTL and flow, and release 1.1 as an ECO on it
+# Tweed-SFB build: release 1.0 from its frozen RTL and flow, release 1.1 as an ECO on it, and
+# release 1.2, the spare cells, on 1.1
 
 BUILD := build/sfb
 THREADS ?= 8
@@ -6,7 +7,7 @@ FUNC_SDC := constraints/sfb_func.sdc
 SHIFT_SDC := constraints/sfb_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
-ROUTED := $(BUILD)/eco_repair
+ROUTED := $(BUILD)/spares_repair
 export SIGNOFF_PARASITICS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
@@ -23,11 +24,18 @@ RTL11_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("e
 PATCH_PARASITICS := $(BUILD)/signoff_parasitics_patch/parasitics
 CHECK_RELEASE := CHECK_SOURCES=$(ECO_SOURCES)/
 
+# Release 1.2 adds clusters of spare cells to 1.1's final layout, which stays as built. The
+# plan is written from 1.1's final DEF; the spare stage and its repair follow it.
+SPARE_PLAN := $(BUILD)/spare_plan.tcl
+SPARE_SCRIPTS := scripts/spare_plan.py scripts/spare_rules.py scripts/layout_def.py
+SPARES_PARASITICS := $(BUILD)/signoff_parasitics_spares/parasitics
+CELL_LEFS := $(shell printf 'source flow/settings.tcl\nputs "$$cell_lefs $$macro_lef"\n' | tclsh)
+
 include tools/flow.mk
 include tools/simulation.mk
 
-.PHONY: synth floorplan place cts route eco eco-patch eco-repair eco-sources gds views signoff flow picture ci-flow \
-        check-floorplan check-floorplan-bad operand-distance clean FORCE
+.PHONY: synth floorplan place cts route eco eco-patch eco-repair eco-sources spares spares-repair gds views signoff flow picture ci-flow \
+        check-floorplan check-floorplan-bad check-floorplan-spare-bad operand-distance clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -37,6 +45,8 @@ route: $(BUILD)/route_detail.odb
 eco: $(BUILD)/eco.odb
 eco-patch: $(BUILD)/eco_patch.odb
 eco-repair: $(BUILD)/eco_repair.odb
+spares: $(BUILD)/spares.odb
+spares-repair: $(BUILD)/spares_repair.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
@@ -57,8 +67,10 @@ eco_INPUTS := $(BUILD)/route_detail.odb $(SIGNOFF_PARASITICS)/SS.spef flow/eco.t
 ECO_COMMON := flow/eco_frozen.tcl $(ECO_HOOKS) $(CORNER_COMMON)
 eco_patch_INPUTS := $(BUILD)/eco.odb $(ECO_NETLIST_PATCH) flow/eco_patch.tcl $(ECO_COMMON)
 eco_repair_INPUTS := $(BUILD)/eco_patch.odb $(PATCH_PARASITICS)/SS.spef flow/eco_repair.tcl $(ECO_COMMON)
+spares_INPUTS := $(BUILD)/eco_repair.odb $(SPARE_PLAN) flow/spares.tcl $(ECO_COMMON)
+spares_repair_INPUTS := $(BUILD)/spares.odb $(SPARES_PARASITICS)/SS.spef flow/spares_repair.tcl $(ECO_COMMON)
 STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco \
-          eco_patch eco_repair
+          eco_patch eco_repair spares spares_repair
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of
 # that content and of the tool versions, and is rewritten only when the hash differs.
@@ -95,6 +107,21 @@ runs/eco_cells.png: $(ROUTED).def flow/picture.tcl scripts/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/eco_cells.full.png OUT=$@ WIDTH=700 MARKS=$(BUILD)/eco_cells.txt RESOLUTION=0.15 \
 	  DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(ROUTED).def)" klayout -zz -r scripts/shrink_picture.py
 
+# the final block with the spare clusters ringed (control in cyan, datapath in magenta), and
+# the reach map: each logic cell by the share of its reach that the nearest cluster takes
+runs/spares.png: $(ROUTED).def flow/picture.tcl scripts/shrink_picture.py
+	$(MAKE) spare-reach SPARE_DEF=$(ROUTED).def
+	awk '$$1 == "cluster" { print $$2, $$3, ($$4 == "control" ? "00c8ff" : "ff00ff") }' build/checks/spare_reach.map \
+	  > $(BUILD)/spare_clusters.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/spares.full.png RESOLUTION=0.15 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_spares.log 2>&1 || { tail $(BUILD)/logs/picture_spares.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/spares.full.png OUT=$@ WIDTH=700 MARKS=$(BUILD)/spare_clusters.txt RESOLUTION=0.15 \
+	  MARK_RADIUS=10 DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(ROUTED).def)" klayout -zz -r scripts/shrink_picture.py
+
+runs/spare_reach.png: $(ROUTED).def scripts/reach_map.py
+	$(MAKE) spare-reach SPARE_DEF=$(ROUTED).def
+	QT_QPA_PLATFORM=offscreen MAP=build/checks/spare_reach.map OUT=$@ PIXELS_PER_UM=3.5 klayout -zz -r scripts/reach_map.py
+
 # floorplan and scan targets
 CHECKED_DEF ?= $(BUILD)/place_detail.def
 check-floorplan: $(CHECKED_DEF)
@@ -112,6 +139,14 @@ check-floorplan-bad: $(CHECKED_DEF)
 	grep -q 'FAIL outline: die 199.098 x 143.640 um' $(BUILD)/logs/check_floorplan_1386.log
 	@echo "check_floorplan failed on the damaged layout and on a 1.386:1 die, as expected"
 
+# Spare flops and clock gates pass off scan_en by their names alone, so an ordinary flop whose
+# SE is tied low like a spare's must still fail.
+check-floorplan-spare-bad: $(CHECKED_DEF)
+	! DEF=$(CHECKED_DEF) DAMAGE=tests/cases/floorplan_bad/spare_like.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_spare.log 2>&1
+	grep -q 'FAIL scan_enable: .* other cells off scan_en: 1 ' $(BUILD)/logs/check_floorplan_spare.log
+	@echo "check_floorplan failed on an ordinary scan flop tied as a spare, as expected"
+
 # bank to data operand register distances of the read ports
 operand-distance: $(BUILD)/place_detail.def
 	DEF=$(BUILD)/place_detail.def $(OPENROAD) -no_init -exit scripts/operand_distance.tcl
@@ -128,6 +163,16 @@ $(BUILD)/eco_patch.def $(BUILD)/eco_patch.v: $(BUILD)/eco_patch.odb
 	@test -f $@
 $(BUILD)/eco_repair.def $(BUILD)/eco_repair.v: $(BUILD)/eco_repair.odb
 	@test -f $@
+$(BUILD)/spares.def $(BUILD)/spares.v: $(BUILD)/spares.odb
+	@test -f $@
+$(BUILD)/spares_repair.def $(BUILD)/spares_repair.v: $(BUILD)/spares_repair.odb
+	@test -f $@
+
+# the spare-cell plan of 1.2, from 1.1's final DEF
+$(SPARE_PLAN): $(BUILD)/eco_repair.def $(SPARE_SCRIPTS)
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/spare_plan.py --def $< --lef $(CELL_LEFS) --plan $@.new --report $(BUILD)/reports/spare_plan.txt
+	mv $@.new $@
 
 # sign-off's own extraction of the routed block, on which the ECO stage judges it
 $(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def | $(ECO_SOURCES)/applied
@@ -141,6 +186,12 @@ $(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_patch -D routed=eco_patch \
 	  > $(BUILD)/logs/signoff_parasitics_patch.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_patch.log; exit 1; }
+
+# sign-off's own extraction of the block with its spares, on which their repair judges it
+$(SPARES_PARASITICS)/SS.spef: $(BUILD)/spares.def | $(ECO_SOURCES)/applied
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_spares -D routed=spares \
+	  > $(BUILD)/logs/signoff_parasitics_spares.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_spares.log; exit 1; }
 
 # the 1.1 sources: the patches of eco/ applied to a copy of the RTL and testbench
 eco-sources: $(ECO_SOURCES)/applied
@@ -182,13 +233,15 @@ release-views: $(RELEASED_VIEWS)
 	@mkdir -p views
 	cp $(RELEASED_VIEWS) views/
 
-# The whole sign-off of release 1.1: the 1.0 database rebuilt, the patch proved and applied,
-# the repair, the views, and the own checks on the final block before the command.
+# The whole sign-off of release 1.2: the 1.0 database rebuilt, the 1.1 patch proved and
+# applied with its repair, the spares with their repair, the views, and the own checks on the
+# final block before the command.
 signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ROUTED).def views
 	$(MAKE) eqcheck-eco
 	$(MAKE) check-floorplan CHECKED_DEF=$(ROUTED).def
 	$(MAKE) own-checks $(CHECK_RELEASE) SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v \
 	  READ_PORT_DEF=$(ROUTED).def
+	$(MAKE) spare-reach spare-mapping spare-reach-bad spare-mapping-bad SPARE_DEF=$(ROUTED).def
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 	$(MAKE) power-classes
@@ -220,7 +273,7 @@ ci: check-cases eco-sources
 	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
-	$(MAKE) check-floorplan-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
+	$(MAKE) check-floorplan-bad check-floorplan-spare-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) own-checks own-checks-bad READ_PORT_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) $(ECO_BUILD)/synth.v
 	$(MAKE) eqcheck-eco eqcheck-eco-bad

@@ -230,6 +230,10 @@ verdict sram_channels [expr {![llength $channel_faults]}] "[join [lsort -unique 
 
 # scan chains
 # Each chain runs from scan_in[i] through scan flops, buffers and lockup latches to scan_out[i].
+# Spare flops and clock gates stay off the chains and scan_en, their SE tied low on the
+# cluster's tie net, until a metal-only change uses them.
+set spare_flops spare12_*_sdfh_*
+set spare_gates spare12_*_icg
 proc chain_successor {net} {
     set found {}
     set nets [list $net]
@@ -293,11 +297,16 @@ for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
     }
     lappend lengths $length
 }
-set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+set unchained 0
+set spares_off 0
+dict for {inst chained} $scan_flops {
+    if {$chained} continue
+    if {[string match $spare_flops [$inst getName]]} { incr spares_off } else { incr unchained }
+}
 set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 verdict chains [expr {![llength $chain_faults] && !$unchained && $shortest > 0 && $longest <= $shortest * (1 + $scan_balance)}] \
-    "[llength $lengths] chains of $shortest to $longest flops, $unchained scan flops off the chains [lrange $chain_faults 0 4]"
+    "[llength $lengths] chains of $shortest to $longest flops, $unchained scan flops off the chains [lrange $chain_faults 0 4]; $spares_off spare flops off the chains by pattern $spare_flops (spare flops stay off the chains until a metal-only change uses them)"
 
 # scan enable tree
 # scan_en reaches every scan flop and clock gate through a buffer tree whose root, at
@@ -312,6 +321,7 @@ foreach inst $roots {
     if {abs($x - $pin_x) + abs($y - $pin_y) > 20 * $dbu} { incr far_roots }
 }
 set enables 0
+set enabled {}
 set repeaters 0
 while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -323,15 +333,27 @@ while {[llength $nets]} {
             foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
         } elseif {[[$iterm getMTerm] getName] eq "SE"} {
             incr enables
+            dict set enabled [$inst getName] 1
         }
     }
 }
 set wanted 0
+set spare_enables 0
+set unreached {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} { incr wanted }
+    if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $enabled $name]} {
+        incr wanted
+    } elseif {[string match $spare_flops $name] || [string match $spare_gates $name]} {
+        incr spare_enables
+    } else {
+        incr wanted
+        lappend unreached $name
+    }
 }
-verdict scan_enable [expr {$found && $enables == $wanted && [llength $roots] <= 4 && !$far_roots}] \
-    "$enables of $wanted scan enables through $repeaters repeaters; the pin drives [llength $roots] cells, $far_roots of them over 20 um away"
+verdict scan_enable [expr {$found && $enables == $wanted && ![llength $unreached] && [llength $roots] <= 4 && !$far_roots}] \
+    "$enables of $wanted scan enables through $repeaters repeaters; the pin drives [llength $roots] cells, $far_roots of them over 20 um away; $spare_enables spare flops and clock gates off scan_en by pattern $spare_flops $spare_gates (their SE is tied low on the cluster's tie net until a change uses them); other cells off scan_en: [llength $unreached] [lrange $unreached 0 4]"
 
 # routing layers
 regexp {^(M\d+)-(M\d+)$} $signal_layers -> signal_low signal_high

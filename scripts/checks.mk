@@ -24,7 +24,7 @@ CHECK_TB = $(CHECK_SOURCES)tb
         read-ports read-ports-bad check-integration check-integration-bad coverage
 
 own-checks: scan-chains scan-shift reset-x latency vt-share read-ports
-own-checks-bad: scan-chains-bad scan-shift-bad reset-x-bad latency-bad vt-share-bad read-ports-bad
+own-checks-bad: scan-chains-bad scan-chains-spare-bad scan-shift-bad reset-x-bad latency-bad vt-share-bad read-ports-bad
 
 # A check passes when it exits 0 (status) and prints its PASS line, and a bad input is seen to
 # fail when the check exits non-zero with its FAIL line.
@@ -49,6 +49,16 @@ scan-chains-bad:
 	@mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_chains.py tests/cases/scan_chains/broken.v --chains 2 > $(CHECKS)/scan/chains_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,scan_chains,$(CHECKS)/scan/chains_bad.log)
+
+# A netlist with an ordinary scan flop and a spare flop off the chains must fail on the
+# ordinary one alone.
+scan-chains-spare-bad:
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py tests/cases/scan_chains/spare_off_chain.v --chains 2 > $(CHECKS)/scan/chains_spare_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,scan_chains,$(CHECKS)/scan/chains_spare_bad.log)
+	grep -q '^scan flop off the chains: loose$$' $(CHECKS)/scan/chains_spare_bad.log
+	grep -q '^1 spare flops off the chains by pattern' $(CHECKS)/scan/chains_spare_bad.log
+	! grep -q '^scan flop off the chains: spare12_' $(CHECKS)/scan/chains_spare_bad.log
 
 # threshold voltage mix of a netlist; on a DEF the slvt rule of check-floorplan counts it
 vt-share:
@@ -121,5 +131,43 @@ power-classes-bad:
 	  status=$$?; { $(call expect_fail,power_classes,$$log); } || exit 1; \
 	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "power_classes missed $$damage"; exit 1; }; \
 	done
+
+# spare-cell clusters of release 1.2: their contents, tie nets and reach
+SPARE_DEF ?= $(BUILD)/spares_repair.def
+SPARE_BAD = $(CHECKS)/spare_reach_bad
+
+.PHONY: spare-reach spare-reach-bad scan-chains-spare-bad spare-mapping spare-mapping-bad
+
+spare-reach:
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_reach.py $(SPARE_DEF) --lef $(CELL_LEFS) --map $(CHECKS)/spare_reach.map > $(CHECKS)/spare_reach.log 2>&1; \
+	  status=$$?; grep -E '^(reach|clusters|spare cells)' $(CHECKS)/spare_reach.log; \
+	  $(call expect_pass,spare_reach,$(CHECKS)/spare_reach.log)
+
+# The damaged copy leaves out the datapath clusters of the output stage, moves one spare's
+# input to a live net and takes one cell kind out of a cluster, and the check must name each.
+spare-reach-bad:
+	@mkdir -p $(SPARE_BAD)
+	python3 tests/cases/spare_reach/damage.py $(SPARE_DEF) $(SPARE_BAD)/damaged.def $(SPARE_BAD)/expected.txt \
+	  --lef $(CELL_LEFS)
+	python3 scripts/spare_reach.py $(SPARE_BAD)/damaged.def --lef $(CELL_LEFS) > $(SPARE_BAD)/check.log 2>&1; \
+	  status=$$?; $(call expect_fail,spare_reach,$(SPARE_BAD)/check.log)
+	@while read -r pattern; do \
+	  grep -qE "$$pattern" $(SPARE_BAD)/check.log || { echo "spare_reach missed $$pattern"; exit 1; }; \
+	done < $(SPARE_BAD)/expected.txt
+
+# 1.1's netlist patch mapped onto the spares, cell by cell; without the second NOR4 of each
+# control cluster the address decode must find no spare.
+spare-mapping:
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --lef $(CELL_LEFS) > $(CHECKS)/spare_mapping.log 2>&1; \
+	  status=$$?; $(call expect_pass,spare_mapping,$(CHECKS)/spare_mapping.log)
+
+spare-mapping-bad:
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --lef $(CELL_LEFS) --drop 'spare12_c*_nor4_1' \
+	  > $(CHECKS)/spare_mapping_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_bad.log)
+	grep -q '^eco11_address_high_[ab]_gate .* none ' $(CHECKS)/spare_mapping_bad.log
 
 include tools/checks.mk

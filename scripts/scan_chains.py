@@ -4,11 +4,16 @@
 from __future__ import annotations
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
 
 from netlist import NetlistError, read_netlist
+
+# Spare flops stay off the chains until a metal-only change uses them.
+SPARE_FLOPS = "spare12_*_sdfh_*"
+LISTED = 20
 
 
 def loads_by_net(instances):
@@ -89,15 +94,21 @@ def main() -> int:
     scan_flops = {name for name, (master, _) in instances.items() if master.startswith("SDF")}
     chained = [name for chain in chains for name in chain[3]]
     twice = len(chained) - len(set(chained))
-    unchained = len(scan_flops - set(chained))
+    off = scan_flops - set(chained)
+    spares = {name for name in off if fnmatch.fnmatchcase(name.lstrip("\\"), SPARE_FLOPS)}
+    unchained = len(off - spares)
 
     for chain, (length, latches, parity, _) in enumerate(chains):
         print(f"chain {chain:2d}  {length:5d} flops  {latches} lockup latches  {'inverting' if parity else 'non-inverting'}")
     lengths = [chain[0] for chain in chains]
     shortest, longest = min(lengths), max(lengths)
     balanced = shortest > 0 and longest <= shortest * (1 + options.balance)
+    for name in sorted(off - spares)[:LISTED]:
+        print(f"scan flop off the chains: {name}")
+    print(f"{len(spares)} spare flops off the chains by pattern {SPARE_FLOPS} "
+          "(spare flops stay off the chains until a metal-only change uses them)")
     figure = (f"{options.chains} chains of {shortest} to {longest} flops, {len(scan_flops)} scan flops, "
-              f"{unchained} off the chains, {twice} on two chains")
+              f"{unchained} off the chains, {twice} on two chains, {len(spares)} spare flops off the chains")
     if not balanced or unchained or twice:
         print(f"scan_chains FAIL: {figure} (lengths within {100 * options.balance:g}%)")
         return 1

@@ -1,25 +1,26 @@
-# Tweed-SFB sign-off configuration of release 1.1, the output-format ECO on the 1.0 layout;
+# Tweed-SFB sign-off configuration of release 1.2, the spare cells added to the 1.1 layout;
 # the locked limits hold the specification's part.
 include = "signoff/sfb.limits.toml"
 design = "eco/design.json"
 
-# The ECO stages read sign-off's own extraction of the block before them, made with
-# -D routed=route_detail and -D routed=eco_patch; the sign-off reads the repaired block.
+# The ECO and spare stages read sign-off's own extraction of the block before them, made
+# with -D routed=route_detail, eco_patch and spares; the sign-off reads the repaired block.
 [vars]
-routed = "eco_repair"
+routed = "spares_repair"
 
-# The patched netlist is compared with a synthesis of the 1.1 RTL.
+# The spares change no function, so the final netlist is compared with a synthesis of the
+# 1.1 RTL.
 [files]
 synth = "build/eco11/synth.v"
 def = "build/sfb/$routed.def"
 gds = "build/sfb/sfb.gds"
 
-# Release 1.0's final layout is the frozen start of the ECO.
+# Release 1.1's final layout is the frozen start of the spare cells.
 [frozen]
-start = "build/sfb/eco.def"
+start = "build/sfb/eco_repair.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-except = ["u_register_port.offset_binary_q*", "u_core_access.offset_binary_q*", "u_core_access.u_offset_binary_sync.*"]
-reason = "the ECO's four registers are new sinks of the clock leaves of their neighbours; they keep the names that synthesis gives them. The ECO's other cells (eco11_*) change no kept item, and fill is not compared, so neither is listed; the ECO stages' reports list the fill removed under the new cells"
+except = ["spare12_*_sdfh_*", "spare12_*_icg"]
+reason = "the spare flops and spare clock gates are new sinks of ungated clock leaves, so that the timer sees every register clocked; their other inputs are tied and they drive nothing. The spare gates and ties (spare12_*) and the repair's cells (eco12_*) change no kept item, and fill is not compared, so neither is listed; the stages' reports list the fill removed under the new cells"
 
 # released abstract and timing views, committed under views/ by make release-views
 [[rebuilt]]

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Maps the 1.1 netlist patch, cell by cell, onto the spare cells of a final DEF, as if it came after tape-out."""
+
+from __future__ import annotations
+
+import argparse
+import fnmatch
+import re
+import sys
+
+from layout_def import LayoutError, cell_units, logic_cells, read_def, read_lef
+from spare_rules import PREFIX, REACH_DATAPATH_UM, REACH_UM, TIGHT_UNITS, is_spare_name
+
+# the registers of the patch keep synthesis's names; its gates are eco11_*_gate
+PATCH_REGISTERS = re.compile(r"^u_register_port\.offset_binary_q|^u_core_access\.offset_binary_q"
+                             r"|^u_core_access\.u_offset_binary_sync\.stage_q")
+PATCH_GATE = re.compile(r"^eco11_.*_gate$")
+# Clock, scan enable and resets span the die; a later change takes them at an anchor register.
+SKIPPED_PINS = {"CLK", "SE"}
+WIDE_NET = 12
+
+
+def function(master: str) -> str:
+    """INVx1_ASAP7_75t_L -> INV, NOR2xp67_ASAP7_75t_L -> NOR2, SDFHx1_ASAP7_75t_L -> SDFH"""
+    base = master.split("_ASAP7")[0]
+    return re.sub(r"x(p?\d+)(f|DC)?$", "", base)
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--drop", default="", help="leave out the spares that this pattern matches (a bad input)")
+    args = parser.parse_args()
+
+    try:
+        masters = read_lef(args.lef)
+        layout = read_def(args.def_path, masters)
+    except (OSError, LayoutError) as error:
+        print(f"spare_mapping FAIL: {error}")
+        return 1
+
+    patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
+    patch_names = {cell.name for cell in patch}
+    spares = [cell for cell in layout.cells.values()
+              if is_spare_name(cell.name) and not cell.master.startswith("TIE")
+              and not (args.drop and fnmatch.fnmatchcase(cell.name, args.drop))]
+    if len(patch) != 35 or not spares:
+        print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
+        return 1
+    units = cell_units(layout, logic_cells(layout, exclude=is_spare_name))
+
+    # The point that a patch cell serves is the middle of the frozen cells on its nets, or
+    # of the patch cells there where it joins nothing else, as the 1.1 patch was placed. A
+    # cell between a lane's logic and its DAC register alone has the datapath reach.
+    aim = {}
+    reach = {}
+    for cell in patch:
+        frozen, patched = set(), set()
+        for pin, net in cell.pins.items():
+            members = layout.nets.get(net, [])
+            if pin in SKIPPED_PINS or len(members) > WIDE_NET:
+                continue
+            for inst, _ in members:
+                if inst in layout.cells and inst != cell.name:
+                    (patched if inst in patch_names else frozen).add(inst)
+        points = [layout.cells[name].centre for name in sorted(frozen or patched)]
+        if not points:
+            print(f"spare_mapping FAIL: {cell.name} joins no cell")
+            return 1
+        aim[cell.name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        tight = frozen and all(units.get(name, "").startswith(TIGHT_UNITS) for name in frozen)
+        reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
+
+    def distance(spare, cell):
+        return abs(spare.centre[0] - aim[cell.name][0]) + abs(spare.centre[1] - aim[cell.name][1])
+
+    candidates = {cell.name: [spare for spare in spares if function(spare.master) == function(cell.master)
+                              and distance(spare, cell) <= reach[cell.name]] for cell in patch}
+    used = set()
+    rows = []
+    missing = []
+    for cell in sorted(patch, key=lambda cell: (len(candidates[cell.name]), cell.name)):
+        free = [spare for spare in candidates[cell.name] if spare.name not in used]
+        if not free:
+            missing.append(cell.name)
+            rows.append((cell.name, function(cell.master), "none", "", reach[cell.name], None))
+            continue
+        spare = min(free, key=lambda spare: (distance(spare, cell), spare.name))
+        used.add(spare.name)
+        rows.append((cell.name, function(cell.master), spare.name, spare.master.split("_ASAP7")[0], reach[cell.name],
+                     distance(spare, cell)))
+
+    print(f"{'patch cell':58s} {'function':8s} {'spare':26s} {'cell':10s} reach  distance")
+    for name, kind, spare, master, limit, far in sorted(rows):
+        far_text = f"{far:5.1f} um" if far is not None else "none within reach"
+        print(f"{name:58s} {kind:8s} {spare:26s} {master:10s} {limit:4.0f}  {far_text}")
+    clusters = sorted({spare[:len(PREFIX) + 4] for _, _, spare, _, _, far in rows if far is not None})
+    summary = f"{len(patch) - len(missing)} of {len(patch)} patch cells on spares of {len(clusters)} clusters ({', '.join(clusters)})"
+    if missing:
+        print(f"spare_mapping FAIL: {summary}; no spare for {', '.join(missing)}")
+        return 1
+    print(f"spare_mapping PASS: {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+"""Checks the spare-cell clusters of a final DEF, their tie nets and their reach to the logic."""
+
+from __future__ import annotations
+
+import argparse
+import re
+import sys
+import traceback
+from collections import Counter
+from dataclasses import dataclass, field
+
+import numpy
+
+from layout_def import REGISTER, LayoutError, cell_units, logic_cells, read_def, read_lef
+from spare_rules import MIXES, PREFIX, REACH_DATAPATH_UM, REACH_UM, TIGHT_UNITS, is_control_register
+
+CLUSTER_CELL = re.compile(rf"^({re.escape(PREFIX)}([cd])\d+)_(.+)$")
+KINDS = {"c": "control", "d": "datapath"}
+# tie cell: output pin, net suffix, label
+TIES = {"TIELOx1": ("L", "low", "tielo"), "TIEHIx1": ("H", "high", "tiehi")}
+SUPPLY = {"VDD", "VSS"}
+LISTED = 10
+
+
+@dataclass
+class Cluster:
+    name: str
+    kind: str
+    cells: list = field(default_factory=list)
+    faults: list[str] = field(default_factory=list)
+    centroid: tuple[float, float] = (0.0, 0.0)
+    extent: float = 0.0
+
+    @property
+    def full(self) -> bool:
+        return not self.faults
+
+
+def declared_counts(path) -> tuple[int, int, bool]:
+    components = nets = None
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                components = int(line.split()[1])
+            elif line.startswith("NETS "):
+                nets = int(line.split()[1])
+            elif line.startswith("END DESIGN"):
+                ended = True
+    if components is None or nets is None:
+        raise LayoutError(f"{path}: no COMPONENTS or NETS section")
+    return components, nets, ended
+
+
+def base_master(master: str) -> str:
+    return master.split("_", 1)[0]
+
+
+def pin_faults(layout, cell, cluster: str) -> tuple[list[str], list[str]]:
+    """Faults that make CELL no spare, and faults of its clock pin alone."""
+    master = layout.masters[cell.master]
+    ties = {f"{cluster}_low", f"{cluster}_high"}
+    faults = []
+    clock = []
+    for pin in sorted(master.inputs - SUPPLY):
+        net = cell.pins.get(pin)
+        if pin == "CLK":
+            if net is None:
+                clock.append(f"{cell.name} CLK is open")
+            elif not net.startswith("clknet_"):
+                clock.append(f"{cell.name} CLK on net {net}, not a clock leaf net")
+        elif net is None:
+            faults.append(f"{cell.name} {pin} is open, off the cluster's tie nets")
+        elif net not in ties:
+            faults.append(f"{cell.name} {pin} on net {net}, off the cluster's tie nets")
+
+    tie = TIES.get(base_master(cell.master))
+    for pin in sorted(master.outputs - SUPPLY):
+        net = cell.pins.get(pin)
+        if net is None:
+            continue
+        others = [(inst, other_pin) for inst, other_pin in layout.nets[net] if inst != cell.name]
+        if tie and pin == tie[0]:
+            if net != f"{cluster}_{tie[1]}":
+                faults.append(f"{cell.name} {pin} drives net {net}, not {cluster}_{tie[1]}")
+            for inst, other_pin in others:
+                other = layout.cells.get(inst)
+                if other is None or not inst.startswith(cluster + "_") or other_pin not in layout.masters[other.master].inputs:
+                    faults.append(f"tie net {net} reaches {inst} {other_pin}, outside the cluster's spare inputs")
+        elif others:
+            faults.append(f"{cell.name} {pin} drives net {net} ({len(others)} other pins)")
+    return faults, clock
+
+
+def check_clusters(layout) -> tuple[dict[str, Cluster], set[str], list[str]]:
+    clusters: dict[str, Cluster] = {}
+    stray = []
+    for name in sorted(layout.cells):
+        if not name.startswith(PREFIX):
+            continue
+        match = CLUSTER_CELL.match(name)
+        if not match:
+            stray.append(f"cell {name} belongs to no cluster")
+            continue
+        cluster = clusters.setdefault(match.group(1), Cluster(match.group(1), KINDS[match.group(2)]))
+        cluster.cells.append(layout.cells[name])
+
+    tie_nets = {f"{name}_{level}" for name in clusters for level in ("low", "high")}
+    for net in sorted(layout.nets):
+        if net.startswith(PREFIX) and net not in tie_nets:
+            stray.append(f"net {net} is no cluster's tie net")
+
+    spares = set()
+    for cluster in clusters.values():
+        expected = {}
+        for master, count, label in MIXES[cluster.kind]:
+            for index in range(count):
+                expected[f"{cluster.name}_{label}_{index}" if count > 1 else f"{cluster.name}_{label}"] = master
+        present = {cell.name: cell for cell in cluster.cells}
+        for name, master in expected.items():
+            if name not in present:
+                cluster.faults.append(f"no {name[len(cluster.name) + 1:]} ({master})")
+            elif present[name].master != master:
+                cluster.faults.append(f"{name} is {present[name].master}, not {master}")
+        for cell in cluster.cells:
+            if cell.name not in expected:
+                cluster.faults.append(f"{cell.name} ({cell.master}) is not in the {cluster.kind} mix")
+            faults, clock = pin_faults(layout, cell, cluster.name)
+            cluster.faults.extend(faults + clock)
+            if not faults:
+                spares.add(cell.name)
+        if f"{cluster.name}_low" not in layout.nets:
+            cluster.faults.append(f"no tie net {cluster.name}_low")
+        for master, (pin, level, label) in TIES.items():
+            net = f"{cluster.name}_{level}"
+            driver = (f"{cluster.name}_{label}", pin)
+            if net in layout.nets and driver not in layout.nets[net]:
+                cluster.faults.append(f"tie net {net} is not driven by the cluster's {master}")
+
+        centres = numpy.array([cell.centre for cell in cluster.cells])
+        centroid = centres.mean(axis=0)
+        cluster.centroid = (float(centroid[0]), float(centroid[1]))
+        cluster.extent = float(numpy.abs(centres - centroid).sum(axis=1).max())
+    return clusters, spares, stray
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--map", help="write each cell's distance over its reach, for scripts/reach_map.py")
+    args = parser.parse_args()
+    if not args.lef:
+        raise LayoutError("no LEF files given")
+
+    masters = read_lef(args.lef)
+    layout = read_def(args.def_path, masters)
+    components, net_count, ended = declared_counts(args.def_path)
+    if not ended:
+        raise LayoutError(f"{args.def_path} has no END DESIGN line")
+    if components != len(layout.cells) or net_count != len(layout.nets):
+        raise LayoutError(f"{args.def_path} declares {components} components and {net_count} nets, "
+                          f"{len(layout.cells)} placed components and {len(layout.nets)} nets read")
+
+    clusters, spares, stray = check_clusters(layout)
+    if not clusters:
+        raise LayoutError(f"no spare cluster ({PREFIX}c* or {PREFIX}d*) in {args.def_path}")
+    cells = logic_cells(layout, exclude=lambda name: name in spares)
+    if not cells:
+        raise LayoutError("no logic cells")
+    units = cell_units(layout, cells)
+    centres = numpy.array([cell.centre for cell in cells])
+
+    def distances(selected):
+        if not selected:
+            return numpy.full(len(cells), numpy.inf), numpy.zeros(len(cells), dtype=int)
+        points = numpy.array([cluster.centroid for cluster in selected])
+        table = numpy.abs(centres[:, None, :] - points[None, :, :]).sum(axis=2)
+        return table.min(axis=1), table.argmin(axis=1)
+
+    control_registers = numpy.array([bool(REGISTER.match(cell.master)) and is_control_register(cell.name, units[cell.name])
+                                     for cell in cells])
+    lanes = numpy.array([units[cell.name].startswith(TIGHT_UNITS) for cell in cells])
+
+    # clusters
+    # A control cluster's unit is that of most control registers in its reach, a datapath
+    # cluster's that of most cells within the tight reach.
+    ordered = sorted(clusters.values(), key=lambda cluster: cluster.name)
+    for cluster in ordered:
+        distance = numpy.abs(centres - numpy.array(cluster.centroid)).sum(axis=1)
+        if cluster.kind == "control":
+            near = (distance <= REACH_UM) & control_registers
+        else:
+            near = distance <= REACH_DATAPATH_UM
+        if not near.any():
+            near = distance <= REACH_UM
+        served = Counter(units[cells[index].name] for index in numpy.flatnonzero(near))
+        unit = served.most_common(1)[0][0] if served else "-"
+        state = "full" if cluster.full else f"FAULTY ({len(cluster.faults)} faults)"
+        x, y = cluster.centroid
+        print(f"cluster {cluster.name} {cluster.kind:8s} {unit:19s} centroid ({x:6.1f}, {y:6.1f}) "
+              f"extent {cluster.extent:4.1f} um, {len(cluster.cells):2d} cells, {state}")
+    faults = []
+    for cluster in ordered:
+        faults.extend(f"fault {cluster.name}: {fault}" for fault in cluster.faults)
+    faults.extend(f"fault spare: {fault}" for fault in stray)
+    for fault in faults:
+        print(fault)
+
+    # reach
+    full = [cluster for cluster in ordered if cluster.full]
+    classes = [
+        ("all cells", "", numpy.ones(len(cells), dtype=bool), full, REACH_UM),
+        ("lanes", "datapath", lanes, [cluster for cluster in full if cluster.kind == "datapath"], REACH_DATAPATH_UM),
+        ("control registers", "control", control_registers, [cluster for cluster in full if cluster.kind == "control"],
+         REACH_UM),
+    ]
+    worst_figures = []
+    far_total = 0
+    ratio = numpy.zeros(len(cells))
+    for title, kind, chosen, selected, limit in classes:
+        if not chosen.any():
+            faults.append(f"fault reach {title}: no such cells found")
+            print(faults[-1])
+            worst_figures.append("-")
+            continue
+        distance, nearest = distances(selected)
+        ratio = numpy.where(chosen, numpy.maximum(ratio, distance / limit), ratio)
+        indices = numpy.flatnonzero(chosen)
+        worst = indices[numpy.argmax(distance[indices])]
+        far = indices[distance[indices] > limit]
+        far = far[numpy.argsort(-distance[far])]
+        far_total += len(far)
+        cell = cells[worst]
+        source = selected[nearest[worst]].name if selected else "no cluster"
+        print(f"reach {title}: {len(indices)} cells, worst {distance[worst]:.1f} um at {cell.name} "
+              f"({units[cell.name]}) from {source}, {len(far)} over {limit:g} um of a full {kind + ' ' if kind else ''}cluster")
+        worst_figures.append(f"{distance[worst]:.1f}")
+        for index in far[:LISTED]:
+            cell = cells[index]
+            x, y = cell.centre
+            source = selected[nearest[index]].name if selected else "none"
+            print(f"out of reach {title}: {cell.name} ({units[cell.name]}) at ({x:.1f}, {y:.1f}), "
+                  f"{distance[index]:.1f} um from {source}")
+        if len(far):
+            tally = Counter(units[cells[index].name] for index in far)
+            print(f"out of reach {title} by unit: " + ", ".join(f"{unit} {count}" for unit, count in tally.most_common()))
+
+    if args.map:
+        with open(args.map, "w") as out:
+            out.write(f"die {layout.die[2]:.3f} {layout.die[3]:.3f}\n")
+            for (x, y), value in zip(centres, ratio):
+                out.write(f"cell {x:.2f} {y:.2f} {value:.3f}\n")
+            for cluster in ordered:
+                out.write(f"cluster {cluster.centroid[0]:.2f} {cluster.centroid[1]:.2f} {cluster.kind}\n")
+
+    # totals
+    kinds = Counter(cluster.kind for cluster in ordered)
+    spare_cells = [layout.cells[name] for name in spares]
+    flops = sum(1 for cell in spare_cells if cell.master.startswith("SDF"))
+    gates = sum(1 for cell in spare_cells if cell.master.startswith("ICG"))
+    placed = len(cells) + len(spare_cells)
+    share = 100.0 * len(spare_cells) / placed
+    print(f"clusters: {kinds['control']} control, {kinds['datapath']} datapath, {len(full)} of {len(ordered)} full")
+    print(f"spare cells: {len(spare_cells)} ({flops} flops, {gates} clock gates), {share:.2f}% of {placed} placed cells "
+          f"({len(cells)} logic cells)")
+
+    figure = (f"{len(full)} of {len(ordered)} clusters full ({kinds['control']} control, {kinds['datapath']} datapath), "
+              f"{len(spare_cells)} spare cells ({share:.2f}%), worst reach {' / '.join(worst_figures)} um "
+              f"(all cells / lanes / control registers)")
+    if faults or far_total:
+        print(f"spare_reach FAIL: faults {len(faults)}, cells out of reach {far_total}; {figure}")
+        return 1
+    print(f"spare_reach PASS: {figure}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, LayoutError, ValueError) as error:
+        print(f"spare_reach FAIL: {error}")
+        sys.exit(1)
+    except Exception as error:
+        traceback.print_exc()
+        print(f"spare_reach FAIL: {type(error).__name__}: {error}")
+        sys.exit(1)
