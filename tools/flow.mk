@@ -53,6 +53,17 @@ $(BUILD)/eco_repair.odb: $(BUILD)/stamps/eco_repair.sha
 	  > $(BUILD)/logs/eco_repair.log 2>&1 || { tail -30 $(BUILD)/logs/eco_repair.log; exit 1; }
 	@grep -E '^eco: ([0-9]+ cells added|to repair|nothing)' $(BUILD)/logs/eco_repair.log
 
+# spare cells of 1.2 on the frozen 1.1 layout, and their repair
+$(BUILD)/spares.odb: $(BUILD)/stamps/spares.sha
+	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SPARE_PLAN=$(SPARE_PLAN) $(LAYPNR) -exit flow/spares.tcl \
+	  > $(BUILD)/logs/spares.log 2>&1 || { tail -30 $(BUILD)/logs/spares.log; exit 1; }
+	@grep -E '^(spares: [0-9]+ spare cells|eco: [0-9]+ cells added)' $(BUILD)/logs/spares.log
+
+$(BUILD)/spares_repair.odb: $(BUILD)/stamps/spares_repair.sha
+	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SIGNOFF_PARASITICS=$(SPARES_PARASITICS) $(LAYPNR) -exit flow/spares_repair.tcl \
+	  > $(BUILD)/logs/spares_repair.log 2>&1 || { tail -30 $(BUILD)/logs/spares_repair.log; exit 1; }
+	@grep -E '^eco: ([0-9]+ cells added|to repair|nothing)' $(BUILD)/logs/spares_repair.log
+
 # hand-off views of the final routed block, each corner in a session of its own
 $(BUILD)/views/sfb_%.lib: $(ROUTED).odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 	@mkdir -p $(BUILD)/logs
