@@ -68,7 +68,7 @@ ECO_COMMON := flow/eco_frozen.tcl $(ECO_HOOKS) $(CORNER_COMMON)
 eco_patch_INPUTS := $(BUILD)/eco.odb $(ECO_NETLIST_PATCH) flow/eco_patch.tcl $(ECO_COMMON)
 eco_repair_INPUTS := $(BUILD)/eco_patch.odb $(PATCH_PARASITICS)/SS.spef flow/eco_repair.tcl $(ECO_COMMON)
 spares_INPUTS := $(BUILD)/eco_repair.odb $(SPARE_PLAN) flow/spares.tcl $(ECO_COMMON)
-spares_repair_INPUTS := $(BUILD)/spares.odb $(SPARES_PARASITICS)/SS.spef flow/spares_repair.tcl $(ECO_COMMON)
+spares_repair_INPUTS := $(BUILD)/spares.odb $(SPARES_PARASITICS)/SS.spef $(SPARES_PARASITICS)/FF.spef flow/spares_repair.tcl $(ECO_COMMON)
 STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco \
           eco_patch eco_repair spares spares_repair
 
@@ -188,6 +188,8 @@ $(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO_SOURCES)/applied
 	  > $(BUILD)/logs/signoff_parasitics_patch.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_patch.log; exit 1; }
 
 # sign-off's own extraction of the block with its spares, on which their repair judges it
+$(SPARES_PARASITICS)/FF.spef: $(SPARES_PARASITICS)/SS.spef
+	@test -f $@
 $(SPARES_PARASITICS)/SS.spef: $(BUILD)/spares.def | $(ECO_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_spares -D routed=spares \
@@ -245,6 +247,7 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ROUTED).def views
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 	$(MAKE) power-classes
+	$(MAKE) spare-timing-case SPARE_DEF=$(ROUTED).def
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
 	@test -f $@

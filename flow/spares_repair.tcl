@@ -12,10 +12,12 @@ set wires_before [wire_signatures]
 freeze_layout
 keep_frozen_logic
 
-# sign-off's parasitics of the block with its spares
-set parasitics_file $::env(SIGNOFF_PARASITICS)/SS.spef
-if {![file exists $parasitics_file]} { error "sign-off's parasitics $parasitics_file are missing" }
-read_spef $parasitics_file
+# sign-off's parasitics of the block with its spares, each corner's own in both modes
+foreach {scene file} {slow SS.spef shift_slow SS.spef fast FF.spef shift_fast FF.spef} {
+    set parasitics_file $::env(SIGNOFF_PARASITICS)/$file
+    if {![file exists $parasitics_file]} { error "sign-off's parasitics $parasitics_file are missing" }
+    read_spef -corner $scene $parasitics_file
+}
 read_modes
 
 proc eco_findings {{extract 0}} {

@@ -234,6 +234,20 @@ verdict sram_channels [expr {![llength $channel_faults]}] "[join [lsort -unique 
 # cluster's tie net, until a metal-only change uses them.
 set spare_flops spare12_*_sdfh_*
 set spare_gates spare12_*_icg
+
+# A spare counts as one only while its data, scan and enable pins are on its cluster's low
+# tie net, so that a spare taken into use by a later change is held to the rules again.
+proc counted_spare {inst} {
+    set name [$inst getName]
+    if {![string match $::spare_flops $name] && ![string match $::spare_gates $name]} { return 0 }
+    regexp {^(spare12_[cd][0-9]+)_} $name -> cluster
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} { return 0 }
+    }
+    return 1
+}
 proc chain_successor {net} {
     set found {}
     set nets [list $net]
@@ -301,7 +315,7 @@ set unchained 0
 set spares_off 0
 dict for {inst chained} $scan_flops {
     if {$chained} continue
-    if {[string match $spare_flops [$inst getName]]} { incr spares_off } else { incr unchained }
+    if {[counted_spare $inst]} { incr spares_off } else { incr unchained }
 }
 set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
@@ -345,7 +359,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $enabled $name]} {
         incr wanted
-    } elseif {[string match $spare_flops $name] || [string match $spare_gates $name]} {
+    } elseif {[counted_spare $inst]} {
         incr spare_enables
     } else {
         incr wanted

@@ -50,15 +50,16 @@ scan-chains-bad:
 	python3 scripts/scan_chains.py tests/cases/scan_chains/broken.v --chains 2 > $(CHECKS)/scan/chains_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,scan_chains,$(CHECKS)/scan/chains_bad.log)
 
-# A netlist with an ordinary scan flop and a spare flop off the chains must fail on the
-# ordinary one alone.
+# A netlist with an ordinary scan flop, a spare flop and a spare flop in use off the chains
+# must fail on the ordinary flop and on the one in use alone.
 scan-chains-spare-bad:
 	@mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_chains.py tests/cases/scan_chains/spare_off_chain.v --chains 2 > $(CHECKS)/scan/chains_spare_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,scan_chains,$(CHECKS)/scan/chains_spare_bad.log)
 	grep -q '^scan flop off the chains: loose$$' $(CHECKS)/scan/chains_spare_bad.log
+	grep -q '^scan flop off the chains: spare12_d001_sdfh_1$$' $(CHECKS)/scan/chains_spare_bad.log
 	grep -q '^1 spare flops off the chains by pattern' $(CHECKS)/scan/chains_spare_bad.log
-	! grep -q '^scan flop off the chains: spare12_' $(CHECKS)/scan/chains_spare_bad.log
+	! grep -q '^scan flop off the chains: spare12_d001_sdfh_0' $(CHECKS)/scan/chains_spare_bad.log
 
 # threshold voltage mix of a netlist; on a DEF the slvt rule of check-floorplan counts it
 vt-share:
@@ -169,5 +170,15 @@ spare-mapping-bad:
 	  > $(CHECKS)/spare_mapping_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_bad.log)
 	grep -q '^eco11_address_high_[ab]_gate .* none ' $(CHECKS)/spare_mapping_bad.log
+
+# The worked timing case of a bit fix through a datapath spare, on sign-off's SS extraction of
+# the final block; it changes nothing that it reads.
+SPARE_CASE_SPEF ?= build/signoff/sfb/parasitics/SS.spef
+.PHONY: spare-timing-case
+spare-timing-case:
+	@mkdir -p $(CHECKS)
+	ODB=$(SPARE_DEF:.def=.odb) SPEF=$(SPARE_CASE_SPEF) $(OPENROAD) -no_init -exit -threads 4 scripts/spare_timing_case.tcl \
+	  > $(CHECKS)/spare_timing_case.log 2>&1 || { tail -20 $(CHECKS)/spare_timing_case.log; exit 1; }
+	sed -n '/^figure /,$$p' $(CHECKS)/spare_timing_case.log
 
 include tools/checks.mk

@@ -193,6 +193,8 @@ def cell_units(layout: Layout, cells: list[Cell]) -> dict[str, str]:
         if unit and (REGISTER.match(cell.master) or unit in ("clock", "scan")):
             units[cell.name] = unit
 
+    # A gate that feeds registers only through their scan pins, or feeds a scan output,
+    # belongs to the scan path.
     def neighbours(cell: Cell, forward: bool):
         master = masters[cell.master]
         pins = master.outputs if forward else master.inputs
@@ -201,13 +203,15 @@ def cell_units(layout: Layout, cells: list[Cell]) -> dict[str, str]:
             if net is None:
                 continue
             for other, other_pin in layout.nets.get(net, []):
+                if forward and other == "PIN" and other_pin.startswith("scan_out"):
+                    yield None, other_pin
                 if other == cell.name or other not in layout.cells:
                     continue
                 other_master = masters[layout.cells[other].master]
                 if forward and other_pin in other_master.inputs:
-                    yield other
+                    yield other, other_pin
                 if not forward and other_pin in other_master.outputs:
-                    yield other
+                    yield other, other_pin
 
     def search(cell: Cell, forward: bool) -> str | None:
         seen = {cell.name}
@@ -218,13 +222,17 @@ def cell_units(layout: Layout, cells: list[Cell]) -> dict[str, str]:
             name, depth = queue.popleft()
             if depth_found is not None and depth > depth_found:
                 break
-            for other in neighbours(layout.cells[name], forward):
+            for other, other_pin in neighbours(layout.cells[name], forward):
+                if other is None:
+                    found["scan"] += 1
+                    depth_found = depth
+                    continue
                 if other in seen:
                     continue
                 seen.add(other)
                 other_cell = layout.cells[other]
                 if other in units and REGISTER.match(other_cell.master):
-                    found[units[other]] += 1
+                    found["scan" if forward and other_pin in ("SI", "SE") else units[other]] += 1
                     depth_found = depth
                 elif not REGISTER.match(other_cell.master) and not is_macro(other_cell) and depth < 40:
                     queue.append((other, depth + 1))

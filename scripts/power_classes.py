@@ -23,7 +23,8 @@ REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_BUFFER_NAME = re.compile(r"^(clkbuf_|sram_clock_buffer_|reg_clk_delay_)")
-HOLD_NAME = re.compile(r"^(eco11_)?hold")
+HOLD_NAME = re.compile(r"^(eco1[12]_)?hold")
+SPARE_NAME = re.compile(r"^spare12_")
 
 CLASSES = [
     ("sram", "SRAMs, Liberty power"),
@@ -33,6 +34,7 @@ CLASSES = [
     ("buffer", "data buffers and inverters"),
     ("hold", "hold buffers"),
     ("logic", "combinational cells"),
+    ("spare", "spare cells (1.2)"),
     ("physical", "no power (fill, tap)"),
 ]
 
@@ -175,6 +177,8 @@ def classify(name, cell, stated, clock) -> str:
         raise PowerError(f"{name}: cell {cell} is neither a kit cell nor an SRAM with a stated figure")
     if PHYSICAL.match(cell):
         return "physical"
+    if SPARE_NAME.match(name):
+        return "spare"
     if REGISTER.match(cell):
         return "register"
     if CLOCK_GATE.match(cell):
@@ -218,6 +222,8 @@ def main() -> int:
                              f"(first {stray[:3]})")
 
         sums = {key: [0, 0.0, 0.0, 0.0, 0.0] for key, _ in CLASSES}
+        # Spare flops and clock gates count as sequential in the report, spare gates as combinational.
+        spare_sequential = 0.0
         traced = 0
         for name, (cell, values) in table.items():
             key = classify(name, cell, stated, clock)
@@ -228,6 +234,8 @@ def main() -> int:
             sums[key][0] += 1
             for index, value in enumerate(values, start=1):
                 sums[key][index] += 1e3 * value
+            if key == "spare" and (REGISTER.match(cell) or CLOCK_GATE.match(cell)):
+                spare_sequential += 1e3 * values[3]
 
         for cell in {cell for cell, _ in table.values() if cell in stated}:
             count = sum(1 for other, _ in table.values() if other == cell)
@@ -292,8 +300,9 @@ def main() -> int:
         ("leakage_power_mw", total[3]),
         ("macro_power_mw", sums["sram"][4] + sums["stated"][4]),
         ("clock_power_mw", sums["clock"][4]),
-        ("sequential_power_mw", sums["register"][4]),
-        ("combinational_power_mw", sums["buffer"][4] + sums["hold"][4] + sums["logic"][4]),
+        ("sequential_power_mw", sums["register"][4] + spare_sequential),
+        ("combinational_power_mw", sums["buffer"][4] + sums["hold"][4] + sums["logic"][4]
+         + sums["spare"][4] - spare_sequential),
     ]
     failed = False
     for figure, value in checks:

@@ -16,6 +16,14 @@ SPARE_FLOPS = "spare12_*_sdfh_*"
 LISTED = 20
 
 
+# A spare flop counts as one only while D, SI and SE are on its cluster's low tie net.
+def counted_spare(name, pins):
+    if not fnmatch.fnmatchcase(name, SPARE_FLOPS):
+        return False
+    cluster = name.rsplit("_sdfh_", 1)[0]
+    return all(pins.get(pin, "").lstrip("\\") == f"{cluster}_low" for pin in ("D", "SI", "SE"))
+
+
 def loads_by_net(instances):
     loads: dict[str, list[tuple[str, str, str]]] = {}
     for name, (master, pins) in instances.items():
@@ -95,7 +103,7 @@ def main() -> int:
     chained = [name for chain in chains for name in chain[3]]
     twice = len(chained) - len(set(chained))
     off = scan_flops - set(chained)
-    spares = {name for name in off if fnmatch.fnmatchcase(name.lstrip("\\"), SPARE_FLOPS)}
+    spares = {name for name in off if counted_spare(name.lstrip("\\"), instances[name][1])}
     unchained = len(off - spares)
 
     for chain, (length, latches, parity, _) in enumerate(chains):

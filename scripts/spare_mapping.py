@@ -9,6 +9,7 @@ import re
 import sys
 
 from layout_def import LayoutError, cell_units, logic_cells, read_def, read_lef
+from spare_reach import check_clusters
 from spare_rules import PREFIX, REACH_DATAPATH_UM, REACH_UM, TIGHT_UNITS, is_spare_name
 
 # the registers of the patch keep synthesis's names; its gates are eco11_*_gate
@@ -42,9 +43,10 @@ def main() -> int:
 
     patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
     patch_names = {cell.name for cell in patch}
-    spares = [cell for cell in layout.cells.values()
-              if is_spare_name(cell.name) and not cell.master.startswith("TIE")
-              and not (args.drop and fnmatch.fnmatchcase(cell.name, args.drop))]
+    # only cells that count as spares: inputs on their cluster's tie nets, outputs open
+    _, counted, _ = check_clusters(layout)
+    spares = [layout.cells[name] for name in sorted(counted) if not layout.cells[name].master.startswith("TIE")
+              and not (args.drop and fnmatch.fnmatchcase(name, args.drop))]
     if len(patch) != 35 or not spares:
         print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
         return 1

@@ -5,6 +5,7 @@ the plan that the spare stage of the layout flow applies (generated; not committ
 from __future__ import annotations
 
 import argparse
+import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -19,6 +20,9 @@ from spare_rules import (CONTROL_MIX, CONTROL_UNITS, DATAPATH_MIX, PREFIX, REACH
 # the free sites around the planned point.
 PLAN_MARGIN_UM = 0.5
 ROWS_AROUND = 6
+CLOCK_SINK = re.compile(r"^(SDF|DFF|DLL|DHL)")
+MAX_SPARE_SINKS = 6
+CLOCK_REACH_UM = 15.0
 
 def diamond(radius: int) -> list[tuple[int, int]]:
     return [(dx, dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
@@ -149,6 +153,48 @@ def main() -> int:
             shifted = numpy.roll(numpy.roll(free_grid, dy, axis=0), dx, axis=1)
             room += shifted
 
+    # clock leaves
+    # Spare flops and the clock gate take the nearest ungated leaf of the core clock, or of
+    # reg_clk in a register-port cluster, so that the timer sees every register clocked. A
+    # leaf is a net of the tree whose loads are all register clock pins, never a net that
+    # feeds a clock gate, a clock buffer or an SRAM.
+    driver = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            cell = layout.cells.get(inst)
+            if cell is not None and pin in masters[cell.master].outputs:
+                driver[net] = cell
+    leaves = defaultdict(list)
+    for cell in layout.cells.values():
+        if CLOCK_SINK.match(cell.master) and not is_spare_name(cell.name) and "CLK" in cell.pins:
+            leaves[cell.pins["CLK"]].append(cell)
+    leaf_domain = {}
+    for net in leaves:
+        loads = [(inst, pin) for inst, pin in layout.nets[net] if inst in layout.cells and driver.get(net) is not layout.cells[inst]]
+        if not all(CLOCK_SINK.match(layout.cells[inst].master) and pin == "CLK" for inst, pin in loads):
+            continue
+        source, gated = net, False
+        for _ in range(40):
+            cell = driver.get(source)
+            if cell is None:
+                break
+            gated |= cell.master.startswith("ICG")
+            inputs = [pin for pin in ("A", "CLK") if pin in cell.pins]
+            if not inputs:
+                break
+            source = cell.pins[inputs[0]]
+        if not gated and source in ("core_clk", "reg_clk"):
+            leaf_domain[net] = source
+    if not leaf_domain:
+        raise LayoutError("no ungated clock leaf found")
+    # Clusters stand only where a leaf has a sink within reach of their clock pins.
+    leaf_points = numpy.zeros((height, width))
+    for net in leaf_domain:
+        for sink in leaves[net]:
+            x, y = sink.centre
+            leaf_points[int(y), int(x)] += 1
+    near_leaf = reach_map(leaf_points, int(CLOCK_REACH_UM)) > 0
+
     clusters = []
 
     def distance(cell, point):
@@ -163,9 +209,14 @@ def main() -> int:
         limit = int(radius - PLAN_MARGIN_UM)
         added = []
         while remaining:
-            coverage = reach_map(points(remaining), limit)
-            coverage[~feasible] = -1
+            reached_map = reach_map(points(remaining), limit)
+            # Where no leaf is near, as by the scan ports on the south edge, a cluster takes
+            # a longer clock wire rather than leave cells out of reach.
+            coverage = numpy.where(feasible & near_leaf, reached_map, -1)
             best = numpy.unravel_index(numpy.argmax(coverage), coverage.shape)
+            if coverage[best] <= 0:
+                coverage = numpy.where(feasible, reached_map, -1)
+                best = numpy.unravel_index(numpy.argmax(coverage), coverage.shape)
             if coverage[best] <= 0:
                 raise LayoutError(f"no room for a {kind} cluster within reach of {len(remaining)} cells, "
                                   f"first {remaining[0].name}")
@@ -237,48 +288,22 @@ def main() -> int:
     if args.limit:
         del clusters[args.limit:]
 
-    # clock leaves
-    # Spare flops and the clock gate take the nearest ungated leaf of the core clock, or of
-    # reg_clk in a register-port cluster, so that the timer sees every register clocked.
-    driver = {}
-    for net, pins in layout.nets.items():
-        for inst, pin in pins:
-            cell = layout.cells.get(inst)
-            if cell is not None and pin in masters[cell.master].outputs:
-                driver[net] = cell
-    leaves = defaultdict(list)
-    for cell in layout.cells.values():
-        if REGISTER.match(cell.master) and not is_spare_name(cell.name) and "CLK" in cell.pins:
-            leaves[cell.pins["CLK"]].append(cell)
-    leaf_domain = {}
-    for net in leaves:
-        source, gated = net, False
-        for _ in range(40):
-            cell = driver.get(source)
-            if cell is None:
-                break
-            gated |= cell.master.startswith("ICG")
-            inputs = [pin for pin in ("A", "CLK") if pin in cell.pins]
-            if not inputs:
-                break
-            source = cell.pins[inputs[0]]
-        if not gated and source in ("core_clk", "reg_clk"):
-            leaf_domain[net] = source
-    if not leaf_domain:
-        raise LayoutError("no ungated clock leaf found")
     leaf_sinks = Counter()
     for cluster in clusters:
-        domain = "reg_clk" if cluster["unit"] == "register_port" else "core_clk"
         sinks = sum(1 for _, master, *_ in cluster["cells"] if master.startswith(("SDF", "ICG")))
-        options = sorted((min(distance(sink, cluster["actual"]) for sink in leaves[net]), net)
-                         for net, source in leaf_domain.items() if source == domain)
-        for _, net in options:
-            if leaf_sinks[net] + sinks <= 6:
+        options = sorted((min(distance(sink, cluster["actual"]) for sink in leaves[net]), source != "reg_clk", net)
+                         for net, source in leaf_domain.items())
+        own = [option for option in options if (option[1] == 0) == (cluster["unit"] == "register_port")]
+        if own and own[0][0] <= CLOCK_REACH_UM:
+            options = own
+        for gap, _, net in options:
+            if leaf_sinks[net] + sinks <= MAX_SPARE_SINKS:
                 cluster["leaf"] = net
+                cluster["leaf_distance"] = gap
                 leaf_sinks[net] += sinks
                 break
         else:
-            raise LayoutError(f"no {domain} leaf left for a cluster at {cluster['actual']}")
+            raise LayoutError(f"no leaf left for a cluster at {cluster['actual']}")
 
     # plan and report
     counters = Counter()
@@ -293,7 +318,8 @@ def main() -> int:
         for label, master, left, row_y, _, fill in cluster["cells"]:
             lines.append(f"spare_cell {name}_{label} {master} {left:.3f} {row_y:.3f} {free.orient[row_y]} {{{' '.join(fill)}}}")
         report.append(f"{name} {cluster['kind']:8s} {cluster['unit']:19s} centroid ({x:6.1f}, {y:6.1f}) "
-                      f"extent {cluster['extent']:4.1f} um, {len(cluster['cells'])} cells, clock {cluster['leaf']}")
+                      f"extent {cluster['extent']:4.1f} um, {len(cluster['cells'])} cells, clock {cluster['leaf']} "
+                      f"{cluster['leaf_distance']:.1f} um away")
     Path(args.plan).write_text("\n".join(lines) + "\n")
     spares = sum(len(cluster["cells"]) for cluster in clusters)
     summary = (f"{len(clusters)} clusters ({counters['c']} control, {counters['d']} datapath), {spares} cells, "

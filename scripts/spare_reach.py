@@ -57,6 +57,46 @@ def base_master(master: str) -> str:
     return master.split("_", 1)[0]
 
 
+CLOCK_SINK = re.compile(r"^(SDF|DFF|DLL|DHL)")
+CLOCK_PORTS = ("core_clk", "reg_clk")
+drivers: dict[str, tuple[str, str]] = {}
+
+
+# A spare's clock pin sits on a leaf of the tree: a net whose loads are all register clock
+# pins, traced back to a clock port through buffers alone, never through a clock gate.
+def leaf_faults(layout, net: str) -> list[str]:
+    if not drivers:
+        for name, pins in layout.nets.items():
+            for inst, pin in pins:
+                cell = layout.cells.get(inst)
+                if cell is not None and pin in layout.masters[cell.master].outputs:
+                    drivers[name] = (inst, pin)
+    faults = []
+    for inst, pin in layout.nets.get(net, []):
+        cell = layout.cells.get(inst)
+        if cell is None or drivers.get(net) == (inst, pin):
+            continue
+        if not (CLOCK_SINK.match(cell.master) or cell.master.startswith("ICG") and inst.startswith(PREFIX)) or pin != "CLK":
+            faults.append(f"not a leaf: it also drives {inst} {pin}")
+            break
+    source = net
+    for _ in range(64):
+        if source in CLOCK_PORTS or source not in drivers:
+            break
+        inst, _ = drivers[source]
+        master = layout.cells[inst].master
+        if master.startswith("ICG"):
+            faults.append(f"gated by {inst}")
+            break
+        inputs = [pin for pin in ("A", "CLK") if pin in layout.cells[inst].pins]
+        if not inputs:
+            break
+        source = layout.cells[inst].pins[inputs[0]]
+    if source not in CLOCK_PORTS and not faults:
+        faults.append("not traced to a clock port")
+    return faults
+
+
 def pin_faults(layout, cell, cluster: str) -> tuple[list[str], list[str]]:
     """Faults that make CELL no spare, and faults of its clock pin alone."""
     master = layout.masters[cell.master]
@@ -68,8 +108,8 @@ def pin_faults(layout, cell, cluster: str) -> tuple[list[str], list[str]]:
         if pin == "CLK":
             if net is None:
                 clock.append(f"{cell.name} CLK is open")
-            elif not net.startswith("clknet_"):
-                clock.append(f"{cell.name} CLK on net {net}, not a clock leaf net")
+            else:
+                clock.extend(f"{cell.name} CLK on net {net}, {fault}" for fault in leaf_faults(layout, net))
         elif net is None:
             faults.append(f"{cell.name} {pin} is open, off the cluster's tie nets")
         elif net not in ties:
@@ -254,6 +294,25 @@ def main() -> int:
                 out.write(f"cell {x:.2f} {y:.2f} {value:.3f}\n")
             for cluster in ordered:
                 out.write(f"cluster {cluster.centroid[0]:.2f} {cluster.centroid[1]:.2f} {cluster.kind}\n")
+
+    # clock wires
+    # from each spare clock pin to the nearest register of its leaf
+    clock_wires = []
+    for name in sorted(spares):
+        cell = layout.cells[name]
+        net = cell.pins.get("CLK")
+        if net is None:
+            continue
+        sinks = [layout.cells[inst] for inst, pin in layout.nets[net]
+                 if pin == "CLK" and inst in layout.cells and not inst.startswith(PREFIX)]
+        if sinks:
+            gap = min(abs(cell.centre[0] - sink.centre[0]) + abs(cell.centre[1] - sink.centre[1]) for sink in sinks)
+            clock_wires.append((gap, name, net))
+    if clock_wires:
+        gap, name, net = max(clock_wires)
+        print(f"clock leaves: {len(clock_wires)} spare clock pins on {len({net for _, _, net in clock_wires})} ungated leaves, "
+              f"farthest {gap:.1f} um from a register of its leaf ({name} on {net}), "
+              f"{sum(1 for wire in clock_wires if wire[0] > 20.0)} over 20 um")
 
     # totals
     kinds = Counter(cluster.kind for cluster in ordered)

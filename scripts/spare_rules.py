@@ -13,9 +13,14 @@ REACH_DATAPATH_UM = 10.0
 
 CONTROL_UNITS = ("register_port", "core_access", "sequencer", "coefficient_loader")
 
-# Registers of the control units that are data words or read-port pipeline copies spread
-# over the array; control clusters stand at the others, and datapath clusters serve these.
-CONTROL_PIPELINE = re.compile(r"write_data_q|operand|stage|source_|slot|live|quarter_select|read6|write6")
+# Registers of the control units that are data words or copies of the read-port controls
+# spread over the array: the loader's write word and the coefficient operands and capture
+# stage, and the sequencer's stage, source, slot and live copies. Control clusters stand at
+# the others, and datapath clusters serve these.
+CONTROL_PIPELINE = re.compile(
+    r"^u_coefficients\.(?:tap\d\.)?(?:write_data_q|operand\d*_q|stage_q)(?:\[|\$)"
+    r"|^u_sequencer\.(?:tap\d\.)?(?:live|\w+_stage\d*|quarter_select\d*|source_\w+|read_slot\d*|read\d|write\d"
+    r"|transport_source)(?:\[|\$)")
 TIGHT_UNITS = ("lane",)
 
 # (cell, count, label); LVT only, since a metal-only change can't change a cell's Vt
@@ -65,7 +70,7 @@ def is_spare_name(name: str) -> bool:
 
 
 def is_control_register(name: str, unit: str) -> bool:
-    return unit in CONTROL_UNITS and not CONTROL_PIPELINE.search(name)
+    return unit in CONTROL_UNITS and not CONTROL_PIPELINE.match(name)
 
 
 def unit_class(unit: str) -> str:

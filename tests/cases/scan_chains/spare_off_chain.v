@@ -1,4 +1,5 @@
-// Two balanced scan chains, a spare flop off them and an ordinary flop tied off them in the same way
+// Two balanced scan chains, a spare flop off them, an ordinary flop tied off them in the same way,
+// and a spare flop taken into use (D on a live net) but left off the chains
 module sfb (clock, scan_en, scan_in, scan_out);
  input clock;
  input scan_en;
@@ -40,6 +41,10 @@ module sfb (clock, scan_en, scan_in, scan_out);
  TIELOx1_ASAP7_75t_L spare12_d001_tielo (.L(spare12_d001_low));
  SDFHx1_ASAP7_75t_L spare12_d001_sdfh_0 (.CLK(clock),
     .D(spare12_d001_low),
+    .SE(spare12_d001_low),
+    .SI(spare12_d001_low));
+ SDFHx1_ASAP7_75t_L spare12_d001_sdfh_1 (.CLK(clock),
+    .D(second_q),
     .SE(spare12_d001_low),
     .SI(spare12_d001_low));
  assign scan_out[0] = second_q;
