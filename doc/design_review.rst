@@ -219,7 +219,7 @@ Release 1.1 adds OUTPUT.OFFSET_BINARY as an ECO on the 1.0 layout. Its definitio
    * - 30
      - The released ECO stage's repair runs detailed placement over the whole block and places all fill again, with no 1.0 cell fixed, so the legalizer could move 1.0 cells.
      - medium
-     - Every 1.0 instance is locked and kept from resizing; new cells take spans of fill near their aim and nothing else moves; fill is removed only under them; the ECO's cells carry the prefix eco11_.
+     - Every 1.0 instance is locked and kept from resizing; new cells take spans of fill near their aim and nothing else moves; fill is removed only under them; the ECO's cells carry the prefix ``eco11_``.
      - sign-off's frozen check against 1.0's final DEF, cells moved 0 (runs/12)
    * - 31
      - The released ECO stage opens route_detail and reads sign-off's extraction of it: reused, it would repair 1.0's block and overwrite 1.0's final database; pointed at the patched block it would judge the new nets without parasitics. An incremental route can also stop on untouched nets.
@@ -256,3 +256,83 @@ Release 1.1 adds OUTPUT.OFFSET_BINARY as an ECO on the 1.0 layout. Its definitio
      - low
      - The specification qualifies the sentence.
      - test=output_format (refused writes); test=registers now takes 0x006 as its unlisted address
+
+Review of the 1.2 change
+------------------------
+
+Release 1.2 adds spare cells to the 1.1 layout. Its definition was read against the specification, the released flow and the sign-off command's description before any work, and was fixed for each finding (rows 38 to 42). The built plan (the specification's section on spare cells, the planner, the stages, the checks and the first final layout) was then read by a reviewer who had no part in it, and rows 43 to 50 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - Spare flops and the spare clock gate were to have their clock pins tied low. The timer lists a register clock pin that no clock reaches, so 60 to 80 spare clock pins would fail sign-off's constrained check in both modes, and the own floorplan check would count the spares' tied SE pins as missing from scan_en.
+     - high
+     - Each spare flop's and clock gate's clock pin is on an ungated leaf net of its domain, with every other input tied. [frozen].except names these new sinks; the repair after the spare stage judges hold and port skew with them. The own scan and floorplan checks name the spares by pattern and still fail on any other.
+     - the one-cluster trial through equiv, rtl, constrained, clocks and structure (runs/14); sign-off's constrained, clocks, slack and frozen checks on the 1.2 block (runs/14); make scan-chains-spare-bad and check-floorplan-spare-bad
+   * - 39
+     - The rule for using a spare flop took the nearest leaf of its domain and a chain place between two flops of the same clock. Beside the line registers the nearest leaf is gated one cycle in four, at the DAC registers a gated leaf breaks their ungated clock, and a chain place between flops of another leaf misses shift hold at FF by up to about 18 ps.
+     - medium
+     - A new flop takes the clock and scan-enable nets of an anchor register with the clock and gating that its function needs, and joins the chain right after it, as 1.1's registers did. A spare clock gate is fed from the net that feeds its group's gates.
+     - the rule in the specification (Spare cells, Using the spares); not exercised until a metal-only change uses a spare flop
+   * - 40
+     - A reach of 20 um cannot carry a datapath-bit fix at 1.2288 GHz: a spare 20 um from driver and load adds about 40 um of wire, 50 to 60 ps at SS with the driver's extra load, against a worst setup slack of +46.4 ps in the multipliers.
+     - medium
+     - In the MAC lanes, lane sums and output stage every logic cell lies within 10 um of a datapath cluster; elsewhere 20 um. The specification gives a worked timing case at the reach.
+     - make spare-reach on the final DEF (runs/14); the worked case in the specification (scripts/spare_timing_case.tcl)
+   * - 41
+     - The cluster mix could not carry a register-field change like 1.1's, whose patch used 21 gates and a flop at the register port and 6 gates and 3 flops at the core access, against about 13 gates and 2 flops in a cluster.
+     - medium
+     - The mix is weighted by use: control clusters hold several inverters, NAND2, NOR2 and AND2, wide gates, selects, XOR2 and XNOR2, an adder cell, four scan flops and a clock gate, and datapath clusters are small. 1.1's patch is mapped onto the spares cell by cell.
+     - make spare-mapping on the final DEF: every patch cell on a spare within reach (runs/14; the first mapping found no second NOR4 for the address decode, and the control mix took a second one)
+   * - 42
+     - Repair cells were to carry the spares' name pattern, so a live hold buffer would be counted as a spare and could be rewired by a later change.
+     - low
+     - Repair cells are named eco12_*, spares spare12_*, and a cell counts as a spare only while every input but the clock is on its cluster's tie nets and its outputs are open.
+     - make spare-reach, seen to fail on a spare with an input moved to a live net (make spare-reach-bad)
+   * - 43
+     - The planner took any net with a register's or clock gate's clock pin as a leaf, so 24 spare clock pins sat on trunk nets above clock gates, clock buffers and SRAM clock buffers, with up to 3,658 registers below. Their wire cost 16 of the repair's 24 hold buffers behind bank 4's gate, and a later change that moved one of these flops would disturb the whole subtree.
+     - high
+     - A leaf is a net whose loads are all register clock pins, traced to its port through buffers alone. The spare-reach check fails a spare clock pin on any other net.
+     - make spare-reach, which fails on the 24 pins of the first layout and passes on the final one (runs/14)
+   * - 44
+     - The leaf was the nearest with room, with no bound on the distance: one cluster took a leaf 53.5 um away, and the block's worst clock slew (44.0 ps at TT) was at a spare's clock pin.
+     - medium
+     - Clusters are planned where a leaf has a register within 15 um, unless no point within reach of the cells has one. The check reports the farthest clock wire, and the specification lists the clusters over 15 um.
+     - make spare-reach (clock leaves line) and sign-off's clocks check (runs/14)
+   * - 45
+     - The rule for a spare clock gate named the net that feeds the group's gates, but the control units, where the spare gates stand, have no clock gates, and a gate on a leaf delays its group by 30 to 45 ps at SS.
+     - medium
+     - The specification gives the rule for a new group in a control unit and the skew that the change must time.
+     - the specification (Spare cells, Using the spares); not exercised until a change uses a spare clock gate
+   * - 46
+     - The scan and floorplan checks excused any cell named like a spare flop or clock gate, so a spare taken into use but left off its chain or off scan_en would pass.
+     - medium
+     - A spare is excused only while its data, scan and enable pins are on its cluster's low tie net. The mapping takes only counted spares.
+     - make scan-chains-spare-bad (a spare flop in use and off the chains fails)
+   * - 47
+     - The pattern that set aside the control units' data and copy registers also caught the reset synchronizers and the OUTPUT synchronizer, 24.5 um from the nearest control cluster.
+     - low
+     - The pattern names only the loader's write word, the coefficient operands and capture stage, and the sequencer's copies.
+     - make spare-reach: 384 control registers, worst 19.6 um (runs/14)
+   * - 48
+     - Figures of the first specification text did not follow from the files: the spread of a cluster, the worst slack, the area argument for the cluster count and the region table.
+     - low
+     - The section gives the figures of the final layout and the planner's own unit names.
+     - runs/14
+   * - 49
+     - The repair read only the SS extraction, for the fast scenes too, so hold at FF was judged on the wrong wires.
+     - low
+     - It reads sign-off's FF extraction for the fast scenes. With that and the true leaves it adds 3 hold buffers where it added 24.
+     - sign-off's slack check (runs/14)
+   * - 50
+     - Only the register-port clusters start on reg_clk leaves, so most spare flops near reg_clk registers start on core_clk.
+     - low
+     - The specification says that the starting leaf only keeps a spare timed, and that a used spare takes its anchor's clock in either domain.
+     - the specification; nothing checks a used spare's domain until a change uses one

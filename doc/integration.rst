@@ -6,7 +6,7 @@ Tweed-SFB is delivered as one flat hard block of 199.962 x 142.830 um. The chip 
 Views
 -----
 
-``make views`` writes every view from the final routed database of release 1.1, after its repair stage. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
+``make views`` writes every view from the final routed database of release 1.2, after the repair that follows its spare cells. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
 
 =====================  ============================================================================
 View                   Contents
@@ -54,7 +54,7 @@ In scan shift both clock ports take the 200 MHz tester clock. The shift-mode SDC
 Scan
 ----
 
-Each instance has its own 16 chains of 539 to 543 flops (release 1.1), from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
+Each instance has its own 16 chains of 539 to 543 flops (releases 1.1 and 1.2), from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
 
 Reset sequence
 --------------
@@ -70,6 +70,11 @@ Power
 -----
 
 The block's supply pins are VDD and VSS straps on M7. The top connects them from its M8 and M9 grid and must place its vias along every strap. The chip allows 3% of static IR drop per rail. Of that, the block takes 2% from its M7 pins to its cells and the top 1% from the bumps to the block's M7 pins; the budget is derived in the specification (Vt and power). The block's drop with its M7 pins as the supply is recorded in runs/. The sign-off power figure, on which the drop is computed, counts each SRAM at its Liberty power on the workload (about 3.7 mW at TT) plus the 5 mW that the specification states for it, 8.7 mW in all, so the SRAMs' 43.7 mW are more than half the block's 75.5 mW in release 1.0 and the drop is judged with that margin; runs/ gives the power by class.
+
+Spare cells
+-----------
+
+Release 1.2 holds 92 clusters of spare cells (1,159 cells, with 198 scan flops and 7 clock gates) for a later change in the metal and via masks alone. They drive nothing, and the top connects nothing to them: none has a port, and their inputs are tied inside the block. The spare flops and clock gates take their clock from leaves of the block's own tree, so they add a little load to it, and the views and figures of 1.2 include it. Their scan-enable pins are tied low, so they are not on the scan chains, and a chain's length and polarity are as in 1.1. The specification (Spare cells) gives the mix, the spread and the rules for using them.
 
 Keep-out
 --------

@@ -3,9 +3,11 @@ Sign-off
 
 The block is signed off by the ``signoff`` command, configured in signoff/sfb.toml, which includes the specification's limits in signoff/sfb.limits.toml. Only a whole run that ends in SIGNOFF PASS, together with the passing own checks below, signs the block off. Items that still fail stand in signoff/pending and tb/pending with their figures.
 
-``make signoff`` rebuilds release 1.0 from its frozen RTL and flow through its ECO stage, applies the 1.1 netlist patch and the repair, proves the patch, builds the GDS and the hand-off views of the repaired block, runs the floorplan check and the own checks on it, and then the whole sign-off. Each ECO stage judges the block before it on the command's own extraction, made by ``signoff run --only parasitics`` on that DEF (``-D routed=route_detail`` for the 1.0 ECO stage, ``-D routed=eco_patch`` for the 1.1 repair), so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
+``make signoff`` rebuilds release 1.0 from its frozen RTL and flow through its ECO stage, applies the 1.1 netlist patch and its repair, proves the patch, adds the 1.2 spare cells and their repair, builds the GDS and the hand-off views of the final block, runs the floorplan check and the own checks on it, and then the whole sign-off. Each stage that repairs a frozen layout judges the block before it on the command's own extraction, made by ``signoff run --only parasitics`` on that DEF (``-D routed=route_detail`` for the 1.0 ECO stage, ``eco_patch`` for the 1.1 repair and ``spares`` for the 1.2 repair), so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
 
-The configuration is that of release 1.1. It names the 1.1 design description (eco/design.json, the RTL and testbench as patched by eco/), a synthesis of the 1.1 RTL as the netlist that equiv compares with, and the repaired DEF. Its [frozen] table holds the repaired block to release 1.0's final DEF in placement, clock tree, pins, pin order, outline and ports. The four new registers are the only exceptions, because they are new sinks of existing clock leaves. The check counts no added cell against a kept item and compares no fill, so the ECO's other cells (eco11_*) and the fill removed under them need no exception, and it fails on an exception that matches nothing. The ECO stages' reports list every cell added and every fill cell removed.
+The configuration is that of release 1.2. The spares change no function, so it names the 1.1 design description (eco/design.json, the RTL and testbench as patched by eco/) and a synthesis of the 1.1 RTL as the netlist that equiv compares with, and the final DEF after the spares' repair. Its [frozen] table holds the block to release 1.1's final DEF in placement, clock tree, pins, pin order, outline and ports. The spare flops and clock gates (spare12_*_sdfh_*, spare12_*_icg) are the only exceptions, because they are new sinks of existing clock leaves. The check counts no added cell against a kept item and compares no fill, so the spare gates and ties, the repair's cells (eco12_*) and the fill removed under them need no exception, and it fails on an exception that matches nothing. The stages' reports list every cell added and every fill cell removed.
+
+Before the layout work one control cluster (31 cells with four flops and a clock gate, before the mix took a second NOR4) was added alone and taken through equiv, rtl, constrained, clocks and structure, which all passed it (runs/14). The own scan and floorplan checks failed on it: its four flops were off the chains and its five scan-enable pins off scan_en. They now name the spare flops and clock gates by pattern, with the reason, and still fail on any other flop off a chain or off scan_en.
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
@@ -24,6 +26,7 @@ Check                               What it does                                
                                     (15 um from the bank, 50 um from any bank flop)
 ``make scan-chains``                traces every chain from scan_in to scan_out in the netlist:     scripts/scan_chains.py
                                     16 chains within 2%, every scan flop on exactly one chain
+                                    but the spare flops (``make scan-chains-spare-bad``)
 ``make scan-shift``                 flushes 0011 and a walking one through all 16 chains of the     tb/scan_shift_tb.sv
                                     stitched netlist at 200 MHz, with length and polarity
 ``make reset-x``                    four-state simulation from X of the RTL and of a netlist:       tb/reset_x_tb.sv
@@ -42,7 +45,17 @@ Check                               What it does                                
                                     their stated power apart, registers, clock tree, data and
                                     hold buffers, combinational cells), which must add up to the
                                     command's own figures
-``make check-integration``          reads the released LEF and the Liberty of each corner into a   scripts/check_integration.tcl
+``make spare-reach``                reads the final DEF: every spare cluster holds its kind's mix,  scripts/spare_reach.py
+                                    every spare input is on its own cluster's tie nets and every
+                                    output open, every logic cell lies within 20 um of a full
+                                    cluster, every lane cell within 10 um of a datapath cluster
+                                    and every control register within 20 um of a control cluster
+                                    (``make spare-reach-bad``: clusters left out, an input on a
+                                    live net, a kind taken out)
+``make spare-mapping``              maps 1.1's netlist patch onto the spares cell by cell, each     scripts/spare_mapping.py
+                                    within reach of the point it serves; fails without the
+                                    second NOR4 of each control cluster (``spare-mapping-bad``)
+``make check-integration``          reads the released LEF and the Liberty of each corner into a    scripts/check_integration.tcl
                                     top of two instances: pin edges and layers, M7 supply straps,
                                     keep-out free below M5, and every port's setup, hold and
                                     clock-to-output against the routed block within 2% or 2 ps

@@ -289,3 +289,153 @@ The ECO runs in two stages after the 1.0 flow, each on a database of its own:
 - eco_repair: reads the patched database and sign-off's own extraction of it, judges setup, hold (at FF and SS), slew, capacitance and fanout in every scene, and repairs with new cells only, renamed eco11_* before they are written. The rows are full of fill, so hold is mended by a delay buffer that the stage puts before each endpoint under the margin and moves into fill like the patch's cells. Its outputs are the release's final database, DEF and netlist.
 
 Both stages report the cells added, removed, resized and moved, and the nets rerouted. Sign-off judges the repaired block against 1.0's final database with a [frozen] table (placement, clock tree, pins, pin order, outline and ports). The four new registers, new sinks of the clock tree, are its only exceptions, since the check compares no fill and counts no added cell against the other kept items.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds spare cells to the 1.1 layout before its base layers are released, so that a later functional change can be made in the metal and via masks alone. The spares change no function. They stand in clusters in free sites beside the logic, with their inputs tied and their outputs open, and a later change rewires them by metal. Every 1.1 cell keeps its place and size, and the 1.1 database is the frozen start of the release, as 1.0's was for 1.1.
+
+A metal-only change can't resize a cell or change its Vt, so the spares are LVT cells of the kinds that register-field, status-bit, counter and datapath-bit fixes need, in two drives where strength may be needed. The control clusters serve the register port, the core access, the sequencer and the coefficient loader, whose changes are the most likely. 1.1's patch is an example: at the register port it used 21 gates and a register, among them three wide gates to decode the address, and at the core access 6 gates and 3 registers. The datapath clusters are small and stand much closer together.
+
+==========================  =======  ==========================================================================
+Cell                        Count    Use
+==========================  =======  ==========================================================================
+**Control cluster**         32
+INVx1, INVx2                3, 1     inversions and a stronger buffer stage
+BUFx2, BUFx4                1, 1     a delay or a long net
+NAND2x1, NOR2x1             2, 3     field enables and resets (a flop's next state is NOR2 with the reset)
+AND2x2, OR2x2               2, 1     enables, status terms
+NAND3x1, NOR3x1             1, 1     three-term decode
+AND4x1, NOR4xp25            1, 2     address decode (12 bits take two NOR4 and a NOR3 into an AND4)
+AO22x1, AOI22x1, OAI22x1    1 each   a two-input select, as for a register bit with a load enable
+XOR2x1, XNOR2x1             1 each   bit inversion, compare
+FAx1                        1        a counter or adder bit
+SDFHx1                      4        registers of the block's own scan type
+ICGx1                       1        a clock gate for a new register group
+TIELOx1, TIEHIx1            1 each   the cluster's ties
+**Datapath cluster**        11
+INVx1, INVx2                1 each
+NAND2x1, NOR2x1             1 each
+AO22x1                      1        a select
+XOR2x2                      1        a bit inversion (as 1.1's sign bit)
+MAJx2                       1        with the XOR, an adder bit
+SDFHx1                      2        a pipeline bit
+TIELOx1, TIEHIx1            1 each
+==========================  =======  ==========================================================================
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Every logic cell lies within 20 um of a full cluster, measured from the cell's centre to the cluster's centroid along x plus y. In the MAC lanes, their lane sums and the output stage every cell lies within 10 um of a datapath cluster, because that is where the worst setup slack is (+46.3 ps at SS with the spares), and a spare 20 um away would add about 40 um of wire to a path there. Every register of the control units (the register port, the core access, the sequencer's and counters' state, the coefficient loader's address, index and data registers) lies within 20 um of a control cluster. The registers that are data words or copies of the read-port controls spread over the array (the loader's write word, the coefficient operands, the sequencer's stage copies) count as datapath, and the datapath clusters serve them.
+
+A cell's unit is its register's for a register, and for a gate the unit of the registers that it feeds, or failing that of the registers that feed it. The planner (scripts/spare_plan.py) reads 1.1's final DEF, covers the control registers with control clusters, the lanes with datapath clusters at the short reach and every other cell at the long one, each time at the point that reaches the most cells not yet reached and that has room, and then drops any cluster that the others make redundant. Each cluster's cells take the free sites nearest its point, widest first, over a few neighbouring rows, and the plan is checked again against the centroids as placed.
+
+As built (runs/14) the block has 92 clusters with 1,159 spare cells, 3.36% of the final block's 34,529 placed cells, among them 198 spare flops and 7 clock gates. The planner names each cluster after the unit of most of the cells that it was placed to reach:
+
+=============================================  =================================  =================
+Unit                                           Control clusters                   Datapath clusters
+=============================================  =================================  =================
+Register port                                  1 (spare12_c003)                   1
+Core access (SHIFT copy and lane controls)     1 (spare12_c007)                   1
+Sequencer and counters                         3 (spare12_c001, c002, c005)       2
+Coefficient loader, in CF0's channel           2 (spare12_c004, c006)             0
+MAC lanes, lane sums and output stage          0                                  65
+Input stage and write buffer                   0                                  7
+Line registers beside the delay-line SRAMs     0                                  7
+Scan ports and their buffers, south edge       0                                  2
+=============================================  =================================  =================
+
+The coefficient loader's state, address and index registers all stand in CF0's channel, so its control clusters stand there. CF1's channel holds only the loader's write word and the coefficient capture registers, which datapath clusters serve. The banks lie inside the lanes' area and are served by the lanes' clusters. A gate that feeds registers only through their scan pins, or feeds a scan output, counts as part of the scan path, not of the unit whose registers it passes.
+
+The short reach sets the count. By area alone the lanes' 5,500 um2 would take about 30 clusters of 180 um2 each (a reach of 9.5 um on the planner's 1 um grid), but the lanes spread in strips between and around the banks, where most of a cluster's reach falls on bank cells or on the SRAMs, and the cover takes 65. The spares come to 3.36% of the placed cells, a little above the 2 to 3% planned.
+
+The worst distances are 9.9 um in the lanes and 19.6 um elsewhere, and a cluster spreads at most 4.6 um about its centroid. 84 of the 92 clusters have a register of their clock leaf within 15 um. Six take one 16 to 24 um away, beside the banks, whose own leaves are all gated, and by the register port, and the two clusters by the scan ports on the south edge take one 55 and 61 um away (at most two clock pins each).
+
+Worked timing case
+~~~~~~~~~~~~~~~~~~
+
+The case is worked by the timer (scripts/spare_timing_case.tcl, make spare-timing-case) on the final block with sign-off's SS extraction, in a scratch session that writes nothing back. The fix inverts one bit in a lane: a spare is put between a lane register's D pin and the net that drives it, and the two new wires are estimated as straight lines with the kit's average RC.
+
+Of the 2,736 D pins of the lane registers, 33 lie within 20 ps of the lanes' worst setup slack, and the case takes the one whose nearest XOR2x2 is farthest away, 8.6 um from the load and 9.0 um from the driver (bit 27 of a tap-4 product register of lane 2, +62.6 ps at SS). The same is then tried on the block's worst endpoint (+46.3 ps, bit 27 of a tap-5 product of lane 0), with the nearest XOR2x2 and the nearest INVx2:
+
+========================================  ================  ================  ================
+Figure at SS                              Reach case,       Worst endpoint,   Worst endpoint,
+                                          XOR2x2 (d036)     XOR2x2 (d031)     INVx2 (d006)
+========================================  ================  ================  ================
+Spare to load, to driver                  8.6 um, 9.0 um    5.2 um, 5.2 um    4.6 um, 4.0 um
+Driver load before and after              0.56 to 2.42 fF   0.59 to 1.76 fF   0.59 to 1.89 fF
+Driver's output later by                  14.6 ps           8.9 ps            10.6 ps
+Spare's delay                             49.5 ps           46.6 ps           14.4 ps
+Both wires                                0.9 ps            0.5 ps            0.5 ps
+Slack before, after                       +62.6, +10.5 ps   +46.3, -3.7 ps    +46.3, +27.8 ps
+========================================  ================  ================  ================
+
+The wires cost under a picosecond at this reach. What costs is the spare itself: an XOR2x2 with an input held high is an inverter of about 50 ps at SS, and its input pin loads the driver by about 1.8 fF. A bit fix in the multipliers' product registers can therefore take an inverter or a NAND or NOR gate of the cluster wherever the path has about 30 ps, but a two-input XOR or a select on the worst paths belongs one register later, where the same bit has 320.5 ps of slack. At the DAC output registers, where 1.1's sign-bit XOR sits, every D pin has at least 204.3 ps, so an XOR2x2 at the reach fits with room. The worst path's margin, not the reach, is what limits a fix in the lanes, and a change there must be timed before it is taped out.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Every spare input is on its own cluster's tie nets (spare12_<cluster>_low and _high): the flops' D, SI and SE and the clock gate's ENA and SE on the low net, so the gate stays shut and no data or scan path is added, and the gates' inputs on the high net, which shares the load. Outputs are left open. A register whose clock pin no clock reaches would be listed as unclocked by the timer, so each spare flop's and clock gate's CLK is on an ungated leaf of core_clk, or of reg_clk in a register-port cluster. A leaf here is a net of the tree whose loads are all register clock pins, traced back to its clock port through buffers alone. A net that also feeds a clock gate, a clock buffer or an SRAM is never used, since a later change that moves the spare's clock would then disturb every register below it. Each cluster takes the nearest leaf with room for its clock pins (at most six spare pins on one leaf), and clusters are planned where a leaf has a register within 15 um. Inside the banks every leaf is gated, and by the scan ports on the south edge the only leaves are the line registers' gated ones, so a few clusters there take a longer clock wire (the worst are given under Count and spread). These are new sinks on leaves of the released tree, so the repair after the spare stage judges hold and port skew with them. The leaf that a spare flop starts on only keeps it timed: when a change uses it, its clock comes from its anchor, by the rule below, in either clock domain. The spare flops stay off the scan chains until a change uses them.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A later change is made on M1 to M7 and the vias alone. Every cell, fill and tap cell keeps its master and place as released in 1.2, which sign-off checks with base_layers in that change's [frozen] table.
+
+A spare flop takes the clock and scan-enable nets of an anchor register that has the clock and gating its function needs, as 1.1's registers did, never merely the nearest leaf: the line-register leaves are gated one cycle in four, and the DAC output registers must stay on ungated leaves. It joins the scan chain right after that anchor, so that shift hold at FF sees the anchor's leaf, and the 16 chains stay within 2% of each other. A spare clock gate is fed from the net that feeds the existing clock gates of its group. The control units have no clock gates of their own (the block's 32 gates serve the banks, the lanes and the line registers), so there a spare clock gate starts a new group: it is fed from the leaf that clocks the group's anchor register, and its output clocks the new registers. It then delays their clock by its own delay, about 30 to 45 ps at SS, against the other registers on that leaf, so hold into the new group and setup out of it lose that much, and the change must time both. A gate is used in place of a patch cell of the same function in any drive.
+
+Every spare cell and tie net is named spare12_* (spare12_c001 to spare12_c007 for the control clusters, spare12_d001 and on for the datapath ones, then the cell's kind, for example spare12_d017_sdfh_1). Cells that a repair adds are named eco12_*. A cell counts as a spare only while all its inputs but the clock are on its cluster's tie nets and its outputs are open, so a later change never takes a cell that already mends a path.
+
+The fit of the mix and the spread is shown on 1.1's patch, mapped as if it came after tape-out (make spare-mapping on the final DEF, runs/14). Each patch cell takes an unused spare of its function within reach of the point that it serves, the middle of the 1.1 cells on its nets, at 20 um, or 10 um for a gate between a lane's logic and its DAC register.
+
+=========================================================  ========  ========================  =====  ========
+Patch cell                                                 Function  Spare                     Reach  Distance
+=========================================================  ========  ========================  =====  ========
+``eco11_address_high_a_gate``                              NOR4      ``spare12_c003_nor4_0``   20 um  16.6 um
+``eco11_address_high_b_gate``                              NOR4      ``spare12_c003_nor4_1``   20 um  17.4 um
+``eco11_address_low_gate``                                 NOR3      ``spare12_c003_nor3``     20 um  13.8 um
+``eco11_address_output_gate``                              AND4      ``spare12_c003_and4``     20 um  16.4 um
+``eco11_allowed_gate``                                     INV       ``spare12_c003_inv1_0``   20 um  14.0 um
+``eco11_copy_next_gate``                                   NOR2      ``spare12_d074_nor2``     20 um  12.3 um
+``eco11_copy_select_n_gate``                               AO22      ``spare12_d075_ao22``     20 um  6.4 um
+``eco11_core_idle_gate``                                   INV       ``spare12_c001_inv1_1``   20 um  9.4 um
+``eco11_idle_gate``                                        INV       ``spare12_c002_inv1_2``   20 um  11.8 um
+``eco11_invert_gate``                                      NOR2      ``spare12_d065_nor2``     20 um  10.6 um
+``eco11_lane0_sign_gate``                                  XOR2      ``spare12_d042_xor2``     10 um  4.4 um
+``eco11_lane1_sign_gate``                                  XOR2      ``spare12_d030_xor2``     10 um  7.2 um
+``eco11_lane2_sign_gate``                                  XOR2      ``spare12_d023_xor2``     10 um  9.2 um
+``eco11_lane3_sign_gate``                                  XOR2      ``spare12_d060_xor2``     10 um  2.3 um
+``eco11_load_gate``                                        AND2      ``spare12_c003_and2_1``   20 um  12.8 um
+``eco11_load_n_gate``                                      INV       ``spare12_c003_inv1_2``   20 um  11.6 um
+``eco11_local_gate``                                       NOR2      ``spare12_c003_nor2_2``   20 um  11.1 um
+``eco11_output_next_gate``                                 NOR2      ``spare12_c001_nor2_1``   20 um  12.7 um
+``eco11_output_select_n_gate``                             AO22      ``spare12_c003_ao22``     20 um  14.1 um
+``eco11_pending_n_gate``                                   NAND3     ``spare12_c003_nand3``    20 um  12.9 um
+``eco11_read_data_next_gate``                              OR2       ``spare12_c003_or2``      20 um  11.5 um
+``eco11_read_output_gate``                                 NOR3      ``spare12_c001_nor3``     20 um  18.6 um
+``eco11_refuse_gate``                                      NAND2     ``spare12_c001_nand2_1``  20 um  10.4 um
+``eco11_refuse_write_gate``                                AND2      ``spare12_c001_and2_0``   20 um  15.6 um
+``eco11_refused_next_gate``                                OR2       ``spare12_c001_or2``      20 um  11.9 um
+``eco11_select_gate``                                      AND2      ``spare12_c001_and2_1``   20 um  19.1 um
+``eco11_select_n_gate``                                    INV       ``spare12_c003_inv2``     20 um  11.2 um
+``eco11_sync_first_gate``                                  NOR2      ``spare12_c003_nor2_0``   20 um  11.7 um
+``eco11_sync_second_gate``                                 NOR2      ``spare12_c005_nor2_1``   20 um  13.0 um
+``eco11_write_data_n_gate``                                INV       ``spare12_c003_inv1_1``   20 um  12.9 um
+``eco11_write_select_gate``                                AND2      ``spare12_c003_and2_0``   20 um  10.0 um
+``u_core_access.offset_binary_q$_DFFE_PP_``                SDFH      ``spare12_d065_sdfh_1``   20 um  9.8 um
+``u_core_access.u_offset_binary_sync.stage_q[0]$_DFF_P_``  SDFH      ``spare12_d065_sdfh_0``   20 um  9.6 um
+``u_core_access.u_offset_binary_sync.stage_q[1]$_DFF_P_``  SDFH      ``spare12_c005_sdfh_3``   20 um  15.9 um
+``u_register_port.offset_binary_q$_DFFE_PP_``              SDFH      ``spare12_c001_sdfh_3``   20 um  9.7 um
+=========================================================  ========  ========================  =====  ========
+
+All 35 cells find a spare, 31 gates and 4 flops, on four control clusters (spare12_c001, c002, c003 and c005), three datapath clusters by the core access, and one datapath cluster beside each lane's DAC registers for the sign-bit XORs. The first mapping found no spare for the second NOR4 of the address decode, because each control cluster then had one, and the mix now holds two. The four registers land on spare flops within 16 um of the point they serve, and would take their anchors' clock and scan-enable nets by the rule above.
+
+The stages
+~~~~~~~~~~
+
+The spares are added by two stages after 1.1's repair, each with a database of its own:
+
+- spares: opens 1.1's final database, locks every instance, applies the plan (the cells at their sites, the fill under them removed and the gaps filled again), ties the inputs, puts the clock pins on their leaves, and routes the tie nets and the touched leaves incrementally, with any net that the router names.
+- spares_repair: reads the block with its spares and sign-off's extraction of it, and repairs as 1.1's repair did, with new cells named eco12_*, in passes until the stage's own extraction finds nothing under the hold margin. Its outputs are the release's final database, DEF and netlist.
+
+Both report the cells added, removed, resized and moved and the nets rerouted. Sign-off judges the final block against 1.1's final DEF with a [frozen] table (placement, clock tree, pins, pin order, outline and ports), whose only exceptions are the spare flops and clock gates, the new sinks of the tree.
