@@ -182,7 +182,7 @@ Clock gates (ICG cells behind a wrapper) gate each MAC lane's registers, each wi
 Scan
 ----
 
-Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement and reordered along the clock tree's leaves once the tree is built (see Hold), with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540 (8,638 in chains of 539 to 543 after the 1.1 ECO), and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
+Full scan uses 16 chains whose lengths lie within 2% of each other, stitched by placement after global placement and reordered along the clock tree's leaves once the tree is built (see Hold), with scan_en buffered from the south edge. Only the six flops that sample a reset pin stay off the chains, because a chain through them would release or assert a reset during shift: u_core_reset_sync.stage_q[1:0], u_register_reset_sync.stage_q[1:0] and u_register_port.u_core_reset_status_sync.stage_q[1:0], which brings the core reset into reg_clk for CORE_RESET. The stitched block has 8,634 scan flops in 16 chains of 539 to 540 (8,638 in chains of 539 to 543 after the 1.1 ECO; the 198 spare flops of release 1.2 stay off the chains until a change uses them), and lockup latches where chains 2, 3 and 4 pass between the clocks. A chain that crosses between core_clk and reg_clk does so through a lockup latch. The clock gates' test enable is tied to scan_en so that every register clocks during shift. In the shift mode, scan_in and scan_en have an input delay of 1.0 ns and scan_out an output delay of 1.0 ns on the 5.0 ns tester clock, with 0 ns as the hold bound.
 
 Floorplan
 ---------
@@ -436,6 +436,6 @@ The stages
 The spares are added by two stages after 1.1's repair, each with a database of its own:
 
 - spares: opens 1.1's final database, locks every instance, applies the plan (the cells at their sites, the fill under them removed and the gaps filled again), ties the inputs, puts the clock pins on their leaves, and routes the tie nets and the touched leaves incrementally, with any net that the router names.
-- spares_repair: reads the block with its spares and sign-off's extraction of it, and repairs as 1.1's repair did, with new cells named eco12_*, in passes until the stage's own extraction finds nothing under the hold margin. Its outputs are the release's final database, DEF and netlist.
+- spares_repair: reads the block with its spares and sign-off's extraction of it (SS for the slow scenes, FF for the fast ones), and repairs as 1.1's repair did, with new cells named eco12_*, in passes until the stage's own extraction finds nothing under the hold margin. Its outputs are the release's final database, DEF and netlist.
 
 Both report the cells added, removed, resized and moved and the nets rerouted. Sign-off judges the final block against 1.1's final DEF with a [frozen] table (placement, clock tree, pins, pin order, outline and ports), whose only exceptions are the spare flops and clock gates, the new sinks of the tree.
