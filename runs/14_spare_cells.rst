@@ -1,7 +1,7 @@
 Run 14: release 1.2, spare cells on the 1.1 layout
 ==================================================
 
-Release 1.2 adds 92 clusters of spare cells to release 1.1's final layout (specification, Spare cells). The stage spares applies the plan that scripts/spare_plan.py writes from 1.1's final DEF, and the stage spares_repair repairs hold on sign-off's extraction of the block with its spares. The final block ends in SIGNOFF PASS (30 checks, figures recorded in runs/signoff.csv) with every own check passing, on the working tree of commit 21b677f, 8 threads. Run 15 repeats it from a clean checkout.
+Release 1.2 adds 92 clusters of spare cells to release 1.1's final layout (specification, Spare cells). The stage spares applies the plan that scripts/spare_plan.py writes from 1.1's final DEF, and the stage spares_repair repairs hold on sign-off's extraction of the block with its spares. The final block ends in SIGNOFF PASS (30 checks, figures recorded in runs/signoff.csv) with every own check passing, on the working tree of commit 21b677f, 8 threads. Run 15 repeats it from a clean checkout of that commit, with the same DEFs byte for byte.
 
 One cluster first
 -----------------
