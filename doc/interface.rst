@@ -96,7 +96,7 @@ An access is transferred in the reg_clk cycle in which reg_req and reg_ack are b
 Registers
 ---------
 
-Addresses are 32-bit word addresses. Bits that a register does not list read 0 and ignore writes. Reads of an address not listed return zero and writes to it are ignored. Writes to the read-only registers (CONFIG, the counters and their read-and-clear addresses) are ignored too. All of these are local accesses, never refused.
+Addresses are 32-bit word addresses. Bits that a register does not list read 0 and ignore writes. Reads of an address not listed return zero and writes to it are ignored. Writes to the read-only registers (CONFIG, REVISION, the counters, EVENTS and their read-and-clear addresses) are ignored too. All of these are local accesses, never refused.
 
 ======  ==================  =======  =======  ==================================================================
 Addr    Name                Access   Reset    Fields
@@ -109,20 +109,28 @@ Addr    Name                Access   Reset    Fields
 0x003   CONFIG              R        T        bits 3:0 TAPS, the value of T
 0x004   OUTPUT              RW       0        bit 0 OFFSET_BINARY, the format of dac_data. A write while
                                               ENABLE is 1 or STATUS.CORE_IDLE is 0 is refused.
+0x005   REVISION            R        1        bits 3:0 the release's register revision: 1 from release 1.3,
+                                              with EVENTS. The address is unlisted before 1.3 and reads 0.
 0x010   SATURATIONS_0       R core   0        bits 15:0 saturation count of lane 0
 0x011   SATURATIONS_1       R core   0        lane 1
 0x012   SATURATIONS_2       R core   0        lane 2
 0x013   SATURATIONS_3       R core   0        lane 3
 0x014   UNDERRUNS           R core   0        bits 15:0 underrun count
 0x015   FRAMING_ERRORS      R core   0        bits 15:0 framing error count
+0x016   EVENTS              R core   0        bit 0 SATURATED (a saturation in any lane), bit 1 UNDERRUN, bit 2
+                                              FRAMING_ERROR. Sticky flags, from release 1.3.
 0x018   as 0x010 to 0x015,  R core            reading returns the count and clears it in the same core cycle,
  to     read and clear                        so no event is lost between the read and the clear
 0x01D
+0x01E   EVENTS, read and    R core            reading returns the flags and clears them in the same core cycle,
+        clear                                 from release 1.3
 0x800   COEFFICIENT i       RW core           i = address - 0x800, for i < 240T: coefficient g[i]; bits 11:0 on a
  + i                        idle              write, sign-extended to 32 bits on a read
 ======  ==================  =======  =======  ==================================================================
 
 "R core" and "RW core" registers are core accesses: they cross into core_clk through the four-phase handshake. Counter reads are served whenever the core is out of reset, running or not. Coefficient accesses are served only while the core is idle and sees ENABLE at 0, so software clears ENABLE and waits for STATUS.CORE_IDLE before loading coefficients. The core takes the write flag, address and data of a request in the cycle in which it first sees the request, so a register reset that drops the request later cannot change what is written. Addresses 0x800 + i with i >= 240T are unlisted. All counts are 16 bits and stop at 65,535. The counts reset to zero with the core and are not touched by a register reset. The coefficients are kept in SRAM and survive both resets and every enable. Their content after power-up is unknown until they are written.
+
+Each EVENTS flag is set in the core cycle of the event that steps its count, also when that count has stopped at 65,535, and stays set until it is cleared. SATURATED is set by a saturation in any of the four lanes. A read at 0x01E returns the flags and clears them in the core cycle in which it samples them. An event in that cycle keeps its flag, as a count restarts at one. The counts' read-and-clear addresses leave the flags alone, and 0x01E leaves the counts alone. The flags reset to zero with the core and are not touched by a register reset. EVENTS and its read-and-clear address are served and refused exactly as the counts are. Addresses 0x017 and 0x01F stay unlisted and read 0. Software reads REVISION first: 0 means a release before 1.3, without EVENTS. CONFIG still reads T alone in every release.
 
 REFUSED resets to 0. CORE_IDLE is the core's idle state and CORE_RESET the core_rst_n pin, each seen through a two-flop synchronizer in reg_clk, so they follow the core by two to three reg_clk cycles and read 1 while the core is idle or in reset.
 
@@ -138,6 +146,9 @@ Coefficient access while the core is idle and ENABLE is 0      Served. A write r
                                                                word are unchanged.
 Counter read or read-and-clear while running                   Served, with the count at the core cycle in which the request is taken.
 Counter event in the same cycle as a read-and-clear            The event is kept: the count reads the old value and restarts at one.
+Event in the same cycle as an EVENTS read-and-clear (0x01E)    The flag is kept: the read returns the flags before the event, and the
+                                                               event's flag is set after it.
+EVENTS read (0x016 or 0x01E) while CORE_RESET is set           Refused at once, as a counter read.
 Core access while CORE_RESET is set                            Refused at once.
 Core reset while a core access is outstanding                  Either served or refused. If the core's acknowledge reaches the register
                                                                side before CORE_RESET does, the access completes as served, and a read

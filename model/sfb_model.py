@@ -18,6 +18,8 @@ OUTPUT_BITS = 14
 OFFSET_BIT = 1 << (OUTPUT_BITS - 1)
 BACKLOG_LIMIT = 15
 TAPS_ALLOWED = (5, 6, 7)
+COUNT_LIMIT = 65535
+REVISION = 1
 
 # Port timing in core cycles, counted from the cycle of the first tf_last
 HOP_START = 29
@@ -41,6 +43,39 @@ EVENT_SATURATION = (0, 1, 2, 3)
 EVENT_UNDERRUN = 4
 EVENT_FRAMING = 5
 COUNTERS = 6
+
+# EVENTS flags, by bit
+FLAG_SATURATED = 0
+FLAG_UNDERRUN = 1
+FLAG_FRAMING = 2
+FLAGS = 3
+
+
+def event_flags(events: int) -> int:
+    """The EVENTS bits that one cycle's counter events set; SATURATED covers every lane."""
+    saturated = any(events >> lane & 1 for lane in EVENT_SATURATION)
+    return (int(saturated) << FLAG_SATURATED | (events >> EVENT_UNDERRUN & 1) << FLAG_UNDERRUN
+            | (events >> EVENT_FRAMING & 1) << FLAG_FRAMING)
+
+
+class EventFlags:
+    """The sticky EVENTS flags, one core cycle at a time.
+
+    A read of 0x01E returns the flags as they stand at the start of its cycle
+    and clears them, but an event of that cycle is kept, as a count restarts
+    at one. Only a core reset clears them otherwise.
+    """
+
+    def __init__(self) -> None:
+        self.value = 0
+
+    def step(self, events: int = 0, clear: bool = False) -> int:
+        read = self.value
+        self.value = (0 if clear else self.value) | event_flags(events)
+        return read
+
+    def reset(self) -> None:
+        self.value = 0
 
 
 def to_signed(value: int, bits: int) -> int:
@@ -313,7 +348,7 @@ class Session:
                 if (count == BEATS_PER_VECTOR and not row.last) or (row.last and count < BEATS_PER_VECTOR):
                     receiving["misframed"] = True
                     row.events |= 1 << EVENT_FRAMING
-                    counts[EVENT_FRAMING] += 1
+                    counts[EVENT_FRAMING] = min(counts[EVENT_FRAMING] + 1, COUNT_LIMIT)
                 if row.last:
                     last_cycles.append(cycle)
                     if window is not None:
@@ -341,7 +376,7 @@ class Session:
                 closing = None
             if closing is not None and closing not in done:
                 row.events |= 1 << EVENT_UNDERRUN
-                counts[EVENT_UNDERRUN] += 1
+                counts[EVENT_UNDERRUN] = min(counts[EVENT_UNDERRUN] + 1, COUNT_LIMIT)
                 done.add(closing)
                 slots[closing] = None
                 if receiving is not None:
@@ -368,7 +403,7 @@ class Session:
                 value, clamped = scale(total, self.shift)
                 if clamped:
                     row.events |= 1 << EVENT_SATURATION[lane]
-                    counts[EVENT_SATURATION[lane]] += 1
+                    counts[EVENT_SATURATION[lane]] = min(counts[EVENT_SATURATION[lane]] + 1, COUNT_LIMIT)
                 values.append(value)
             row.samples = tuple(values)
             if first_output is None and any(values):
@@ -448,6 +483,14 @@ def self_test() -> None:
     assert dac_word((-1, 1, -8192, 8191)) == 0x1FFF << 42 | 0x2000 << 28 | 1 << 14 | 0x3FFF
 
     assert sorted(coefficient_word(5, 6)) == sorted([4, 5, 244, 245, 484, 485, 724, 725, 964, 965, 1204, 1205])
+
+    # event flags: sticky, SATURATED from any lane, and an event in a clearing cycle kept
+    flags = EventFlags()
+    assert event_flags(1 << 2) == 1 << FLAG_SATURATED and event_flags(0b110000) == 0b110
+    flags.step(1 << EVENT_UNDERRUN)
+    assert flags.step() == flags.step() == 1 << FLAG_UNDERRUN
+    assert flags.step(1 << 3, clear=True) == 1 << FLAG_UNDERRUN and flags.value == 1 << FLAG_SATURATED
+    assert flags.step(clear=True) == 1 << FLAG_SATURATED and flags.value == 0
 
     samples = [to_signed(k * 2654435761, 16) for k in range(BRANCHES)]
     vector = Vector.from_samples(samples)
