@@ -7,7 +7,7 @@ FUNC_SDC := constraints/sfb_func.sdc
 SHIFT_SDC := constraints/sfb_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
-ROUTED := $(BUILD)/spares_repair
+ROUTED := $(BUILD)/events_repair
 export SIGNOFF_PARASITICS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
@@ -18,11 +18,11 @@ OPENROAD ?= openroad
 # their own on the 1.0 layout, which stays as built.
 ECO_BUILD := build/eco11
 ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/output_format.patch
 ECO_NETLIST_PATCH := eco/output_format.tcl
 RTL11_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 PATCH_PARASITICS := $(BUILD)/signoff_parasitics_patch/parasitics
-CHECK_RELEASE := CHECK_SOURCES=$(ECO_SOURCES)/
+CHECK_RELEASE = CHECK_SOURCES=$(ECO13_SOURCES)/
 
 # Release 1.2 adds clusters of spare cells to 1.1's final layout, which stays as built. The
 # plan is written from 1.1's final DEF; the spare stage and its repair follow it.
@@ -31,10 +31,24 @@ SPARE_SCRIPTS := scripts/spare_plan.py scripts/spare_rules.py scripts/layout_def
 SPARES_PARASITICS := $(BUILD)/signoff_parasitics_spares/parasitics
 CELL_LEFS := $(shell printf 'source flow/settings.tcl\nputs "$$cell_lefs $$macro_lef"\n' | tclsh)
 
+# Release 1.3 adds EVENTS and REVISION in metal alone, on the spares of 1.2's final layout,
+# which stays as built. Its RTL and testbench are 1.1's with a second patch. The netlist
+# patch is applied to the 1.2 database and proved before routing; the routing of its nets
+# and the repair's each follow as a metal-only step.
+ECO13_BUILD := build/eco13
+ECO13_SOURCES := $(ECO13_BUILD)/src
+ECO13_PATCHES := $(ECO_PATCHES) eco/events_revision.patch
+RTL13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
+METAL_PATCH := eco/events_revision.tcl
+SPARES_FINAL := $(BUILD)/spares_repair
+EVENTS_PARASITICS := $(BUILD)/signoff_parasitics_events/parasitics
+TECH_LEF := $(shell printf 'source flow/settings.tcl\nputs $$tech_lef\n' | tclsh)
+
 include tools/flow.mk
 include tools/simulation.mk
 
-.PHONY: synth floorplan place cts route eco eco-patch eco-repair eco-sources spares spares-repair gds views signoff flow picture ci-flow \
+.PHONY: synth floorplan place cts route eco eco-patch eco-repair eco-sources eco13-sources spares spares-repair \
+        events-patch events-repair events-proof gds views signoff flow picture ci-flow \
         check-floorplan check-floorplan-bad check-floorplan-spare-bad operand-distance clean FORCE
 
 synth: $(BUILD)/synth.v
@@ -47,6 +61,8 @@ eco-patch: $(BUILD)/eco_patch.odb
 eco-repair: $(BUILD)/eco_repair.odb
 spares: $(BUILD)/spares.odb
 spares-repair: $(BUILD)/spares_repair.odb
+events-patch: $(BUILD)/events_patch.odb
+events-repair: $(BUILD)/events_repair.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
@@ -69,8 +85,17 @@ eco_patch_INPUTS := $(BUILD)/eco.odb $(ECO_NETLIST_PATCH) flow/eco_patch.tcl $(E
 eco_repair_INPUTS := $(BUILD)/eco_patch.odb $(PATCH_PARASITICS)/SS.spef flow/eco_repair.tcl $(ECO_COMMON)
 spares_INPUTS := $(BUILD)/eco_repair.odb $(SPARE_PLAN) flow/spares.tcl $(ECO_COMMON)
 spares_repair_INPUTS := $(BUILD)/spares.odb $(SPARES_PARASITICS)/SS.spef $(SPARES_PARASITICS)/FF.spef flow/spares_repair.tcl $(ECO_COMMON)
+METAL_COMMON := flow/metal_patch.tcl flow/metal_eco.tcl flow/eco_frozen.tcl $(FLOW_COMMON)
+METAL_ROUTE := flow/metal_route.tcl flow/metal_check.tcl scripts/splice_nets.py scripts/wiring_changes.py $(CORNER_COMMON)
+events_patch_logic_INPUTS := $(SPARES_FINAL).odb $(METAL_PATCH) $(METAL_COMMON)
+events_patch_INPUTS := $(BUILD)/events_patch_logic.odb $(METAL_ROUTE)
+events_findings_INPUTS := $(BUILD)/events_patch.odb $(EVENTS_PARASITICS)/SS.spef $(EVENTS_PARASITICS)/FF.spef \
+  flow/events_findings.tcl flow/metal_eco.tcl $(CORNER_COMMON)
+events_repair_logic_INPUTS := $(BUILD)/events_patch.odb $(BUILD)/events_repair_patch.tcl $(METAL_COMMON)
+events_repair_INPUTS := $(BUILD)/events_repair_logic.odb $(METAL_ROUTE)
 STAGES := synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco \
-          eco_patch eco_repair spares spares_repair
+          eco_patch eco_repair spares spares_repair events_patch_logic events_patch events_findings events_repair_logic \
+          events_repair
 
 # A stage is redone when the content of its inputs changes. Its stamp holds a hash of
 # that content and of the tool versions, and is rewritten only when the hash differs.
@@ -109,17 +134,29 @@ runs/eco_cells.png: $(ROUTED).def flow/picture.tcl scripts/shrink_picture.py
 
 # the final block with the spare clusters ringed (control in cyan, datapath in magenta), and
 # the reach map: each logic cell by the share of its reach that the nearest cluster takes
-runs/spares.png: $(ROUTED).def flow/picture.tcl scripts/shrink_picture.py
-	$(MAKE) spare-reach SPARE_DEF=$(ROUTED).def
+runs/spares.png: $(SPARES_FINAL).def flow/picture.tcl scripts/shrink_picture.py
+	$(MAKE) spare-reach SPARE_DEF=$(SPARES_FINAL).def
 	awk '$$1 == "cluster" { print $$2, $$3, ($$4 == "control" ? "00c8ff" : "ff00ff") }' build/checks/spare_reach.map \
 	  > $(BUILD)/spare_clusters.txt
-	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/spares.full.png RESOLUTION=0.15 \
+	QT_QPA_PLATFORM=offscreen DEF=$(SPARES_FINAL).def IMAGE=$(BUILD)/spares.full.png RESOLUTION=0.15 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_spares.log 2>&1 || { tail $(BUILD)/logs/picture_spares.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/spares.full.png OUT=$@ WIDTH=700 MARKS=$(BUILD)/spare_clusters.txt RESOLUTION=0.15 \
-	  MARK_RADIUS=10 DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(ROUTED).def)" klayout -zz -r scripts/shrink_picture.py
+	  MARK_RADIUS=10 DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(SPARES_FINAL).def)" klayout -zz -r scripts/shrink_picture.py
 
-runs/spare_reach.png: $(ROUTED).def scripts/reach_map.py
-	$(MAKE) spare-reach SPARE_DEF=$(ROUTED).def
+# the 1.3 block with the spares that the change used ringed: the flags in yellow, the gates
+# in cyan
+runs/events_spares.png: $(ROUTED).def $(BUILD)/reports/events_used.txt flow/picture.tcl scripts/shrink_picture.py
+	awk 'NR == FNR { if ($$1 !~ /^#/) kind[$$1] = ($$1 ~ /_sdfh_/ ? "ffff00" : "00c8ff"); next } \
+	  ($$2 in kind) { for (i = 1; i < NF; i++) if ($$i == "(") { print $$(i+1) / 1000, $$(i+2) / 1000, kind[$$2]; break } }' \
+	  $(BUILD)/reports/events_used.txt $(ROUTED).def > $(BUILD)/events_spares.txt
+	test "$$(wc -l < $(BUILD)/events_spares.txt)" -eq "$$(grep -vc '^#' $(BUILD)/reports/events_used.txt)"
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/events_spares.full.png RESOLUTION=0.15 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_events.log 2>&1 || { tail $(BUILD)/logs/picture_events.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IN=$(BUILD)/events_spares.full.png OUT=$@ WIDTH=700 MARKS=$(BUILD)/events_spares.txt RESOLUTION=0.15 \
+	  MARK_RADIUS=8 DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(ROUTED).def)" klayout -zz -r scripts/shrink_picture.py
+
+runs/spare_reach.png: $(SPARES_FINAL).def scripts/reach_map.py
+	$(MAKE) spare-reach SPARE_DEF=$(SPARES_FINAL).def
 	QT_QPA_PLATFORM=offscreen MAP=build/checks/spare_reach.map OUT=$@ PIXELS_PER_UM=3.5 klayout -zz -r scripts/reach_map.py
 
 # floorplan and scan targets
@@ -167,6 +204,14 @@ $(BUILD)/spares.def $(BUILD)/spares.v: $(BUILD)/spares.odb
 	@test -f $@
 $(BUILD)/spares_repair.def $(BUILD)/spares_repair.v: $(BUILD)/spares_repair.odb
 	@test -f $@
+$(BUILD)/events_patch_logic.def $(BUILD)/events_patch_logic.v: $(BUILD)/events_patch_logic.odb
+	@test -f $@
+$(BUILD)/events_patch.def $(BUILD)/events_patch.v: $(BUILD)/events_patch.odb
+	@test -f $@
+$(BUILD)/events_repair_patch.tcl: $(BUILD)/events_findings.done
+	@test -f $@
+$(BUILD)/events_repair.def $(BUILD)/events_repair.v: $(BUILD)/events_repair.odb
+	@test -f $@
 
 # the spare-cell plan of 1.2, from 1.1's final DEF
 $(SPARE_PLAN): $(BUILD)/eco_repair.def $(SPARE_SCRIPTS)
@@ -175,14 +220,14 @@ $(SPARE_PLAN): $(BUILD)/eco_repair.def $(SPARE_SCRIPTS)
 	mv $@.new $@
 
 # sign-off's own extraction of the routed block, on which the ECO stage judges it
-$(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def | $(ECO_SOURCES)/applied
+$(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics -D routed=route_detail \
 	  > $(BUILD)/logs/signoff_parasitics.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics.log; exit 1; }
 
 # sign-off's own extraction of the patched block, on which the ECO's repair judges it; the
-# configuration names the 1.1 sources, so they are written first
-$(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO_SOURCES)/applied
+# configuration names the 1.3 sources, so they are written first
+$(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_patch -D routed=eco_patch \
 	  > $(BUILD)/logs/signoff_parasitics_patch.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_patch.log; exit 1; }
@@ -190,10 +235,28 @@ $(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO_SOURCES)/applied
 # sign-off's own extraction of the block with its spares, on which their repair judges it
 $(SPARES_PARASITICS)/FF.spef: $(SPARES_PARASITICS)/SS.spef
 	@test -f $@
-$(SPARES_PARASITICS)/SS.spef: $(BUILD)/spares.def | $(ECO_SOURCES)/applied
+$(SPARES_PARASITICS)/SS.spef: $(BUILD)/spares.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_spares -D routed=spares \
 	  > $(BUILD)/logs/signoff_parasitics_spares.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_spares.log; exit 1; }
+
+# sign-off's own extraction of the block with the metal-only patch, on which its repair
+# judges it
+$(EVENTS_PARASITICS)/FF.spef: $(EVENTS_PARASITICS)/SS.spef
+	@test -f $@
+$(EVENTS_PARASITICS)/SS.spef: $(BUILD)/events_patch.def | $(ECO13_SOURCES)/applied
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_events -D routed=events_patch \
+	  > $(BUILD)/logs/signoff_parasitics_events.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_events.log; exit 1; }
+
+# The patched database is proved against the 1.3 RTL before its nets are routed, by the
+# sign-off command's own equiv and rtl checks.
+PROOF_OUT := $(BUILD)/signoff_proof
+events-proof: $(BUILD)/events_patch_logic.def $(ECO13_BUILD)/synth.v
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/sfb.toml --only equiv,rtl --out $(PROOF_OUT) -D routed=events_patch_logic \
+	  > $(BUILD)/logs/events_proof.log 2>&1; status=$$?; cat $(BUILD)/logs/events_proof.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS  equiv' $(BUILD)/logs/events_proof.log && grep -q '^PASS  rtl' $(BUILD)/logs/events_proof.log
 
 # the 1.1 sources: the patches of eco/ applied to a copy of the RTL and testbench
 eco-sources: $(ECO_SOURCES)/applied
@@ -201,6 +264,14 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# the 1.3 sources: both patches applied to a copy
+eco13-sources: $(ECO13_SOURCES)/applied
+$(ECO13_SOURCES)/applied: $(ECO13_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO13_SOURCES) && mkdir -p $(ECO13_SOURCES)
+	cp -r rtl tb $(ECO13_SOURCES)/
+	for patch in $(ECO13_PATCHES); do patch -d $(ECO13_SOURCES) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 # GDS of the routed block with the kit's cell layouts; the SRAMs have none in the kit and
@@ -235,15 +306,32 @@ release-views: $(RELEASED_VIEWS)
 	@mkdir -p views
 	cp $(RELEASED_VIEWS) views/
 
-# The whole sign-off of release 1.2: the 1.0 database rebuilt, the 1.1 patch proved and
-# applied with its repair, the spares with their repair, the views, and the own checks on the
-# final block before the command.
-signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ROUTED).def views
+# the spares that 1.3 took into use, from the patch and its repair
+$(BUILD)/reports/events_used.txt: $(BUILD)/events_repair.odb
+	cat $(BUILD)/reports/events_patch_used.txt $(BUILD)/reports/events_repair_used.txt > $@
+
+# The reach of the spares left after 1.3 is a listed miss (tb/pending). It may go on only
+# with no fault in the spares and no more cells out of reach than the row gives.
+reach_miss = { \
+  listed=$$(sed -n 's/^spare_reach_used .* \([0-9][0-9,]*\) cells out of reach.*/\1/p' tb/pending | tr -d ,); \
+  found=$$(sed -n 's/^reach: \([0-9]*\) distinct cells out of reach$$/\1/p' $(CHECKS)/spare_reach_used.log); \
+  grep -q '^spare_reach FAIL: faults 0,' $(CHECKS)/spare_reach_used.log && [ -n "$$listed" ] && [ -n "$$found" ] \
+  && [ "$$found" -le "$$listed" ] && echo "spare_reach_used: $$found cells out of reach, listed in tb/pending at $$listed"; }
+
+# The whole sign-off of release 1.3: the 1.0 database rebuilt, the 1.1 patch proved and
+# applied with its repair, the 1.2 spares with their repair, the 1.3 patch proved before
+# routing and then routed and repaired in metal, the views, and the own checks on the final
+# block before the command. 1.2's layout keeps its own spare checks.
+signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).def $(BUILD)/reports/events_used.txt views
 	$(MAKE) eqcheck-eco
+	$(MAKE) events-proof
 	$(MAKE) check-floorplan CHECKED_DEF=$(ROUTED).def
 	$(MAKE) own-checks $(CHECK_RELEASE) SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v VT_NETLIST=$(ROUTED).v \
 	  READ_PORT_DEF=$(ROUTED).def
-	$(MAKE) spare-reach spare-mapping spare-reach-bad spare-mapping-bad SPARE_DEF=$(ROUTED).def
+	$(MAKE) spare-reach spare-mapping spare-reach-bad spare-mapping-bad SPARE_DEF=$(SPARES_FINAL).def
+	$(MAKE) spare-reach-used SPARE_DEF=$(ROUTED).def || $(reach_miss)
+	$(MAKE) spare-mapping-used spare-reserve used-spares spare-reach-used-bad spare-mapping-used-bad spare-reserve-bad \
+	  used-spares-bad SPARE_DEF=$(ROUTED).def SPARE_RESERVE_RST=doc/spare_reserve.rst USED_SPARES_RST=doc/used_spares.rst
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 	$(MAKE) power-classes
@@ -268,19 +356,19 @@ cases:
 check-cases:
 	python3 model/generate_cases.py --check
 
-# continuous integration: bench, coverage and mutants of the 1.1 RTL, the frozen 1.0 flow through
+# continuous integration: bench, coverage and mutants of the 1.3 RTL, the frozen 1.0 flow through
 # the scan stitch with its checks, equivalence of the stitched netlist, the own checks on their
 # bad inputs, the proof of the 1.1 netlist patch on the stitched netlist (and its failure on a
-# damaged patch), and the four-state reset and latency of the 1.1 RTL and its synthesis
-ci: check-cases eco-sources
+# damaged patch), and the four-state reset and latency of the 1.3 RTL and its synthesis
+ci: check-cases eco-sources eco13-sources
 	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan-bad check-floorplan-spare-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) own-checks own-checks-bad READ_PORT_DEF=$(BUILD)/scan_stitch.def
-	$(MAKE) $(ECO_BUILD)/synth.v
+	$(MAKE) $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v
 	$(MAKE) eqcheck-eco eqcheck-eco-bad
-	$(MAKE) reset-x latency $(CHECK_RELEASE) RESET_NETLIST=$(ECO_BUILD)/synth.v
+	$(MAKE) reset-x latency $(CHECK_RELEASE) RESET_NETLIST=$(ECO13_BUILD)/synth.v
 
 # own checks beside the sign-off command
 include scripts/checks.mk
