@@ -171,6 +171,97 @@ spare-mapping-bad:
 	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_bad.log)
 	grep -q '^eco11_address_high_[ab]_gate .* none ' $(CHECKS)/spare_mapping_bad.log
 
+# The spares after a metal-only change that took the spares of SPARE_USED into use (one
+# instance name a line, perhaps with the function that it serves). Those are live logic,
+# every other spare is judged as in release 1.2, and reach is judged kind by kind on the
+# spares left.
+SPARE_USED ?= $(BUILD)/reports/events_used.txt
+SPARE_REFERENCE ?= $(BUILD)/spares_repair.def
+SPARE_RESERVE_RST ?= $(CHECKS)/spare_reserve.rst
+SPARE_USED_BAD = $(CHECKS)/spare_used_bad
+
+.PHONY: spare-reach-used spare-reach-used-bad spare-mapping-used spare-mapping-used-bad spare-reserve spare-reserve-bad \
+        spare-used-damage
+
+spare-reach-used:
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_reach.py $(SPARE_DEF) --used $(SPARE_USED) --lef $(CELL_LEFS) --map $(CHECKS)/spare_reach_used.map \
+	  > $(CHECKS)/spare_reach_used.log 2>&1; \
+	  status=$$?; grep -E '^(reach|clusters|spare cells|used spares)' $(CHECKS)/spare_reach_used.log; \
+	  $(call expect_pass,spare_reach,$(CHECKS)/spare_reach_used.log)
+
+# Damaged copies of the used list: a rewired spare left out, a spare listed that is still
+# tied, and names that are no spare cells. A damaged copy of the DEF takes every spare of one
+# control-only kind into use, listed as such, so that reach by kind must fail. Each list
+# carries the lines it expects. They are written afresh on every run, since a file rule on
+# the DEF could start the layout flow.
+spare-used-damage:
+	@mkdir -p $(SPARE_USED_BAD)
+	python3 tests/cases/spare_used/damage.py $(SPARE_DEF) $(SPARE_USED) $(SPARE_USED_BAD) --lef $(CELL_LEFS)
+	python3 tests/cases/spare_used/use_kind.py $(SPARE_DEF) $(SPARE_USED) $(SPARE_USED_BAD)/kind.def \
+	  $(SPARE_USED_BAD)/kind.txt --lef $(CELL_LEFS)
+
+spare-reach-used-bad: spare-used-damage
+	@for damage in missing tied foreign kind; do \
+	  list=$(SPARE_USED_BAD)/$$damage.txt; log=$(SPARE_USED_BAD)/reach_$$damage.log; def=$(SPARE_DEF); \
+	  if [ $$damage = kind ]; then def=$(SPARE_USED_BAD)/kind.def; fi; \
+	  python3 scripts/spare_reach.py $$def --used $$list --lef $(CELL_LEFS) > $$log 2>&1; \
+	  status=$$?; { $(call expect_fail,spare_reach,$$log); } || exit 1; \
+	  sed -n 's/^# expect: //p' $$list | while IFS= read -r pattern; do \
+	    grep -qE "$$pattern" $$log || { echo "spare_reach missed $$pattern on $$damage.txt"; exit 1; }; \
+	  done || exit 1; \
+	done
+
+spare-mapping-used:
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --used $(SPARE_USED) --reference $(SPARE_REFERENCE) --lef $(CELL_LEFS) \
+	  > $(CHECKS)/spare_mapping_used.log 2>&1; \
+	  status=$$?; $(call expect_pass,spare_mapping,$(CHECKS)/spare_mapping_used.log)
+
+# Without the NOR4s of the register port's cluster the address decode must find no spare,
+# and names that are no spare cells must fail the mapping too.
+spare-mapping-used-bad: spare-used-damage
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --used $(SPARE_USED) --reference $(SPARE_REFERENCE) --lef $(CELL_LEFS) \
+	  --drop 'spare12_c003_nor4_*' > $(SPARE_USED_BAD)/mapping_drop.log 2>&1; \
+	  status=$$?; $(call expect_fail,spare_mapping,$(SPARE_USED_BAD)/mapping_drop.log)
+	grep -q '^eco11_address_high_a_gate .* none ' $(SPARE_USED_BAD)/mapping_drop.log
+	grep -q '^eco11_address_high_b_gate .* none ' $(SPARE_USED_BAD)/mapping_drop.log
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --used $(SPARE_USED_BAD)/foreign.txt --reference $(SPARE_REFERENCE) \
+	  --lef $(CELL_LEFS) > $(SPARE_USED_BAD)/mapping_foreign.log 2>&1; \
+	  status=$$?; $(call expect_fail,spare_mapping,$(SPARE_USED_BAD)/mapping_foreign.log)
+	grep -q '^fault used list names spare12_[cd][0-9]*_nor4_9, which is no cell of the DEF$$' $(SPARE_USED_BAD)/mapping_foreign.log
+
+# the spares left in each cluster, as RST tables
+spare-reserve:
+	@mkdir -p $(CHECKS) $(dir $(SPARE_RESERVE_RST))
+	python3 scripts/spare_reserve.py --def $(SPARE_DEF) --used $(SPARE_USED) --lef $(CELL_LEFS) --rst $(SPARE_RESERVE_RST) \
+	  > $(CHECKS)/spare_reserve.log 2>&1; \
+	  status=$$?; grep -E '^(cluster|no) ' $(CHECKS)/spare_reserve.log; $(call expect_pass,spare_reserve,$(CHECKS)/spare_reserve.log)
+
+spare-reserve-bad: spare-used-damage
+	python3 scripts/spare_reserve.py --def $(SPARE_DEF) --used $(SPARE_USED_BAD)/tied.txt --lef $(CELL_LEFS) \
+	  --rst $(SPARE_USED_BAD)/reserve.rst > $(SPARE_USED_BAD)/reserve.log 2>&1; \
+	  status=$$?; $(call expect_fail,spare_reserve,$(SPARE_USED_BAD)/reserve.log)
+	grep -q 'is listed as used, but every input is still on the cluster.s tie nets$$' $(SPARE_USED_BAD)/reserve.log
+
+# the table of the spares that 1.3 used, with the point each serves; a list that names a
+# cell that is no spare must fail it
+USED_SPARES_RST ?= $(CHECKS)/used_spares.rst
+.PHONY: used-spares used-spares-bad
+used-spares:
+	@mkdir -p $(CHECKS)
+	python3 scripts/used_spares.py --def $(SPARE_DEF) --lef $(CELL_LEFS) --used $(SPARE_USED) --rst $(USED_SPARES_RST) \
+	  > $(CHECKS)/used_spares.log 2>&1; \
+	  status=$$?; $(call expect_pass,used_spares,$(CHECKS)/used_spares.log)
+
+used-spares-bad:
+	@mkdir -p $(SPARE_USED_BAD)
+	{ cat $(SPARE_USED); echo '_35521_ NOR2'; } > $(SPARE_USED_BAD)/table_foreign.txt
+	python3 scripts/used_spares.py --def $(SPARE_DEF) --lef $(CELL_LEFS) --used $(SPARE_USED_BAD)/table_foreign.txt \
+	  --rst $(SPARE_USED_BAD)/used_spares.rst > $(SPARE_USED_BAD)/used_spares.log 2>&1; \
+	  status=$$?; $(call expect_fail,used_spares,$(SPARE_USED_BAD)/used_spares.log)
+	grep -q '^fault _35521_ is no spare cell of the DEF$$' $(SPARE_USED_BAD)/used_spares.log
+
 # The worked timing case of a bit fix through a datapath spare, on sign-off's SS extraction of
 # the final block; it changes nothing that it reads.
 SPARE_CASE_SPEF ?= build/signoff/sfb/parasitics/SS.spef

@@ -9,8 +9,8 @@ import re
 import sys
 
 from layout_def import LayoutError, cell_units, logic_cells, read_def, read_lef
-from spare_reach import check_clusters
-from spare_rules import PREFIX, REACH_DATAPATH_UM, REACH_UM, TIGHT_UNITS, is_spare_name
+from spare_reach import USED_LIST, check_clusters
+from spare_rules import PREFIX, REACH_DATAPATH_UM, REACH_UM, TIGHT_UNITS, function, is_spare_name, read_used
 
 # the registers of the patch keep synthesis's names; its gates are eco11_*_gate
 PATCH_REGISTERS = re.compile(r"^u_register_port\.offset_binary_q|^u_core_access\.offset_binary_q"
@@ -21,32 +21,45 @@ SKIPPED_PINS = {"CLK", "SE"}
 WIDE_NET = 12
 
 
-def function(master: str) -> str:
-    """INVx1_ASAP7_75t_L -> INV, NOR2xp67_ASAP7_75t_L -> NOR2, SDFHx1_ASAP7_75t_L -> SDFH"""
-    base = master.split("_ASAP7")[0]
-    return re.sub(r"x(p?\d+)(f|DC)?$", "", base)
-
-
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--drop", default="", help="leave out the spares that this pattern matches (a bad input)")
+    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only change has taken into use, one a line")
+    parser.add_argument("--reference", metavar="DEF",
+                        help="take the points that the patch cells serve from this DEF, the layout as released")
     args = parser.parse_args()
 
     try:
         masters = read_lef(args.lef)
         layout = read_def(args.def_path, masters)
+        used = read_used(args.used) if args.used else None
+        released = read_def(args.reference, masters) if args.reference else layout
     except (OSError, LayoutError) as error:
         print(f"spare_mapping FAIL: {error}")
         return 1
 
-    patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
-    patch_names = {cell.name for cell in patch}
     # only cells that count as spares: inputs on their cluster's tie nets, outputs open
-    _, counted, _ = check_clusters(layout)
+    clusters, counted, stray = check_clusters(layout, used)
+    if used is not None:
+        taken = [name for cluster in clusters.values() for name in cluster.used]
+        print(f"used spares: {len(taken)} left out of the mapping")
+        wrong = [fault for fault in stray if fault.startswith(USED_LIST)]
+        wrong += [f"{cluster.name}: {fault}" for cluster in sorted(clusters.values(), key=lambda cluster: cluster.name)
+                  for fault in cluster.used_faults]
+        for fault in wrong:
+            print(f"fault {fault}")
+        if wrong:
+            print(f"spare_mapping FAIL: {len(wrong)} faults in the used list")
+            return 1
     spares = [layout.cells[name] for name in sorted(counted) if not layout.cells[name].master.startswith("TIE")
               and not (args.drop and fnmatch.fnmatchcase(name, args.drop))]
+
+    # the patch as it stands in the released layout
+    layout = released
+    patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
+    patch_names = {cell.name for cell in patch}
     if len(patch) != 35 or not spares:
         print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
         return 1
@@ -64,7 +77,7 @@ def main() -> int:
             if pin in SKIPPED_PINS or len(members) > WIDE_NET:
                 continue
             for inst, _ in members:
-                if inst in layout.cells and inst != cell.name:
+                if inst in layout.cells and inst != cell.name and not is_spare_name(inst):
                     (patched if inst in patch_names else frozen).add(inst)
         points = [layout.cells[name].centre for name in sorted(frozen or patched)]
         if not points:

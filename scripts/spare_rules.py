@@ -3,6 +3,9 @@
 from __future__ import annotations
 
 import re
+from pathlib import Path
+
+from layout_def import LayoutError
 
 # Every spare cell and tie net is named spare12_*; cells that a repair adds are eco12_*.
 PREFIX = "spare12_"
@@ -79,3 +82,28 @@ def unit_class(unit: str) -> str:
     if unit.startswith(TIGHT_UNITS):
         return "tight"
     return "datapath"
+
+
+def function(master: str) -> str:
+    """INVx1_ASAP7_75t_L -> INV, NOR2xp67_ASAP7_75t_L -> NOR2, SDFHx1_ASAP7_75t_L -> SDFH"""
+    base = master.split("_ASAP7")[0]
+    return re.sub(r"x(p?\d+)(f|DC)?$", "", base)
+
+
+# The kinds of a mix that a change can take: every function but the ties, in any drive.
+MIX_FUNCTIONS = {kind: sorted({function(master) for master, _, _ in mix if not master.startswith("TIE")})
+                 for kind, mix in MIXES.items()}
+
+
+def read_used(path) -> list[str]:
+    """Instance names of the spares that a metal-only change has taken into use, one a line,
+    each perhaps followed by the function that it serves."""
+    names = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 2:
+            raise LayoutError(f"{path}:{number}: an instance name and at most its function expected, not '{line.strip()}'")
+        names.extend(word.replace("\\", "") for word in words[:1])
+    if not names:
+        raise LayoutError(f"{path}: names no cell")
+    return names
