@@ -32,6 +32,15 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCES)/applied tools/synthesis.tcl flow/settings.t
 	@if grep -q 'SDC-002' $(ECO_BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
 	mv $@.new $@
 
+# synthesis of the 1.3 RTL, for the proof of the metal-only patch
+$(ECO13_BUILD)/synth.v: $(ECO13_SOURCES)/applied tools/synthesis.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(ECO13_BUILD)/logs $(ECO13_BUILD)/reports $(ECO13_BUILD)/synth_stages
+	THREADS=$(THREADS) RTL_FILES="$(RTL13_FILES)" SDC_FILE=$(FUNC_SDC) NETLIST=$@.new \
+	STAGES_DIR=$(ECO13_BUILD)/synth_stages REPORTS_DIR=$(ECO13_BUILD)/reports \
+	$(GATESYN) tools/synthesis.tcl > $(ECO13_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO13_BUILD)/logs/synth.log; exit 1; }
+	@if grep -q 'SDC-002' $(ECO13_BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
+	mv $@.new $@
+
 # layout stages
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth.v $(LAYPNR) -exit flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 \
@@ -63,6 +72,88 @@ $(BUILD)/spares_repair.odb: $(BUILD)/stamps/spares_repair.sha
 	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SIGNOFF_PARASITICS=$(SPARES_PARASITICS) $(LAYPNR) -exit flow/spares_repair.tcl \
 	  > $(BUILD)/logs/spares_repair.log 2>&1 || { tail -30 $(BUILD)/logs/spares_repair.log; exit 1; }
 	@grep -E '^eco: ([0-9]+ cells added|to repair|nothing)' $(BUILD)/logs/spares_repair.log
+
+# Metal-only steps of 1.3 on the 1.2 layout: a netlist patch on spares before routing; the
+# touched nets routed with every other net held and spliced into the patched DEF; the wiring
+# compared with the DEF before the step; and the result read back and checked. The database
+# is written last, so a step that fails leaves none to be taken as up to date.
+define metal_route_steps
+	if [ -s $(BUILD)/reports/$(1)_touched.txt ]; then \
+	  $(LAYOUT_ENV) PATCHED_DEF=$(BUILD)/$(1)_logic.def TOUCHED_NETS=$(BUILD)/reports/$(1)_touched.txt \
+	    ROUTED_DEF=$(BUILD)/$(1)_scratch.def $(LAYPNR) -exit flow/metal_route.tcl > $(BUILD)/logs/$(1)_route.log 2>&1 \
+	    || { tail -30 $(BUILD)/logs/$(1)_route.log; exit 1; }; \
+	  python3 scripts/splice_nets.py --nets $(BUILD)/reports/$(1)_touched.txt --routed $(BUILD)/$(1)_scratch.def \
+	    --into $(BUILD)/$(1)_logic.def --out $(BUILD)/$(1).def; \
+	else cp $(BUILD)/$(1)_logic.def $(BUILD)/$(1).def; fi
+	python3 scripts/wiring_changes.py $(2) $(BUILD)/$(1).def --lef $(TECH_LEF) --touched $(BUILD)/reports/$(1)_touched.txt \
+	  > $(BUILD)/reports/$(1)_wiring.txt || { tail -30 $(BUILD)/reports/$(1)_wiring.txt; exit 1; }
+	@grep -E '^(components|nets|masks)' $(BUILD)/reports/$(1)_wiring.txt
+	$(LAYOUT_ENV) METAL_STAGE=$(1) $(LAYPNR) -exit flow/metal_check.tcl > $(BUILD)/logs/$(1)_check.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(1)_check.log; exit 1; }
+endef
+
+$(BUILD)/events_patch_logic.odb: $(BUILD)/stamps/events_patch_logic.sha
+	$(LAYOUT_ENV) METAL_STAGE=events_patch METAL_START=spares_repair METAL_PATCH=$(METAL_PATCH) $(LAYPNR) -exit flow/metal_patch.tcl \
+	  > $(BUILD)/logs/events_patch_logic.log 2>&1 || { tail -30 $(BUILD)/logs/events_patch_logic.log; exit 1; }
+	@grep -E '^(metal patch|eco): [0-9]+ ' $(BUILD)/logs/events_patch_logic.log
+
+$(BUILD)/events_patch.odb: $(BUILD)/stamps/events_patch.sha
+	$(call metal_route_steps,events_patch,$(SPARES_FINAL).def)
+
+$(BUILD)/events_findings.done: $(BUILD)/stamps/events_findings.sha
+	$(LAYOUT_ENV) SIGNOFF_PARASITICS=$(EVENTS_PARASITICS) $(LAYPNR) -exit flow/events_findings.tcl \
+	  > $(BUILD)/logs/events_findings.log 2>&1 || { tail -30 $(BUILD)/logs/events_findings.log; exit 1; }
+	@grep -E '^(setup|hold|metal repair)' $(BUILD)/logs/events_findings.log
+	touch $@
+
+$(BUILD)/events_repair_logic.odb: $(BUILD)/stamps/events_repair_logic.sha
+	$(LAYOUT_ENV) METAL_STAGE=events_repair METAL_START=events_patch METAL_PATCH=$(BUILD)/events_repair_patch.tcl \
+	  $(LAYPNR) -exit flow/metal_patch.tcl > $(BUILD)/logs/events_repair_logic.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/events_repair_logic.log; exit 1; }
+	@grep -E '^(metal patch|eco): [0-9]+ ' $(BUILD)/logs/events_repair_logic.log
+
+$(BUILD)/events_repair.odb: $(BUILD)/stamps/events_repair.sha
+	$(call metal_route_steps,events_repair,$(BUILD)/events_patch.def)
+
+# The patch procedures must stop on a spare flop off its anchor's leaf and on a spare taken
+# twice; each case runs on 1.2's final database in a folder of its own.
+METAL_BAD := $(BUILD)/metal_patch_bad
+.PHONY: metal-patch-bad
+metal-patch-bad: $(SPARES_FINAL).odb
+	rm -rf $(METAL_BAD) && mkdir -p $(METAL_BAD)/reports
+	ln -s $(realpath $(SPARES_FINAL).odb) $(METAL_BAD)/spares_repair.odb
+	! $(LAYOUT_ENV) BUILD_DIR=$(METAL_BAD) METAL_STAGE=bad METAL_START=spares_repair \
+	  METAL_PATCH=tests/cases/metal_patch_bad/other_leaf.tcl $(LAYPNR) -exit flow/metal_patch.tcl > $(METAL_BAD)/other_leaf.log 2>&1
+	grep -q 'spare12_d016_sdfh_0 is not on the clock leaf clknet_leaf_145_core_clk' $(METAL_BAD)/other_leaf.log
+	! $(LAYOUT_ENV) BUILD_DIR=$(METAL_BAD) METAL_STAGE=bad METAL_START=spares_repair \
+	  METAL_PATCH=tests/cases/metal_patch_bad/in_use.tcl $(LAYPNR) -exit flow/metal_patch.tcl > $(METAL_BAD)/in_use.log 2>&1
+	grep -qE 'spare12_c001_nand2_1/(A is not on its cluster.s tie nets|Y already drives)' $(METAL_BAD)/in_use.log
+	@echo "the metal patch stopped on a spare flop off its anchor's leaf and on a spare taken twice, as expected"
+
+# Trial of the repair's own path, which the release has not needed: with the hold margin
+# raised to 25 ps the findings name real endpoints, and the spare buffers that they take are
+# applied, routed and judged again in a folder of their own. The release is not touched.
+TRIAL := $(BUILD)/repair_trial
+.PHONY: events-repair-trial
+events-repair-trial: $(BUILD)/events_patch.odb $(EVENTS_PARASITICS)/SS.spef
+	rm -rf $(TRIAL) && mkdir -p $(TRIAL)/reports $(TRIAL)/logs
+	ln -s $(realpath $(BUILD))/events_patch.odb $(TRIAL)/events_patch.odb
+	$(LAYOUT_ENV) BUILD_DIR=$(TRIAL) SIGNOFF_PARASITICS=$(EVENTS_PARASITICS) METAL_HOLD_MARGIN=25 \
+	  METAL_REPAIR_PATCH=$(TRIAL)/events_repair_patch.tcl $(LAYPNR) -exit flow/events_findings.tcl \
+	  > $(TRIAL)/logs/findings.log 2>&1 || { tail -30 $(TRIAL)/logs/findings.log; exit 1; }
+	grep -q '^use_spare ' $(TRIAL)/events_repair_patch.tcl
+	$(LAYOUT_ENV) BUILD_DIR=$(TRIAL) METAL_STAGE=events_repair METAL_START=events_patch \
+	  METAL_PATCH=$(TRIAL)/events_repair_patch.tcl $(LAYPNR) -exit flow/metal_patch.tcl > $(TRIAL)/logs/patch.log 2>&1 \
+	  || { tail -30 $(TRIAL)/logs/patch.log; exit 1; }
+	$(MAKE) BUILD=$(TRIAL) trial-route
+	$(LAYOUT_ENV) BUILD_DIR=$(TRIAL) METAL_STAGE=events_repair METAL_HOLD_MARGIN=25 \
+	  METAL_REPAIR_PATCH=$(TRIAL)/events_repair_patch.tcl $(LAYPNR) -exit flow/metal_judge.tcl > $(TRIAL)/logs/judge.log 2>&1 \
+	  || { tail -30 $(TRIAL)/logs/judge.log; exit 1; }
+	grep '^metal judge' $(TRIAL)/logs/judge.log
+
+.PHONY: trial-route
+trial-route:
+	$(call metal_route_steps,events_repair,$(dir $(BUILD))events_patch.def)
 
 # hand-off views of the final routed block, each corner in a session of its own
 $(BUILD)/views/sfb_%.lib: $(ROUTED).odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)

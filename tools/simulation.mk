@@ -5,10 +5,10 @@ SIM_THREADS ?= 2
 SIM_PERIOD := 0.8138
 SIM_RUNS := workload start_offsets late_vector framing core_reset register_reset \
             coefficients shift_saturation enable_disable registers random_traffic output_format
-# the 1.1 sources, which make eco-sources writes
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+# the 1.3 sources, which make eco13-sources writes
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv
-SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(ECO_SOURCES)/tb/sfb_tb.sv
+SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(ECO13_SOURCES)/tb/sfb_tb.sv
 SIM_CASES := $(wildcard tests/cases/*/taps*.hex)
 
 .PHONY: sim sim-poppy sim-verilator FORCE
