@@ -147,7 +147,7 @@ runs/spares.png: $(SPARES_FINAL).def flow/picture.tcl scripts/shrink_picture.py
 # in cyan
 runs/events_spares.png: $(ROUTED).def $(BUILD)/reports/events_used.txt flow/picture.tcl scripts/shrink_picture.py
 	awk 'NR == FNR { if ($$1 !~ /^#/) kind[$$1] = ($$1 ~ /_sdfh_/ ? "ffff00" : "00c8ff"); next } \
-	  ($$2 in kind) { for (i = 1; i < NF; i++) if ($$i == "(") { print $$(i+1) / 1000, $$(i+2) / 1000, kind[$$2]; break } }' \
+	  $$1 == "-" && ($$2 in kind) && / PLACED / { for (i = 1; i < NF; i++) if ($$i == "(") { print $$(i+1) / 1000, $$(i+2) / 1000, kind[$$2]; break } }' \
 	  $(BUILD)/reports/events_used.txt $(ROUTED).def > $(BUILD)/events_spares.txt
 	test "$$(wc -l < $(BUILD)/events_spares.txt)" -eq "$$(grep -vc '^#' $(BUILD)/reports/events_used.txt)"
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/events_spares.full.png RESOLUTION=0.15 \

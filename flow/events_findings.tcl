@@ -36,6 +36,7 @@ if {$limits} { lappend findings "$limits slew, capacitance or fanout violations"
 set reach [expr {20.0 * $dbu}]
 set taken {}
 set repairs {}
+set unmended {}
 foreach scene {fast shift_fast slow shift_slow} {
     set slack [worst_slack -min -scene $scene]
     puts [format "hold %s %.1f ps" $scene $slack]
@@ -59,13 +60,14 @@ foreach scene {fast shift_fast slow shift_slow} {
             }
         }
         if {$best eq ""} {
-            lappend findings [format "hold %s %.1f ps at %s: no unused spare buffer within 20 um" $scene [get_property $path slack] $name]
+            lappend unmended [format "hold %s %.1f ps at %s: no unused spare buffer within 20 um" $scene [get_property $path slack] $name]
             continue
         }
         lappend taken $best
         # The database keeps the escaped brackets of a register name, and the patch's
         # procedures take the name as the netlist spells it.
-        dict set repairs $name [list $best [string map {\\[ [ \\] ]} [$inst getName]] [lindex [split $name /] end]]
+        dict set repairs $name [list $best [string map {\\[ [ \\] ]} [$inst getName]] [lindex [split $name /] end] \
+            $scene [get_property $path slack]]
         puts [format "hold %s %.1f ps at %s: %s, %.1f um away" $scene [get_property $path slack] $name $best [expr {$best_distance / $dbu}]]
     }
 }
@@ -75,12 +77,17 @@ if {[info exists ::env(METAL_REPAIR_PATCH)]} { set patch_file $::env(METAL_REPAI
 set out [open $patch_file w]
 puts $out "# Repair patch of the metal-only change, written by flow/events_findings.tcl"
 dict for {name repair} $repairs {
-    lassign $repair spare instance pin
+    lassign $repair spare instance pin scene slack
     set tag [regsub -all {[^A-Za-z0-9]+} $instance _]_$pin
+    puts $out [format "# hold before %s %.1f ps" $scene $slack]
     puts $out "set data \[take_pin {$instance} $pin\]"
     puts $out "use_spare $spare BUF \[list A \$data Y hold_$tag\]"
     puts $out "\[find_pin {$instance} $pin\] connect \[new_net hold_$tag\]"
 }
 close $out
-puts "metal repair: [dict size $repairs] hold repairs with spare buffers"
+puts "metal repair: [dict size $repairs] hold repairs with spare buffers, [llength $unmended] endpoints without one"
+foreach line [lrange $unmended 0 19] { puts "metal repair: $line" }
+
+# A trial at a raised margin only shows the path; the release stops on any miss left.
+if {![info exists ::env(METAL_HOLD_MARGIN)]} { lappend findings {*}$unmended }
 if {[llength $findings]} { error "metal repair: left without a repair in spares and wiring: [join $findings {; }]" }
