@@ -146,7 +146,7 @@ events-repair-trial: $(BUILD)/events_patch.odb $(EVENTS_PARASITICS)/SS.spef
 	  METAL_PATCH=$(TRIAL)/events_repair_patch.tcl $(LAYPNR) -exit flow/metal_patch.tcl > $(TRIAL)/logs/patch.log 2>&1 \
 	  || { tail -30 $(TRIAL)/logs/patch.log; exit 1; }
 	$(MAKE) BUILD=$(TRIAL) trial-route
-	$(LAYOUT_ENV) BUILD_DIR=$(TRIAL) METAL_STAGE=events_repair METAL_HOLD_MARGIN=25 \
+	$(LAYOUT_ENV) BUILD_DIR=$(TRIAL) METAL_STAGE=events_repair \
 	  METAL_REPAIR_PATCH=$(TRIAL)/events_repair_patch.tcl $(LAYPNR) -exit flow/metal_judge.tcl > $(TRIAL)/logs/judge.log 2>&1 \
 	  || { tail -30 $(TRIAL)/logs/judge.log; exit 1; }
 	grep '^metal judge' $(TRIAL)/logs/judge.log
