@@ -280,7 +280,7 @@ Release 1.2 adds spare cells to the 1.1 layout. Its definition was read against 
      - The rule for using a spare flop took the nearest leaf of its domain and a chain place between two flops of the same clock. Beside the line registers the nearest leaf is gated one cycle in four, at the DAC registers a gated leaf breaks their ungated clock, and a chain place between flops of another leaf misses shift hold at FF by up to about 18 ps.
      - medium
      - A new flop takes the clock and scan-enable nets of an anchor register with the clock and gating that its function needs, and joins the chain right after it, as 1.1's registers did. A spare clock gate is fed from the net that feeds its group's gates.
-     - the rule in the specification (Spare cells, Using the spares); not exercised until a metal-only change uses a spare flop
+     - the rule in the specification (Spare cells, Using the spares); used in release 1.3, whose three flags take the scan enable and chain place of their anchor u_counters.count_q[34] on its own leaf (runs/16)
    * - 40
      - A reach of 20 um cannot carry a datapath-bit fix at 1.2288 GHz: a spare 20 um from driver and load adds about 40 um of wire, 50 to 60 ps at SS with the driver's extra load, against a worst setup slack of +46.4 ps in the multipliers.
      - medium
@@ -335,4 +335,64 @@ Release 1.2 adds spare cells to the 1.1 layout. Its definition was read against 
      - Only the register-port clusters start on reg_clk leaves, so most spare flops near reg_clk registers start on core_clk.
      - low
      - The specification says that the starting leaf only keeps a spare timed, and that a used spare takes its anchor's clock in either domain.
-     - the specification; nothing checks a used spare's domain until a change uses one
+     - the patch procedure of a spare flop stops on a spare that is not on its anchor's clock leaf (make metal-patch-bad, runs/16)
+
+Review of the 1.3 change
+------------------------
+
+Release 1.3 adds EVENTS and REVISION in metal alone, on the spares of the 1.2 layout. Its definition was read against the specification, the interface, the released flow and the sign-off command's description before any work, and was fixed for each finding (rows 51 to 53). The built change (the RTL and netlist patches, the metal-only stages, the sign-off configuration, the spare checks after the change and the first final layout) was then read by a reviewer who had no part in it, and rows 54 to 59 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - The netlist patch was to be proved by the equivalence tool before layout work, but the spares exist only in 1.2's routed netlist, with its tree, hold buffers and spares, on which the tool ended with no relation between the registers, and the flags keep spare names, which no name hint pairs.
+     - medium
+     - The patched database is proved before routing by the sign-off command's own equiv and rtl checks against a synthesis of the 1.3 RTL, and the flags keep their spare names.
+     - make events-proof on the patched DEF before routing: equiv and rtl pass, 8,648 registers and 8,647 clocks, three more of each than on 1.2's layout (runs/16); the whole sign-off's equiv and rtl on the final block
+   * - 52
+     - The 1.2 spare checks fail every used spare on 1.3's DEF, since its inputs are off the ties, and then measure reach only to full clusters, so the register port and the counters go out of reach. The mapping of 1.1's patch needs the register port cluster's NOR4 gates, NOR3 and AND4.
+     - medium
+     - The patch writes the list of spares it used. On 1.3's DEF a listed spare is live logic, every other spare is judged as in 1.2, reach is judged kind by kind on the spares left, and 1.1's patch is mapped onto them. The register port decode takes no NOR4, NOR3 or AND4 of spare12_c003. 1.2's DEF keeps its own checks.
+     - make spare-reach-used, spare-mapping-used, spare-reserve and used-spares on the final DEF, each seen to fail on a bad list (runs/16). The fit holds (35 of 35); reach by kind does not for 1,027 cells, listed in tb/pending
+   * - 53
+     - REVISION was to take CONFIG bits 7:4, but the testbench and any 1.0 driver take the whole CONFIG word as T, so every run would stop at its first CONFIG read with T = 23.
+     - medium
+     - REVISION gets the address 0x005 of its own, unlisted and reading 0 before 1.3, and CONFIG reads T alone.
+     - test=registers, whose events program reads REVISION as 1 and CONFIG as T. The released runs pass unchanged on the 1.3 RTL, apart from the registers run's reads of 0x005, 0x016 and 0x01E, which 1.3 defines (runs/16)
+   * - 54
+     - The own checks of the sign-off target took their testbenches from /tb/: the 1.3 source folder was named in an immediate assignment before it was defined, and the first whole run stopped at the scan shift simulation.
+     - high
+     - The assignment is deferred.
+     - make signoff: the scan shift simulation passes on the 1.3 netlist, 16 chains of 539 to 544 flops (runs/16)
+   * - 55
+     - The sign-off allows twelve bench runs, so test=events could not run in it, and the released registers run read 0x016 and 0x01E only as 0 and REVISION with bit 0 masked: no sign-off bench, coverage, mutant or gate-level run saw a flag set.
+     - high
+     - The events program runs inside test=registers, after the registers program has passed, behind a core reset and a register reset. The bench has twelve runs again.
+     - sign-off's design, bench, coverage, mutants and gatesim on the 1.3 sources; 22 of 23 hand-written mutants of the new logic caught by test=registers (doc/signoff.rst)
+   * - 56
+     - The repair stage named a register by its escaped database name, which the patch's procedures escape again, so a hold miss at any bracketed endpoint (all of the change's endpoints are bracketed) would have stopped the release instead of being repaired. The path had never run.
+     - medium
+     - The repair names the register as the netlist spells it. A trial at a 25 ps margin applies the spare buffers that it chooses, routes them in metal and judges each endpoint again in the scene that named it. The final block is judged again by the whole sign-off.
+     - make events-repair-trial: 12 spare buffers at bracketed endpoints, 31 nets routed, 0 cells changed, each endpoint 13 to 74 ps better in the scene that named it (runs/16)
+   * - 57
+     - The routing step saved its database before the wiring comparison, so after a comparison that failed the next make took the step as done.
+     - medium
+     - The comparison runs before the read-back, which writes the database last.
+     - tools/flow.mk, metal_route_steps
+   * - 58
+     - The listed miss of reach after the change let any reach failure pass, of any size.
+     - low
+     - The sign-off target goes on only with no fault in the spares and no more cells out of reach than the tb/pending row gives.
+     - make signoff (reach_miss)
+   * - 59
+     - The reach figures counted a cell once for each class it belongs to (1,214 for 1,027 cells), and took a used control-cluster gate for a lane cell because of the registers around it (27.5 um for a lane cell where the worst real one is at 24.9 um).
+     - low
+     - Distinct cells are counted, and a used spare is judged as a cell of its own.
+     - make spare-reach-used (runs/16)

@@ -6,7 +6,7 @@ Tweed-SFB is delivered as one flat hard block of 199.962 x 142.830 um. The chip 
 Views
 -----
 
-``make views`` writes every view from the final routed database of release 1.2, after the repair that follows its spare cells. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
+``make views`` writes every view from the final routed database of release 1.3, after the metal-only change and its repair. The LEF and the three Liberty files are released in views/ and the sign-off shows that they equal the ones just built. The netlist, GDS, SPEF and SDC are built by ``make views`` and are not committed.
 
 =====================  ============================================================================
 View                   Contents
@@ -54,7 +54,7 @@ In scan shift both clock ports take the 200 MHz tester clock. The shift-mode SDC
 Scan
 ----
 
-Each instance has its own 16 chains of 539 to 543 flops (releases 1.1 and 1.2), from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
+Each instance has its own 16 chains of 539 to 544 flops (release 1.3; 539 to 543 in 1.1 and 1.2), from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
 
 Reset sequence
 --------------
@@ -76,6 +76,8 @@ Spare cells
 
 Release 1.2 holds 92 clusters of spare cells (1,159 cells, with 198 scan flops and 7 clock gates) for a later change in the metal and via masks alone. They drive nothing, and the top connects nothing to them: none has a port, and their inputs are tied inside the block. The spare flops and clock gates take their clock from leaves of the block's own tree, so they add a little load to it, and the views and figures of 1.2 include it. Their scan-enable pins are tied low, so they are not on the scan chains, and a chain's length and polarity are as in 1.1. The specification (Spare cells) gives the mix, the spread and the rules for using them.
 
+Release 1.3 took 27 of them into use for EVENTS and REVISION, in the metal and via masks alone: three spare flops became the event flags and joined scan chain 3 after a counter register, which makes that chain 544 flops long and changes its polarity, and 24 spare gates carry the new logic. Every cell, fill and tap cell is where 1.2 put it, so the base layers of 1.2 serve 1.3 unchanged, and the masks from V1 to M7 are made again (M1 only for via enclosures). The LEF of 1.3 has the same content as 1.2's, and the Liberty views are written again from the 1.3 database.
+
 Keep-out
 --------
 
@@ -90,3 +92,5 @@ Register port and software
 --------------------------
 
 The register map and every outcome at the port are in the interface specification. Coefficients are loaded with the block disabled and idle (STATUS.CORE_IDLE). SHIFT is written before ENABLE. Counters may be read, or read and cleared, at any time while the core is out of reset.
+
+From release 1.3, software that only wants to know whether anything went wrong reads EVENTS (0x016) or, to clear the flags in the same access, 0x01E, in place of the six counts: one core access instead of six. A flag is set by every event that steps its count, also once the count has stopped at 65,535, and is cleared only by a read at 0x01E or a core reset. The counts' own read-and-clear addresses leave the flags alone. REVISION (0x005) reads 1 in 1.3 and 0 in releases 1.0 to 1.2, so a driver reads it first and falls back to the counts where it reads 0. CONFIG still reads the number of taps alone.

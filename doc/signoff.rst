@@ -1,13 +1,15 @@
 Sign-off
 ========
 
-The block is signed off by the ``signoff`` command, configured in signoff/sfb.toml, which includes the specification's limits in signoff/sfb.limits.toml. Only a whole run that ends in SIGNOFF PASS, together with the passing own checks below, signs the block off. Items that still fail stand in signoff/pending and tb/pending with their figures.
+The block is signed off by the ``signoff`` command, configured in signoff/sfb.toml, which includes the specification's limits in signoff/sfb.limits.toml. Only a whole run that ends in SIGNOFF PASS, together with the passing own checks below, signs the block off. Items that still fail stand in tb/pending with their figures, the command's own items under NAME:CHECK keys and the own checks' under their own names.
 
-``make signoff`` rebuilds release 1.0 from its frozen RTL and flow through its ECO stage, applies the 1.1 netlist patch and its repair, proves the patch, adds the 1.2 spare cells and their repair, builds the GDS and the hand-off views of the final block, runs the floorplan check and the own checks on it, and then the whole sign-off. Each stage that repairs a frozen layout judges the block before it on the command's own extraction, made by ``signoff run --only parasitics`` on that DEF (``-D routed=route_detail`` for the 1.0 ECO stage, ``eco_patch`` for the 1.1 repair and ``spares`` for the 1.2 repair), so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
+``make signoff`` rebuilds release 1.0 from its frozen RTL and flow through its ECO stage, applies the 1.1 netlist patch and its repair, proves the patch, adds the 1.2 spare cells and their repair, applies the 1.3 netlist patch to the spares, proves it before routing (``make events-proof``), routes it in metal alone and judges it for repair, builds the GDS and the hand-off views of the final block, runs the floorplan check and the own checks on it, and then the whole sign-off. Each stage that repairs a frozen layout judges the block before it on the command's own extraction, made by ``signoff run --only parasitics`` on that DEF (``-D routed=route_detail`` for the 1.0 ECO stage, ``eco_patch`` for the 1.1 repair, ``spares`` for the 1.2 repair and ``events_patch`` for the 1.3 findings), so that a hold or setup miss that only sign-off's wires show is mended there. The integration check of the views runs with the own checks, ahead of the command.
 
-The configuration is that of release 1.2. The spares change no function, so it names the 1.1 design description (eco/design.json, the RTL and testbench as patched by eco/) and a synthesis of the 1.1 RTL as the netlist that equiv compares with, and the final DEF after the spares' repair. Its [frozen] table holds the block to release 1.1's final DEF in placement, clock tree, pins, pin order, outline and ports. The spare flops and clock gates (spare12_*_sdfh_*, spare12_*_icg) are the only exceptions, because they are new sinks of existing clock leaves. The check counts no added cell against a kept item and compares no fill, so the spare gates and ties, the repair's cells (eco12_*) and the fill removed under them need no exception, and it fails on an exception that matches nothing. The stages' reports list every cell added and every fill cell removed.
+The configuration is that of release 1.3. It names the 1.3 design description (eco/design13.json, the RTL and testbench with both patches of eco/ applied), a synthesis of the 1.3 RTL as the netlist that equiv compares with, and the final DEF after the metal-only repair. Its [frozen] table holds the block to release 1.2's final DEF in base_layers (every cell, fill and tap cell with its master and place), placement, clock tree, pins, pin order, outline and ports, with no exception: the three spare flops that became the event flags stay on the clock leaf that they had in 1.2, which is their anchor's. The crossings are those of 1.2, because EVENTS reads use the existing response crossing.
 
-Before the layout work one control cluster (31 cells with four flops and a clock gate, before the mix took a second NOR4) was added alone and taken through equiv, rtl, constrained, clocks and structure, which all passed it (runs/14). The own scan and floorplan checks failed on it: its four flops were off the chains and its five scan-enable pins off scan_en. They now name the spare flops and clock gates by pattern, with the reason, and still fail on any other flop off a chain or off scan_en.
+The patched database is proved before routing by the command's own equiv and rtl checks (``make events-proof``, ``signoff run --only equiv,rtl -D routed=events_patch_logic``), because the equivalence tool relates no registers on the routed 1.2 netlist. Both prove 8,648 registers' next states and 8,647 registers' clocks, three more of each than on 1.2's layout, so the flags' function and clock are covered (runs/16).
+
+Release 1.2's configuration held the spares to 1.1's final DEF with the spare flops and clock gates as the only exceptions, and its one-cluster trial is recorded in runs/14.
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
@@ -55,6 +57,24 @@ Check                               What it does                                
 ``make spare-mapping``              maps 1.1's netlist patch onto the spares cell by cell, each     scripts/spare_mapping.py
                                     within reach of the point it serves; fails without the
                                     second NOR4 of each control cluster (``spare-mapping-bad``)
+``make spare-reach-used``           1.3's final DEF with the list of spares that the change used:   scripts/spare_reach.py
+                                    a listed spare must be rewired, every other spare tied as in
+                                    1.2, and every logic cell must keep a spare of each kind of a
+                                    mix within its reach (``spare-reach-used-bad``: a rewired
+                                    spare left off the list, a tied spare listed, a cell that is
+                                    no spare, a kind taken out everywhere). Listed as open in
+                                    tb/pending (1,027 cells out of reach after 1.3)
+``make spare-mapping-used``         maps 1.1's patch onto the spares left after 1.3; fails          scripts/spare_mapping.py
+                                    without the register port cluster's NOR4s and on a wrong list
+                                    (``spare-mapping-used-bad``)
+``make spare-reserve``,             the spares left in each cluster and the table of the spares     scripts/spare_reserve.py,
+``make used-spares``                used, with the point each serves, written into doc/; each       scripts/used_spares.py
+                                    fails on a wrong list (``spare-reserve-bad``,
+                                    ``used-spares-bad``)
+``make events-patch`` steps         the touched nets routed with every other net held, then the     scripts/splice_nets.py,
+                                    wiring of every net compared with 1.2's final DEF: a changed    scripts/wiring_changes.py
+                                    net that the patch did not list, a moved or resized cell, or a
+                                    line it cannot read stops the step
 ``make check-integration``          reads the released LEF and the Liberty of each corner into a    scripts/check_integration.tcl
                                     top of two instances: pin edges and layers, M7 supply straps,
                                     keep-out free below M5, and every port's setup, hold and
@@ -67,6 +87,10 @@ Flat timing across a hierarchy does not apply: the block is one level, hardened 
 
 Mutant survivors
 ----------------
+
+The mutant run on the 1.3 RTL (the draw of ``make ci``, the same in runs 16 and 17) caught 29 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 85% and 70%. One drawn mutant lay in the new logic, lane 3 left out of SATURATED (12), and test=registers caught it in its events program. In run 16, whose bench still had the events cases in a run of their own that the sign-off could not take, it survived. The events program was also probed with 23 mutants of the new logic written by hand (each flag's set term, the any-lane OR, the clear's decode and its keeping of an event, the core reset, the read select, the counter decode for 0x016, 0x017, 0x01E and 0x01F, writes, and REVISION's value and address), and test=registers caught 22. The one left selects the flags at index 7 as well as at 6, which no port can show, because the register port never sends index 7 to the core.
+
+The new survivor of the draw, the idle value of the sequencer's region inverted in bit 1 (29), is equivalent at the ports. The region is used only as an offset, modulo 4, into the delay-line SRAM addresses, for writes and reads alike, and idle reloads it, so the mutant only swaps the halves of each delay-line SRAM: every word is read from where it was written. Applied by hand and compared with the clean RTL in all twelve runs in Verilator, tf_ready, dac_data, reg_ack and reg_rdata were identical in every cycle, and every delay-line access differed in address bit 5 alone. The four control survivors are those of the 1.1 draw, below.
 
 The last mutant run (on the 1.1 RTL) caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn mutant lay in the new output-format logic (the ENABLE term of the OUTPUT write, 95) and was caught; the new run test=output_format was also probed with 19 mutants of that logic written by hand (each refusal term, the read-back bit, both resets, the copy's load condition, the synchronizer and the XOR), and caught all of them. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
 

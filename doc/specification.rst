@@ -439,3 +439,57 @@ The spares are added by two stages after 1.1's repair, each with a database of i
 - spares_repair: reads the block with its spares and sign-off's extraction of it (SS for the slow scenes, FF for the fast ones), and repairs as 1.1's repair did, with new cells named eco12_*, in passes until the stage's own extraction finds nothing under the hold margin. Its outputs are the release's final database, DEF and netlist.
 
 Both report the cells added, removed, resized and moved and the nets rerouted. Sign-off judges the final block against 1.1's final DEF with a [frozen] table (placement, clock tree, pins, pin order, outline and ports), whose only exceptions are the spare flops and clock gates, the new sinks of the tree.
+
+Event flags and revision (release 1.3)
+--------------------------------------
+
+Release 1.3 gives software one register that tells whether anything went wrong since it last looked: EVENTS (0x016) holds a sticky flag for each kind of counted event, and a read at 0x01E returns the flags and clears them. REVISION (0x005) reads 1, so that software can tell a 1.3 block from an earlier one, whose unlisted address reads 0. The interface specification gives the registers and where requests meet. It is the first change made after the base layers of 1.2 were released, so it is built on M1 to M7 and their vias alone, with the spares of 1.2, and every cell, fill and tap cell keeps its master and place.
+
+The RTL and testbench change is a second patch in eco/, applied after 1.1's to a copy of the sources (make eco13-sources), and rtl/ and tb/ stay 1.0's. In the counters each flag is set by the same pulse that steps its count, whether or not the count has stopped, and the read select returns the flags at index 6. A read-and-clear at index 6 loads the flags with the events of its own cycle, as a count restarts at one. In the register port, 0x016 and 0x01E become core reads, because the counter decode now excludes only index 7, and the local read select returns 1 at 0x005. EVENTS reads use the existing core-access handshake and its qualified response crossing, so no crossing is added.
+
+==========================  ======================================================================
+Register or gate            Function
+==========================  ======================================================================
+SATURATED                   spare12_c001_sdfh_0: set by a saturation in any lane, core_clk,
+                            cleared by the core reset
+UNDERRUN                    spare12_c001_sdfh_1: set by an underrun
+FRAMING_ERROR               spare12_c001_sdfh_2: set by a framing error
+index 6 decode              the core access in its execute state with address bits 2:0 at 6; with
+                            address bit 3 set and bit 11 clear it clears the flags
+response bits 2:0           each takes its flag at index 6, where the 1.2 read select gives 0
+counter decode (_35521_)    the term a1 & a2 takes a0, so 0x016 and 0x01E become core reads
+read data bit 0             gains the REVISION term, a local read at 0x005
+==========================  ======================================================================
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The patch (eco/events_revision.tcl) is written by hand against the 1.2 netlist and only rewires. A spare input leaves its cluster's tie net for a net of the block or a new net, a spare output drives a new net, and a pin of a 1.2 cell moves to a new net where the change alters its input (the data pins of the three response registers and of read data bit 0, and one input of the counter decode). Inputs that the function does not need stay on the cluster's ties: an AO22 whose A2 stays high is a two-input AND into an OR, and a MAJ with C low or high is a two-input AND or OR. Every flop of the block has QN only and resets are synchronous logic on D, so each flag's next state is built as !reset & (event | flag & !clear). The new nets are named eco13_*, and the three flags keep their spare names, as the sign-off's register matching pairs them with the RTL's by function.
+
+The flags follow the anchor rule of Using the spares. Their anchor is u_counters.count_q[34], an ungated register of the counters on clknet_leaf_145_core_clk, which is also the leaf that the spare flops of spare12_c001 were put on, so no clock pin moves. They take the anchor's scan enable and follow it on its chain, the saturation flag first, so chain 3 grows from 541 to 544 flops and the 16 chains hold 539 to 544.
+
+The patch takes 27 spares (24 gates and the 3 flops) in five clusters, within 20 um of the point each serves. The table is written by make used-spares from the final DEF:
+
+.. include:: used_spares.rst
+
+Before any routing the patched database is proved against a synthesis of the 1.3 RTL and against the 1.3 RTL by the sign-off command's own equiv and rtl checks (make events-proof), since the equivalence tool relates no registers on 1.2's routed netlist. Both compare 8,648 registers' next states and 8,647 registers' clocks, three more of each than on 1.2's layout, so the flags' function and clock are covered. The flags have no clock gate, as in the RTL.
+
+The stages
+~~~~~~~~~~
+
+The change runs as metal-only steps after 1.2's repair, each with a database of its own:
+
+- events_patch_logic: opens 1.2's final database, locks every instance, applies the patch and stops if any cell was added, removed, resized or moved. It lists the spares used and the touched nets: every net whose pins changed, the new nets and the tie nets that lost pins.
+- events_patch: routes the touched nets with every other net held. The router moves neighbouring wires and clock trunks even when they are marked fixed, so it runs in a session of its own, read from the patched DEF, in which every other net is made special with its shapes as special wires. Only the touched nets are then routed, on M2 to M7 and clear of the keep-out, and their wiring is spliced into the patched DEF, whose other lines stay byte for byte as they were. The result is read back and checked for router violations and antennas, and compared with 1.2's final DEF net by net: a net that changes and is not on the list stops the step.
+- events_findings and events_repair: judge the patched block on sign-off's extraction (SS for the slow scenes, FF for the fast ones) for setup, hold, slew, capacitance and fanout. An endpoint under the hold margin would take the nearest unused spare buffer within 20 um, applied and routed as above. A miss that spares and wiring can't mend stops the stage, to be listed.
+
+The patch step changes the wiring of 63 nets (the 27 new nets, 28 nets of 1.2 cells and 8 tie nets), and no other net. The changed wiring lies on every mask from V1 to M7, with M1 changed only by via enclosures, because each touched net is routed whole: the nets that gained a load, such as the anchor's scan enable and a copy of the core reset, lose their old wiring on M6 and M7 as well. The repair found nothing to mend (runs/16).
+
+Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A used spare is live logic. The patch stage writes the list of spares that it took, and on 1.3's layout the spare checks take it: a listed cell must be rewired, an unlisted spare must still be tied as in 1.2, and reach and the fit of a 1.1-sized change are judged on the spares that are left (make spare-reach-used, spare-mapping-used). Reach is judged kind by kind, a kind being a cell function in any drive: every logic cell must have a spare of each kind of a mix left within its reach, in clusters of that mix (the control mix within 20 um of a control register, the datapath mix within 10 um of a lane cell, either mix within 20 um of any other cell). With every cluster full this is the rule of 1.2. 1.2's layout keeps its own checks.
+
+The change took the only AO22, AOI22, OAI22 and NAND3 and both NOR4 of spare12_c001, and the AO22, MAJ and NOR2 of spare12_d016 and spare12_d039. No other cluster of the same mix lies within reach of the cells around them, so 1,027 logic cells now lack a spare of at least one kind within reach: 508 lane cells of lane 1 and 129 control registers among them. The worst distances are 26.0 um for any cell, 24.9 um for a lane cell and 30.8 um for a control register. This is listed as open in tb/pending. A change of 1.1's size still fits: its 35 cells map onto the spares left, each within reach (make spare-mapping-used). The spares left in each cluster are:
+
+.. include:: spare_reserve.rst

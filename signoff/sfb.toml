@@ -1,26 +1,25 @@
-# Tweed-SFB sign-off configuration of release 1.2, the spare cells added to the 1.1 layout;
-# the locked limits hold the specification's part.
+# Tweed-SFB sign-off configuration of release 1.3, EVENTS and REVISION made in metal alone on
+# the spares of the 1.2 layout; the locked limits hold the specification's part.
 include = "signoff/sfb.limits.toml"
-design = "eco/design.json"
+design = "eco/design13.json"
 
-# The ECO and spare stages read sign-off's own extraction of the block before them, made
-# with -D routed=route_detail, eco_patch and spares; the sign-off reads the repaired block.
+# The ECO, spare and metal-only stages read sign-off's own extraction of the block before
+# them, made with -D routed=route_detail, eco_patch, spares and events_patch; the sign-off
+# reads the repaired block.
 [vars]
-routed = "spares_repair"
+routed = "events_repair"
 
-# The spares change no function, so the final netlist is compared with a synthesis of the
-# 1.1 RTL.
+# The final netlist is compared with a synthesis of the 1.3 RTL.
 [files]
-synth = "build/eco11/synth.v"
+synth = "build/eco13/synth.v"
 def = "build/sfb/$routed.def"
 gds = "build/sfb/sfb.gds"
 
-# Release 1.1's final layout is the frozen start of the spare cells.
+# Release 1.2's final layout is the frozen start of the metal-only change. The used spare
+# flops stay on their own clock leaf, which is their anchor's, so no exception is needed.
 [frozen]
-start = "build/sfb/eco_repair.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-except = ["spare12_*_sdfh_*", "spare12_*_icg"]
-reason = "the spare flops and spare clock gates are new sinks of ungated clock leaves, so that the timer sees every register clocked; their other inputs are tied and they drive nothing. The spare gates and ties (spare12_*) and the repair's cells (eco12_*) change no kept item, and fill is not compared, so neither is listed; the stages' reports list the fill removed under the new cells"
+start = "build/sfb/spares_repair.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
 # released abstract and timing views, committed under views/ by make release-views
 [[rebuilt]]
