@@ -332,6 +332,7 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	$(MAKE) spare-reach-used SPARE_DEF=$(ROUTED).def || $(reach_miss)
 	$(MAKE) spare-mapping-used spare-reserve used-spares spare-reach-used-bad spare-mapping-used-bad spare-reserve-bad \
 	  used-spares-bad SPARE_DEF=$(ROUTED).def SPARE_RESERVE_RST=doc/spare_reserve.rst USED_SPARES_RST=doc/used_spares.rst
+	$(MAKE) wiring-changes-bad
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 	$(MAKE) power-classes

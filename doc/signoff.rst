@@ -74,7 +74,7 @@ Check                               What it does                                
 ``make events-patch`` steps         the touched nets routed with every other net held, then the     scripts/splice_nets.py,
                                     wiring of every net compared with 1.2's final DEF: a changed    scripts/wiring_changes.py
                                     net that the patch did not list, a moved or resized cell, or a
-                                    line it cannot read stops the step
+                                    line it cannot read stops the step (``wiring-changes-bad``)
 ``make check-integration``          reads the released LEF and the Liberty of each corner into a    scripts/check_integration.tcl
                                     top of two instances: pin edges and layers, M7 supply straps,
                                     keep-out free below M5, and every port's setup, hold and

@@ -464,7 +464,7 @@ read data bit 0             gains the REVISION term, a local read at 0x005
 Netlist patch
 ~~~~~~~~~~~~~
 
-The patch (eco/events_revision.tcl) is written by hand against the 1.2 netlist and only rewires. A spare input leaves its cluster's tie net for a net of the block or a new net, a spare output drives a new net, and a pin of a 1.2 cell moves to a new net where the change alters its input (the data pins of the three response registers and of read data bit 0, and one input of the counter decode). Inputs that the function does not need stay on the cluster's ties: an AO22 whose A2 stays high is a two-input AND into an OR, and a MAJ with C low or high is a two-input AND or OR. Every flop of the block has QN only and resets are synchronous logic on D, so each flag's next state is built as !reset & (event | flag & !clear). The new nets are named eco13_*, and the three flags keep their spare names, as the sign-off's register matching pairs them with the RTL's by function.
+The patch (eco/events_revision.tcl) is written by hand against the 1.2 netlist and only rewires. A spare input leaves its cluster's tie net for a net of the block or a new net, a spare output drives a new net, and a pin of a 1.2 cell moves to a new net where the change alters its input (the data pins of the three response registers and of read data bit 0, and one input of the counter decode). Inputs that the function does not need stay on the cluster's ties: an AO22 whose A2 stays high gives A1 | B1 & B2, an OAI22 whose B2 stays low gives !((A1 | A2) & B1), and a MAJ with C low or high is a two-input AND or OR. Every flop of the block has QN only and resets are synchronous logic on D, so each flag's next state is built as !reset & (event | flag & !clear). The new nets are named eco13_*. The three flags keep their spare names, and the sign-off's register matching pairs them with the RTL's flags by function.
 
 The flags follow the anchor rule of Using the spares. Their anchor is u_counters.count_q[34], an ungated register of the counters on clknet_leaf_145_core_clk, which is also the leaf that the spare flops of spare12_c001 were put on, so no clock pin moves. They take the anchor's scan enable and follow it on its chain, the saturation flag first, so chain 3 grows from 541 to 544 flops and the 16 chains hold 539 to 544.
 

@@ -47,6 +47,11 @@ The touched nets are the 27 new nets, 28 nets of 1.2 cells (the inputs taken, th
    M7           7       5       4       0       0       9       7
    masks to remake: M1 (via enclosures only), V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
 
+The used spares, flags in yellow and gates in cyan, lie beside the counters and the register port (runs/events_spares.png):
+
+.. image:: events_spares.png
+   :alt: the 1.3 block with the 27 used spares ringed
+
 Sign-off
 --------
 

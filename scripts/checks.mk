@@ -262,6 +262,25 @@ used-spares-bad:
 	  status=$$?; $(call expect_fail,used_spares,$(SPARE_USED_BAD)/used_spares.log)
 	grep -q '^fault _35521_ is no spare cell of the DEF$$' $(SPARE_USED_BAD)/used_spares.log
 
+# The wiring comparison of a metal-only step must fail on a touched net left off its list,
+# on a moved cell and on a line it cannot read.
+WIRING_BEFORE ?= $(BUILD)/spares_repair.def
+WIRING_AFTER ?= $(BUILD)/events_patch.def
+WIRING_TOUCHED ?= $(BUILD)/reports/events_patch_touched.txt
+WIRING_BAD = $(CHECKS)/wiring_bad
+.PHONY: wiring-changes-bad
+wiring-changes-bad:
+	python3 tests/cases/wiring_bad/damage.py $(WIRING_AFTER) $(WIRING_TOUCHED) $(WIRING_BAD)
+	! python3 scripts/wiring_changes.py $(WIRING_BEFORE) $(WIRING_AFTER) --lef $(TECH_LEF) --touched $(WIRING_BAD)/short.txt \
+	  > $(WIRING_BAD)/short.log 2>&1
+	grep -q "^wiring_changes: net $$(cat $(WIRING_BAD)/short.expect) is not listed as touched" $(WIRING_BAD)/short.log
+	! python3 scripts/wiring_changes.py $(WIRING_BEFORE) $(WIRING_BAD)/moved.def --lef $(TECH_LEF) --touched $(WIRING_TOUCHED) \
+	  > $(WIRING_BAD)/moved.log 2>&1
+	grep -q "^component moved: $$(cat $(WIRING_BAD)/moved.expect) " $(WIRING_BAD)/moved.log
+	python3 scripts/wiring_changes.py $(WIRING_BEFORE) $(WIRING_BAD)/stray.def --lef $(TECH_LEF) > $(WIRING_BAD)/stray.log 2>&1; \
+	  [ $$? -eq 2 ] && grep -q 'unparsed line in COMPONENTS' $(WIRING_BAD)/stray.log
+	@echo "wiring_changes failed on a net left off the list, a moved cell and an unread line, as expected"
+
 # The worked timing case of a bit fix through a datapath spare, on sign-off's SS extraction of
 # the final block; it changes nothing that it reads.
 SPARE_CASE_SPEF ?= build/signoff/sfb/parasitics/SS.spef
