@@ -194,5 +194,16 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,956 synth (1.3), 34,529 placed (27 spares used)
      - 13,603 placed; die 200.0 x 142.8 um
+   * - `17 <17_release_1_3.rst>`_
+     - 9c4e769 (release 1.3), clean checkout
+     - 7
+     - SIGNOFF PASS, release 1.3, frozen against 1.2 (base layers)
+     - +46.3
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 30,956 synth (1.3), 34,529 placed (27 spares used)
+     - 13,603 placed; die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 16 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16).
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16).
