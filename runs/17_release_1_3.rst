@@ -25,7 +25,7 @@ Own checks
 
 ::
 
-   eqcheck-eco       Verdict: EQUIVALENT (the patched, stitched 1.0 netlist against the 1.1 RTL)
+   1.1 patch proof   equivalent: the patched, stitched 1.0 netlist against the 1.1 RTL
    events-proof      equiv and rtl PASS on the patched 1.2 database before routing
    check_floorplan   0 rules failed; 16 chains of 539 to 544 flops
    scan_chains PASS  16 chains of 539 to 544 flops, 8836 scan flops, 0 off the chains, 195 spare flops off
