@@ -1,15 +1,34 @@
 # Tweed-SFB build: release 1.0 from its frozen RTL and flow, release 1.1 as an ECO on it, and
 # release 1.2, the spare cells, on 1.1
 
-BUILD := build/sfb
 THREADS ?= 8
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# The 1.536 GHz grade (make GRADE=1536 ...) is a new layout of the 1.3 function from RTL of
+# its own, with its own design description, constraints, settings and build folder. The
+# stages of releases 1.0 to 1.3 read none of them.
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN := design.json
+BUILD := build/sfb
 FUNC_SDC := constraints/sfb_func.sdc
 SHIFT_SDC := constraints/sfb_shift.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),1536)
+DESIGN := design_1536.json
+BUILD := build/sfb_1536
+FUNC_SDC := constraints/sfb_1536/func.sdc
+SHIFT_SDC := constraints/sfb_1536/shift.sdc
+SDC_FILES += $(wildcard constraints/sfb_1536/*.sdc)
+GRADE_SETTINGS := flow/settings_1536.tcl
+export GRADE_SETTINGS
+else
+$(error GRADE is empty for release 1.3 or 1536 for the 1.536 GHz grade)
+endif
 SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
 ROUTED := $(BUILD)/events_repair
 export SIGNOFF_PARASITICS
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
 OPENROAD ?= openroad
 
@@ -48,6 +67,7 @@ include tools/flow.mk
 include tools/simulation.mk
 
 .PHONY: synth floorplan place cts route eco eco-patch eco-repair eco-sources eco13-sources spares spares-repair \
+        check-floorplan-grade-bad \
         events-patch events-repair events-proof gds views signoff flow picture ci-flow \
         check-floorplan check-floorplan-bad check-floorplan-spare-bad operand-distance clean FORCE
 
@@ -66,9 +86,9 @@ events-repair: $(BUILD)/events_repair.odb
 flow: place picture check-floorplan operand-distance
 
 # stage inputs
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
-synth_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl flow/settings.tcl
-floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
+synth_INPUTS := $(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl flow/settings.tcl $(GRADE_SETTINGS)
+floorplan_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/abstract.tcl $(FLOW_COMMON)
 pdn_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 scan_swap_INPUTS := $(BUILD)/pdn.odb flow/scan_swap.tcl flow/netlist.tcl $(FLOW_COMMON)
 place_global_INPUTS := $(BUILD)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON)
@@ -176,6 +196,15 @@ check-floorplan-bad: $(CHECKED_DEF)
 	grep -q 'FAIL outline: die 199.098 x 143.640 um' $(BUILD)/logs/check_floorplan_1386.log
 	@echo "check_floorplan failed on the damaged layout and on a 1.386:1 die, as expected"
 
+# On the 1.536 GHz grade the check must fail above the 55% bound and on a pin off the
+# released abstract's place.
+check-floorplan-grade-bad: $(CHECKED_DEF)
+	! DEF=$(CHECKED_DEF) DAMAGE=tests/cases/floorplan_bad/grade_crowded.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_grade_bad.log 2>&1
+	grep -q 'FAIL utilization: 5[5-9]\.[0-9]% of the core less the keep-out (at most 55%)' $(BUILD)/logs/check_floorplan_grade_bad.log
+	grep -q 'FAIL kept_outline: .* 1 of 303 pins off' $(BUILD)/logs/check_floorplan_grade_bad.log
+	@echo "check_floorplan failed on the grade above its bound and with a pin moved, as expected"
+
 # Spare flops and clock gates pass off scan_en by their names alone, so an ordinary flop whose
 # SE is tied low like a spare's must still fail.
 check-floorplan-spare-bad: $(CHECKED_DEF)
@@ -266,7 +295,10 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-# the 1.3 sources: both patches applied to a copy
+# the 1.3 sources: both patches applied to a copy; the grade reads the files that it does
+# not change from them
+$(ECO13_SOURCES)/rtl/%.sv $(ECO13_SOURCES)/tb/%.sv: $(ECO13_SOURCES)/applied
+	@test -f $@
 eco13-sources: $(ECO13_SOURCES)/applied
 $(ECO13_SOURCES)/applied: $(ECO13_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(ECO13_SOURCES) && mkdir -p $(ECO13_SOURCES)

@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # The scan enable is high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# The reset bound of the port constraints is one functional period, which a faster grade
+# sets in its own constraints before it reads this file.
+if {![info exists core_period]} { set core_period 813.8 }
 source constraints/sfb_interface.sdc
 
 # scan ports, south

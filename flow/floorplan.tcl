@@ -1,6 +1,7 @@
 # Floorplan: die from the synthesized area, SRAMs, keep-out, taps and pins
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] abstract.tcl]
 
 read_kit
 read_verilog $::env(NETLIST)
@@ -65,6 +66,14 @@ set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [expr {ceil(($core_aspect * $die_height - 2 * $core_margin) / $site_width - 1e-9) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
+
+# A grade in a kept outline takes the die and the pins of the released abstract instead.
+if {[info exists kept_abstract]} {
+    set abstract [read_abstract $kept_abstract]
+    lassign [dict get $abstract size] die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+}
 puts [format "floorplan: cells %.1f um2 (scan), taps %.1f um2, SRAMs %.1f um2" $cell_area $tap_area_total $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2, %.4f:1), start %.2f%%" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
@@ -186,7 +195,16 @@ set scan_low [expr {max([lindex $scan_pin_span 0], [um [[[find_macro *u_delay_li
 set scan_high [expr {min([lindex $scan_pin_span 1], [um [[[find_macro *u_coefficient*u_sram0*] getBBox] xMin]] - $macro_halo)}]
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:$scan_low-$scan_high
 set_io_pin_constraint -pin_names [get_ports core_clk] -region right:[expr {$die_height / 2 - 1}]-[expr {$die_height / 2 + 1}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing_tracks -min_distance_in_tracks
+if {[info exists kept_abstract]} {
+    foreach {name pin} [dict get $abstract pins] {
+        lassign [dict get $pin rect] x0 y0 x1 y1
+        place_pin -pin_name $name -layer [dict get $pin layer] -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    puts "floorplan: [expr {[dict size [dict get $abstract pins]]}] pins placed as in $kept_abstract"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

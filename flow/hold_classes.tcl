@@ -144,7 +144,8 @@ proc report_hold_loss {file title} {
     set losses {}
     while {[gets $in line] >= 0} {
         lassign $line scene pin earlier
-        set path_end [lindex [find_timing_paths -path_delay min -scenes $scene -to [get_pins $pin]] 0]
+        set endpoint [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+        set path_end [lindex [find_timing_paths -path_delay min -scenes $scene -to $endpoint] 0]
         if {$path_end eq ""} continue
         lappend losses [expr {$earlier - [$path_end slack] * 1e12}]
     }

@@ -106,3 +106,8 @@ set route_hold_margin 4.5
 set final_hold_margin 2
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# grade
+# A faster grade of the block names its own settings file, read last, which sets only what
+# differs.
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/netlist.tcl
+source flow/abstract.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -60,14 +61,45 @@ foreach inst $macros {
 # utilization and outline
 set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keepout_size * $keepout_size}]
 set utilization [expr {($cell_area + $macro_area) / $free_core}]
-verdict utilization [expr {$core_utilization == 0.50 && $utilization >= 0.49 && $utilization <= 0.60}] \
-    [format "%.1f%% of the core less the keep-out (start %.0f%%, at most 60%% once placed)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+if {[info exists kept_abstract]} {
+    # A grade in the kept outline has no start of its own to hold, only the bound.
+    verdict utilization [expr {$utilization <= $start_utilization_limit}] \
+        [format "%.1f%% of the core less the keep-out (at most %.0f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization_limit}]]
+} else {
+    verdict utilization [expr {$core_utilization == 0.50 && $utilization >= 0.49 && $utilization <= 0.60}] \
+        [format "%.1f%% of the core less the keep-out (start %.0f%%, at most 60%% once placed)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 # The die is 1.4:1 within the rounding of its height to a row and its width to a site.
 set site [[lindex [$block getRows] 0] getSite]
 set rounding [expr {([um [$site getWidth]] + $core_aspect * [um [$site getHeight]]) / $die_height}]
 set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {$core_aspect == 1.4 && abs($aspect - $core_aspect) <= $rounding}] \
     [format "die %.3f x %.3f um, %.4f:1 (1.4 within %.4f)" $die_width $die_height $aspect $rounding]
+
+# A grade in the kept outline has the abstract's die, and each signal pin on its layer and
+# rectangle, in the same order.
+if {[info exists kept_abstract]} {
+    set abstract [read_abstract $kept_abstract]
+    lassign [dict get $abstract size] kept_width kept_height
+    set moved {}
+    foreach {name pin} [dict get $abstract pins] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend moved "$name missing"
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
+        set kept [lmap value [dict get $pin rect] { format %.3f $value }]
+        set layer [[$box getTechLayer] getName]
+        if {$rect ne $kept || $layer ne [dict get $pin layer]} { lappend moved "$name $layer {$rect}" }
+    }
+    set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+    verdict kept_outline [expr {abs($die_width - $kept_width) < 0.0005 && abs($die_height - $kept_height) < 0.0005 \
+        && ![llength $moved] && $signals == [dict size [dict get $abstract pins]]}] \
+        [format "die %.3f x %.3f um against %s x %s; %d of %d pins off the abstract's place %s" $die_width $die_height \
+            $kept_width $kept_height [llength $moved] [dict size [dict get $abstract pins]] [lrange $moved 0 4]]
+}
 
 # Routed wires are walked point by point, and each segment or via below M5 is tested
 # against the keep-out.
