@@ -4,6 +4,7 @@
 from __future__ import annotations
 
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -58,10 +59,10 @@ OP_END = 0xFF
 
 NOW = 0xFFFFFFFF
 
-# A disable that the testbench aims is seen by the core first in one of
-# AIM_SPAN cycles: ENABLE changes at one of two register edges, 4.9 core
-# cycles apart, and the core's synchronizer takes two or three cycles.
-AIM_SPAN = 7
+# Core cycles per register cycle: reg_clk runs at 4.0 ns against core_clk at
+# 813.8 ps in releases 1.0 to 1.3 and at 651.0 ps in the 1.536 GHz grade.
+REGISTER_CYCLE = 4.0 / 0.8138
+REGISTER_CYCLE_1536 = 4.0 / 0.6510
 
 # Cycles around a span of EVENTS reads in which the model's events are
 # taken as possibly seen by them: a count or flag follows its event within
@@ -106,6 +107,7 @@ class Case:
         self.shift = 0
         self.offset_binary = False
         self.held: tuple[int, int] | None = None
+        self.register_cycle = REGISTER_CYCLE
 
         # EVENTS as the model has it up to flag_done, a cycle of the session
         # whose rows are flag_rows
@@ -117,6 +119,20 @@ class Case:
         self.flag_every = 0
         self.session_open = False
         self.last_wait: int | None = None
+
+    # A disable that the testbench aims is seen by the core first in one of
+    # aim_span cycles: ENABLE changes at one of two register edges, and the
+    # core's synchronizer takes two or three cycles. The register edges are
+    # at most aim_span - 2 core cycles apart, so the cycles within aim_spread
+    # of a target always hold the first cycle of some edge's span.
+
+    @property
+    def aim_span(self) -> int:
+        return math.ceil(self.register_cycle) + 2
+
+    @property
+    def aim_spread(self) -> int:
+        return math.ceil(self.register_cycle) // 2
 
     # register access
 
@@ -287,7 +303,7 @@ class Case:
         end different hops, so the session has a variant for each, the
         earlier one first.
         """
-        low, high = target - spread, target + spread + AIM_SPAN - 1
+        low, high = target - spread, target + spread + self.aim_span - 1
         if boundary is None:
             groups = [list(range(low, high + 1))]
         else:
@@ -317,7 +333,7 @@ class Case:
     def aimed_stop(self, target: int, spread: int, boundary: int | None = None, variants: list[int] | None = None,
                    restart: int | None = None, poll: bool = False, observed: bool = False) -> None:
         """Clears ENABLE so that the core sees it low first within a span of
-        AIM_SPAN cycles that starts within `spread` of L + target. Where
+        aim_span cycles that starts within `spread` of L + target. Where
         tf_ready is high up to the stop (observed, always with a boundary),
         the testbench checks that it falls inside the span, and a fall from
         L + boundary on switches to the second of the session's variants.
@@ -957,21 +973,37 @@ def enable_disable(case: Case) -> None:
     case.shift = TYPICAL_SHIFT
     case.write(SHIFT, case.shift, local=True)
 
-    # counters read while running, then a coefficient read while stopping
-    hops = 4
+    # Counters read while running, then a coefficient read while stopping. A
+    # counter read takes about five register cycles, and the testbench waits
+    # 8 core cycles after it, so the stop comes in the first hop after them.
+    reads_from = HOP_START + HOP_CYCLES + 20
+    reads_end = reads_from + 4 * (5 * case.register_cycle + 8)
+    hops = 1
+    while stop_cycle(hops - 1) < reads_end:
+        hops += 1
     stream = vectors(rng, hops + 1, amplitude=TYPICAL_AMPLITUDE, peaks=2)
     stream[0] = with_first_sample(stream[0], 300)
     case.session(stream[0], full_load(stream[1:]), stop_at=stop_cycle(hops - 1), delay_check=True)
-    case.wait_cycle(HOP_START + HOP_CYCLES + 20)
+    case.wait_cycle(reads_from)
     case.count(1)
     case.count(EVENT_UNDERRUN)
     case.count(EVENT_FRAMING)
     case.count(2, clear=True)
 
-    # SHIFT is taken as soon as ENABLE is clear, but the draining hop keeps its shift
+    # SHIFT is taken as soon as ENABLE is clear, but the draining hop keeps its
+    # shift. The refused coefficient read must reach the core 4 cycles before
+    # it is idle, 38 cycles after the stop's request. Behind the SHIFT write it
+    # gets there up to 5.5 register cycles and 3 core cycles after the request,
+    # too late at the grade's ratio, so there the read goes first and SHIFT is
+    # written once the core is idle.
     stop(case, stop_cycle(hops - 1))
-    case.write(SHIFT, TYPICAL_SHIFT - 1, local=True)
+    idle = OUTPUT_DELAY + HOP_CYCLES * hops - stop_cycle(hops - 1)
+    shift_first = 5.5 * case.register_cycle + 3 + 4 <= idle
+    if shift_first:
+        case.write(SHIFT, TYPICAL_SHIFT - 1, local=True)
     case.read(COEFFICIENT + 5, 0)
+    if not shift_first:
+        case.write(SHIFT, TYPICAL_SHIFT - 1, local=True)
     case.status(REFUSED)
     case.clear_refused()
     finish(case)
@@ -1012,7 +1044,18 @@ def enable_disable(case: Case) -> None:
     # source skips vector h+1, so tf_ready is high in its window and then for
     # the backlog, and its fall shows the cycle of the stop. Each session is
     # enabled again at once, and vector h+2 is the next one's first.
+    #
+    # A stop's span must start after the underrun of vector h+1, 5 cycles
+    # before the boundary, and end before the two variants' outputs differ,
+    # 12 cycles after it. Vector h+2 is offered in the cycle after the latest
+    # span, which is at most the early variant's last row. The grade's wider
+    # span leaves a single offset, 1 cycle before the boundary.
+    spread = case.aim_spread
+    earliest = WINDOW_CLOSE - HOP_START + 1 + spread
+    latest = min(0, OUTPUT_DELAY - HOP_START - spread - case.aim_span - 1)
+    offered = latest + spread + case.aim_span
     plans = [(1, -2), (2, -2), (3, -1), (1, -2), (2, 0), (4, -2), (1, -1), (3, -2)]
+    plans = [(hops_before, min(max(offset, earliest), latest)) for hops_before, offset in plans]
     stream = vectors(rng, 1, amplitude=TYPICAL_AMPLITUDE)
     first = with_first_sample(stream[0], 300)
     previous = None
@@ -1020,12 +1063,12 @@ def enable_disable(case: Case) -> None:
         boundary = HOP_START + HOP_CYCLES * (hops_before + 1)
         stream = vectors(rng, hops_before + 1, amplitude=TYPICAL_AMPLITUDE)
         stream[-1] = with_first_sample(stream[-1], 300)
-        offers = full_load(stream[:-1]) + [Offer(stream[-1], boundary + 9)]
-        results, numbers = case.aimed_session(first, offers, boundary + offset, 2, boundary,
+        offers = full_load(stream[:-1]) + [Offer(stream[-1], boundary + offered)]
+        results, numbers = case.aimed_session(first, offers, boundary + offset, spread, boundary,
                                               delay_check=True, program=previous is None)
         if previous is not None:
             case.aimed_stop(*previous, restart=numbers[0])
-        previous = (boundary + offset, 2, boundary, numbers)
+        previous = (boundary + offset, spread, boundary, numbers)
         first = stream[-1]
         assert all(result.counts[EVENT_UNDERRUN] == 1 for result in results)
     case.aimed_stop(*previous, poll=True)
@@ -1033,12 +1076,13 @@ def enable_disable(case: Case) -> None:
 
     # the same stops, with STATUS read until CORE_IDLE is set
     for hops_before, offset in ((2, -2), (1, -1), (3, -2)):
+        offset = min(max(offset, earliest), latest)
         boundary = HOP_START + HOP_CYCLES * (hops_before + 1)
         stream = vectors(rng, hops_before + 1, amplitude=TYPICAL_AMPLITUDE)
         stream[-1] = with_first_sample(stream[-1], 300)
-        offers = full_load(stream[:-1]) + [Offer(stream[-1], boundary + 9)]
-        results, numbers = case.aimed_session(first, offers, boundary + offset, 2, boundary, delay_check=True)
-        case.aimed_stop(boundary + offset, 2, boundary, numbers, poll=True)
+        offers = full_load(stream[:-1]) + [Offer(stream[-1], boundary + offered)]
+        results, numbers = case.aimed_session(first, offers, boundary + offset, spread, boundary, delay_check=True)
+        case.aimed_stop(boundary + offset, spread, boundary, numbers, poll=True)
         finish(case)
         first = stream[-1]
 
@@ -1061,6 +1105,12 @@ def enable_disable(case: Case) -> None:
     finish(case)
     assert restarted.slots[0] is None and restarted.counts[EVENT_FRAMING] == 1
     case.check_delays()
+
+
+def enable_disable_1536(case: Case) -> None:
+    """enable_disable as the 1.536 GHz grade runs it, planned for its ratio of clocks."""
+    case.register_cycle = REGISTER_CYCLE_1536
+    enable_disable(case)
 
 
 def read_unlisted(case: Case, address: int) -> None:
@@ -1594,6 +1644,8 @@ RUNS = {
     "output_format": (output_format, 112),
     # no run of its own: the registers run goes on with it
     "events": (events, 113),
+    # the 1.536 GHz grade runs it in place of enable_disable
+    "enable_disable_1536": (enable_disable_1536, 114),
 }
 
 
