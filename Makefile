@@ -14,6 +14,9 @@ BUILD := build/sfb
 FUNC_SDC := constraints/sfb_func.sdc
 SHIFT_SDC := constraints/sfb_shift.sdc
 GRADE_SETTINGS :=
+SIGNOFF_CONFIG := signoff/sfb.toml
+ROUTED_STAGE := events_repair
+SPARES_START := eco_repair
 else ifeq ($(GRADE),1536)
 DESIGN := design_1536.json
 BUILD := build/sfb_1536
@@ -22,11 +25,21 @@ SHIFT_SDC := constraints/sfb_1536/shift.sdc
 SDC_FILES += $(wildcard constraints/sfb_1536/*.sdc)
 GRADE_SETTINGS := flow/settings_1536.tcl
 export GRADE_SETTINGS
+SIGNOFF_CONFIG := signoff/sfb_1536.toml
+# The grade is built new: its ECO stage on the routed block, then 1.2's spare cells and their
+# repair, which give its final layout.
+ROUTED_STAGE := spares_repair
+SPARES_START := eco
+# The simulated own checks read the grade's sources, which are the 1.3 copy.
+CHECK_SOURCES = $(ECO13_SOURCES)/
+CHECK_RTL_BASE = $(patsubst $(ECO13_SOURCES)/%,%,$(RTL_FILES))
 else
 $(error GRADE is empty for release 1.3 or 1536 for the 1.536 GHz grade)
 endif
 SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
-ROUTED := $(BUILD)/events_repair
+ROUTED := $(BUILD)/$(ROUTED_STAGE)
+# The 1.1 and 1.3 syntheses, beside any grade, keep the released period.
+RELEASE_FUNC_SDC := constraints/sfb_func.sdc
 export SIGNOFF_PARASITICS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SLOW_LIBS := $(shell printf 'source flow/settings.tcl\nputs $$slow_libs\n' | tclsh)
@@ -103,7 +116,7 @@ eco_INPUTS := $(BUILD)/route_detail.odb $(SIGNOFF_PARASITICS)/SS.spef flow/eco.t
 ECO_COMMON := flow/eco_frozen.tcl $(ECO_HOOKS) $(CORNER_COMMON)
 eco_patch_INPUTS := $(BUILD)/eco.odb $(ECO_NETLIST_PATCH) flow/eco_patch.tcl $(ECO_COMMON)
 eco_repair_INPUTS := $(BUILD)/eco_patch.odb $(PATCH_PARASITICS)/SS.spef flow/eco_repair.tcl $(ECO_COMMON)
-spares_INPUTS := $(BUILD)/eco_repair.odb $(SPARE_PLAN) flow/spares.tcl $(ECO_COMMON)
+spares_INPUTS := $(BUILD)/$(SPARES_START).odb $(SPARE_PLAN) flow/spares.tcl $(ECO_COMMON)
 spares_repair_INPUTS := $(BUILD)/spares.odb $(SPARES_PARASITICS)/SS.spef $(SPARES_PARASITICS)/FF.spef flow/spares_repair.tcl $(ECO_COMMON)
 METAL_COMMON := flow/metal_patch.tcl flow/metal_eco.tcl flow/eco_frozen.tcl $(FLOW_COMMON)
 METAL_ROUTE := flow/metal_route.tcl flow/metal_check.tcl scripts/splice_nets.py scripts/wiring_changes.py $(CORNER_COMMON)
@@ -242,8 +255,8 @@ $(BUILD)/events_repair_patch.tcl: $(BUILD)/events_findings.done
 $(BUILD)/events_repair.def $(BUILD)/events_repair.v: $(BUILD)/events_repair.odb
 	@test -f $@
 
-# the spare-cell plan of 1.2, from 1.1's final DEF
-$(SPARE_PLAN): $(BUILD)/eco_repair.def $(SPARE_SCRIPTS)
+# the spare-cell plan of 1.2, from 1.1's final DEF (on the grade, from its ECO stage's)
+$(SPARE_PLAN): $(BUILD)/$(SPARES_START).def $(SPARE_SCRIPTS)
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/spare_plan.py --def $< --lef $(CELL_LEFS) --plan $@.new --report $(BUILD)/reports/spare_plan.txt
 	mv $@.new $@
@@ -251,14 +264,14 @@ $(SPARE_PLAN): $(BUILD)/eco_repair.def $(SPARE_SCRIPTS)
 # sign-off's own extraction of the routed block, on which the ECO stage judges it
 $(SIGNOFF_PARASITICS)/SS.spef: $(BUILD)/route_detail.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics -D routed=route_detail \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics -D routed=route_detail \
 	  > $(BUILD)/logs/signoff_parasitics.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics.log; exit 1; }
 
 # sign-off's own extraction of the patched block, on which the ECO's repair judges it; the
 # configuration names the 1.3 sources, so they are written first
 $(PATCH_PARASITICS)/SS.spef: $(BUILD)/eco_patch.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_patch -D routed=eco_patch \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics_patch -D routed=eco_patch \
 	  > $(BUILD)/logs/signoff_parasitics_patch.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_patch.log; exit 1; }
 
 # sign-off's own extraction of the block with its spares, on which their repair judges it
@@ -266,7 +279,7 @@ $(SPARES_PARASITICS)/FF.spef: $(SPARES_PARASITICS)/SS.spef
 	@test -f $@
 $(SPARES_PARASITICS)/SS.spef: $(BUILD)/spares.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_spares -D routed=spares \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics_spares -D routed=spares \
 	  > $(BUILD)/logs/signoff_parasitics_spares.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_spares.log; exit 1; }
 
 # sign-off's own extraction of the block with the metal-only patch, on which its repair
@@ -275,7 +288,7 @@ $(EVENTS_PARASITICS)/FF.spef: $(EVENTS_PARASITICS)/SS.spef
 	@test -f $@
 $(EVENTS_PARASITICS)/SS.spef: $(BUILD)/events_patch.def | $(ECO13_SOURCES)/applied
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/sfb.toml --only parasitics --out $(BUILD)/signoff_parasitics_events -D routed=events_patch \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics_events -D routed=events_patch \
 	  > $(BUILD)/logs/signoff_parasitics_events.log 2>&1 || { tail $(BUILD)/logs/signoff_parasitics_events.log; exit 1; }
 
 # The patched database is proved against the 1.3 RTL before its nets are routed, by the
@@ -354,6 +367,7 @@ reach_miss = { \
 # applied with its repair, the 1.2 spares with their repair, the 1.3 patch proved before
 # routing and then routed and repaired in metal, the views, and the own checks on the final
 # block before the command. 1.2's layout keeps its own spare checks.
+ifeq ($(GRADE),)
 signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).def $(BUILD)/reports/events_used.txt views
 	$(MAKE) eqcheck-eco
 	$(MAKE) events-proof
@@ -369,9 +383,33 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	signoff run signoff/sfb.toml
 	$(MAKE) power-classes
 	$(MAKE) spare-timing-case SPARE_DEF=$(ROUTED).def
+else
+signoff:
+	@echo 'make signoff is the sign-off of releases 1.0 to 1.3; the grade has make signoff-1536'; exit 1
+endif
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
 	@test -f $@
+
+# The whole sign-off of the 1.536 GHz grade, however it comes out: its final layout and GDS,
+# every own check of 1.0 to 1.3 that applies to a new layout, the command, and power by class.
+# A check that fails is listed in $(CHECKS)/failed.txt and the target fails at its end.
+.PHONY: signoff-1536 grade-signoff
+signoff-1536:
+	$(MAKE) GRADE=1536 grade-signoff
+
+GRADE_FAILED = $(CHECKS)/failed.txt
+GRADE_CHECKS := check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports spare-reach spare-mapping
+grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v
+	@test -n "$(GRADE)" || { echo 'grade-signoff is for a grade: make signoff-1536'; exit 1; }
+	@mkdir -p $(CHECKS) && rm -f $(GRADE_FAILED)
+	@for check in $(GRADE_CHECKS); do \
+	  $(MAKE) $$check CHECKED_DEF=$(ROUTED).def SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v \
+	    VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def SPARE_DEF=$(ROUTED).def || echo $$check >> $(GRADE_FAILED); \
+	done
+	signoff run $(SIGNOFF_CONFIG) || echo signoff >> $(GRADE_FAILED)
+	$(MAKE) power-classes || echo power-classes >> $(GRADE_FAILED)
+	@if [ -s $(GRADE_FAILED) ]; then echo "grade sign-off: failed: $$(tr '\n' ' ' < $(GRADE_FAILED))"; exit 1; fi
 
 # continuous integration: the flow through the scan stitch, then its checks
 ci-flow: $(BUILD)/scan_stitch.odb

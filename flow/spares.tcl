@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_frozen.tcl]
 set eco_prefix eco12_
 
-open_stage_corners eco_repair
+# Release 1.2 starts from 1.1's final layout; the grade names its own (SPARES_START).
+open_stage_corners [expr {[info exists ::env(SPARES_START)] ? $::env(SPARES_START) : "eco_repair"}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]

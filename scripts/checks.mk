@@ -2,7 +2,7 @@
 # The Makefile gives BUILD, RTL_FILES and OPENROAD. The checks read the flow's outputs
 # and never build them, so a missing netlist or DEF fails the check.
 
-CHECKS := build/checks
+CHECKS := build/checks$(GRADE:%=_%)
 CHECK_THREADS ?= 2
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
@@ -12,12 +12,13 @@ SCAN_NETLIST ?= $(BUILD)/scan_stitch.v
 RESET_NETLIST ?= $(BUILD)/synth.v
 VT_NETLIST ?= $(BUILD)/synth.v
 READ_PORT_DEF ?= $(BUILD)/place_detail.def
-COVERAGE_DIR ?= build/coverage
+COVERAGE_DIR ?= build/coverage$(GRADE:%=_%)
 
 # The RTL and testbench of the simulated checks: the repository's own, or the 1.1 copy
-# with CHECK_SOURCES=build/eco11/src/
+# with CHECK_SOURCES=build/eco11/src/; the grade gives both from its 1.3 copy
 CHECK_SOURCES ?=
-CHECK_RTL = $(addprefix $(CHECK_SOURCES),$(RTL_FILES))
+CHECK_RTL_BASE ?= $(RTL_FILES)
+CHECK_RTL = $(addprefix $(CHECK_SOURCES),$(CHECK_RTL_BASE))
 CHECK_TB = $(CHECK_SOURCES)tb
 
 .PHONY: own-checks own-checks-bad scan-chains scan-chains-bad vt-share vt-share-bad \
@@ -106,10 +107,10 @@ check-integration-bad:
 
 # The sign-off command's own coverage check, run on its own.
 coverage:
-	signoff run signoff/sfb.toml --only coverage --out $(COVERAGE_DIR) -j $(CHECK_THREADS) -v
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(COVERAGE_DIR) -j $(CHECK_THREADS) -v
 
 # power by class from the sign-off command's own per-instance table, against its report
-SIGNOFF_OUT ?= build/signoff/sfb
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 POWER_DEF ?= $(ROUTED).def
 POWER_BAD = $(CHECKS)/power_bad
 
