@@ -26,7 +26,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
 # synthesis of the 1.1 RTL, for the equivalence of the patched block
 $(ECO_BUILD)/synth.v: $(ECO_SOURCES)/applied tools/synthesis.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/synth_stages
-	THREADS=$(THREADS) RTL_FILES="$(RTL11_FILES)" SDC_FILE=$(FUNC_SDC) NETLIST=$@.new \
+	THREADS=$(THREADS) RTL_FILES="$(RTL11_FILES)" SDC_FILE=$(RELEASE_FUNC_SDC) NETLIST=$@.new \
 	STAGES_DIR=$(ECO_BUILD)/synth_stages REPORTS_DIR=$(ECO_BUILD)/reports \
 	$(GATESYN) tools/synthesis.tcl > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
 	@if grep -q 'SDC-002' $(ECO_BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
@@ -35,7 +35,7 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCES)/applied tools/synthesis.tcl flow/settings.t
 # synthesis of the 1.3 RTL, for the proof of the metal-only patch
 $(ECO13_BUILD)/synth.v: $(ECO13_SOURCES)/applied tools/synthesis.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(ECO13_BUILD)/logs $(ECO13_BUILD)/reports $(ECO13_BUILD)/synth_stages
-	THREADS=$(THREADS) RTL_FILES="$(RTL13_FILES)" SDC_FILE=$(FUNC_SDC) NETLIST=$@.new \
+	THREADS=$(THREADS) RTL_FILES="$(RTL13_FILES)" SDC_FILE=$(RELEASE_FUNC_SDC) NETLIST=$@.new \
 	STAGES_DIR=$(ECO13_BUILD)/synth_stages REPORTS_DIR=$(ECO13_BUILD)/reports \
 	$(GATESYN) tools/synthesis.tcl > $(ECO13_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO13_BUILD)/logs/synth.log; exit 1; }
 	@if grep -q 'SDC-002' $(ECO13_BUILD)/logs/synth.log; then echo 'synthesis: a constraint could not be applied'; exit 1; fi
@@ -62,9 +62,9 @@ $(BUILD)/eco_repair.odb: $(BUILD)/stamps/eco_repair.sha
 	  > $(BUILD)/logs/eco_repair.log 2>&1 || { tail -30 $(BUILD)/logs/eco_repair.log; exit 1; }
 	@grep -E '^eco: ([0-9]+ cells added|to repair|nothing)' $(BUILD)/logs/eco_repair.log
 
-# spare cells of 1.2 on the frozen 1.1 layout, and their repair
+# spare cells of 1.2 on the frozen 1.1 layout (on the grade, on its ECO stage's), and their repair
 $(BUILD)/spares.odb: $(BUILD)/stamps/spares.sha
-	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SPARE_PLAN=$(SPARE_PLAN) $(LAYPNR) -exit flow/spares.tcl \
+	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SPARE_PLAN=$(SPARE_PLAN) SPARES_START=$(SPARES_START) $(LAYPNR) -exit flow/spares.tcl \
 	  > $(BUILD)/logs/spares.log 2>&1 || { tail -30 $(BUILD)/logs/spares.log; exit 1; }
 	@grep -E '^(spares: [0-9]+ spare cells|eco: [0-9]+ cells added)' $(BUILD)/logs/spares.log
 

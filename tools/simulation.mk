@@ -5,6 +5,14 @@ SIM_THREADS ?= 2
 SIM_PERIOD := 0.8138
 SIM_RUNS := workload start_offsets late_vector framing core_reset register_reset \
             coefficients shift_saturation enable_disable registers random_traffic output_format
+
+# The grade runs the same bench at its own period, with the twin of enable_disable planned
+# at its clock ratio.
+ifeq ($(GRADE),1536)
+SIM_DIR := build/sim_1536
+SIM_PERIOD := 0.651
+SIM_RUNS := $(patsubst enable_disable,enable_disable_1536,$(SIM_RUNS))
+endif
 # the 1.3 sources, which make eco13-sources writes
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv
