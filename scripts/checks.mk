@@ -76,12 +76,12 @@ vt-share-bad:
 # read ports: setup slack at SS and path length from bank entry to operand register
 read-ports:
 	@mkdir -p $(CHECKS)
-	DEF=$(READ_PORT_DEF) $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/read_ports.tcl > $(CHECKS)/read_ports.log 2>&1; \
+	DEF=$(READ_PORT_DEF) SDC_FILE=$(FUNC_SDC) $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/read_ports.tcl > $(CHECKS)/read_ports.log 2>&1; \
 	  status=$$?; grep -E '^(bank|read port)' $(CHECKS)/read_ports.log; $(call expect_pass,read_ports,$(CHECKS)/read_ports.log)
 
 read-ports-bad:
 	@mkdir -p $(CHECKS)
-	DEF=$(READ_PORT_DEF) DAMAGE=tests/cases/read_ports/damage.tcl $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+	DEF=$(READ_PORT_DEF) SDC_FILE=$(FUNC_SDC) DAMAGE=tests/cases/read_ports/damage.tcl $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
 	  scripts/read_ports.tcl > $(CHECKS)/read_ports_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,read_ports,$(CHECKS)/read_ports_bad.log)
 	grep -q '^bank 2 lane 1 .* MISS' $(CHECKS)/read_ports_bad.log
@@ -118,7 +118,7 @@ POWER_BAD = $(CHECKS)/power_bad
 
 power-classes:
 	@mkdir -p $(CHECKS)
-	python3 scripts/power_classes.py $(SIGNOFF_OUT) --def $(POWER_DEF) --csv $(CHECKS)/power_classes.csv \
+	python3 scripts/power_classes.py $(SIGNOFF_OUT) --def $(POWER_DEF) --config $(SIGNOFF_CONFIG) --csv $(CHECKS)/power_classes.csv \
 	  > $(CHECKS)/power_classes.log 2>&1; \
 	  status=$$?; sed -n '/^=/,/^$$/p' $(CHECKS)/power_classes.log; $(call expect_pass,power_classes,$(CHECKS)/power_classes.log)
 
@@ -129,7 +129,7 @@ power-classes-bad:
 	@for damage in tests/cases/power_classes/*.sed; do \
 	  log=$(POWER_BAD)/$$(basename $$damage .sed).log; \
 	  sed -f $$damage $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv; \
-	  python3 scripts/power_classes.py $(POWER_BAD) --def $(POWER_DEF) > $$log 2>&1; \
+	  python3 scripts/power_classes.py $(POWER_BAD) --def $(POWER_DEF) --config $(SIGNOFF_CONFIG) > $$log 2>&1; \
 	  status=$$?; { $(call expect_fail,power_classes,$$log); } || exit 1; \
 	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "power_classes missed $$damage"; exit 1; }; \
 	done

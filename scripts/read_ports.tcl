@@ -14,7 +14,9 @@ set dbu [$block getDefUnits]
 set length_limit 50.0
 
 # The constraints must apply cleanly, or the slacks mean nothing.
-with_output_to_variable sdc_log { read_sdc constraints/sfb_func.sdc }
+# A grade gives its own functional constraints.
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sfb_func.sdc"}]
+with_output_to_variable sdc_log { read_sdc $sdc_file }
 set misses [regexp -all -inline -line {^\[(WARNING|ERROR) STA-\d+\].*$} $sdc_log]
 if {[llength $misses]} { error "the functional constraints do not apply cleanly:\n[join $misses \n]" }
 
