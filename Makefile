@@ -414,7 +414,7 @@ grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v
 # continuous integration: the flow through the scan stitch, then its checks
 ci-flow: $(BUILD)/scan_stitch.odb
 	$(MAKE) check-floorplan CHECKED_DEF=$(BUILD)/scan_stitch.def
-	signoff run signoff/sfb.toml --early $(BUILD)/scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.def
 
 
 clean:
@@ -430,7 +430,8 @@ check-cases:
 # continuous integration: bench, coverage and mutants of the 1.3 RTL, the frozen 1.0 flow through
 # the scan stitch with its checks, equivalence of the stitched netlist, the own checks on their
 # bad inputs, the proof of the 1.1 netlist patch on the stitched netlist (and its failure on a
-# damaged patch), and the four-state reset and latency of the 1.3 RTL and its synthesis
+# damaged patch), the four-state reset and latency of the 1.3 RTL and its synthesis, and the
+# grade's own part
 ci: check-cases eco-sources eco13-sources
 	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
@@ -440,6 +441,17 @@ ci: check-cases eco-sources eco13-sources
 	$(MAKE) $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v
 	$(MAKE) eqcheck-eco eqcheck-eco-bad
 	$(MAKE) reset-x latency $(CHECK_RELEASE) RESET_NETLIST=$(ECO13_BUILD)/synth.v
+	$(MAKE) ci-1536
+
+# continuous integration of the 1.536 GHz grade: bench, coverage and mutants of its sources,
+# its flow through the scan stitch after global placement with the floorplan check and its
+# bad input, the early sign-off, and the equivalence of the stitched netlist
+.PHONY: ci-1536
+ci-1536: eco13-sources
+	signoff run signoff/sfb_1536.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) GRADE=1536 ci-flow
+	$(MAKE) GRADE=1536 check-floorplan-grade-bad CHECKED_DEF=build/sfb_1536/scan_stitch.def
+	$(MAKE) GRADE=1536 eqcheck
 
 # own checks beside the sign-off command
 include scripts/checks.mk
