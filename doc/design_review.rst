@@ -396,3 +396,33 @@ Release 1.3 adds EVENTS and REVISION in metal alone, on the spares of the 1.2 la
      - low
      - Distinct cells are counted, and a used spare is judged as a cell of its own.
      - make spare-reach-used (runs/16)
+
+Review of the 1.536 GHz grade
+-----------------------------
+
+Release 2.0 is a grade of the block at a core clock of 1.536 GHz, a new layout of the 1.3 function in 1.3's outline. Its definition was read against the requirements, the specification, the limits of sfb and the grade's draft limits, the released multiplier and the sign-off command's description before any work, and was fixed for each finding (rows 60 to 62). The period and the miss of about 116 ps at it, the port budgets of 216 and 296 ps, the port register spread (32.6 ps allowed against 14.9 ps on 1.3), IR drop at about 1.25 times the power, the SRAM's minimum period of 0.157 ns, the read ports at 651.0 ps and the crossings at the faster clock were found sound. The draft limits kept 5 mW for each SRAM, and the grade's limits take 6.25 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - Only tb/ and the released patches were to be locked, and the case generator was to plan enable_disable again so that it holds at both ratios of the clocks. At 6.144 core cycles per register cycle a core access of 16 register cycles takes 98 core cycles where it took 79, so every step that a 1.3 case places inside a hop moves by about 20 cycles. The regenerated cases would also feed the released sfb, so 1.3's bench, gate simulation, coverage and mutants would run on cases that it was never signed off with, and no locked file would show it.
+     - high
+     - The cases of the released bench's programs are locked with the bench. The generator has a twin of enable_disable, enable_disable_1536, planned at the grade's ratio under a name of its own, and the grade's run list is sfb's with the twin in place of enable_disable. The released cases stay unchanged.
+     - ``signoff lock`` in CI for both configurations; make check-cases, in which the generator writes every released case unchanged; the grade's bench with test=enable_disable_1536 (the sign-off's bench check of sfb_1536, runs/18); sfb's bench on the released cases
+   * - 61
+     - Only rtl/, tb/ and eco/ were to be frozen. The timing remedies (a fast adder mapping, SLVT on the cones that miss, floorplan and placement changes, the 651.0 ps period) live in the constraints and the synthesis and flow settings that also build 1.0. Changed there, they would move 1.0's netlist and placement, 1.2's planner would put its clusters elsewhere, the hand-written 1.3 patch would no longer find its spares, and sfb would fall out of SIGNOFF PASS.
+     - high
+     - rtl/, tb/, eco/, the constraints and every setting that builds 1.0 to 1.3 keep their values. The grade has its own design description, SDC period and settings file, which the stage scripts read through variables, and a script changed for that must still rebuild 1.0 to 1.3 byte for byte.
+     - the final DEFs of 1.0 to 1.3, rebuilt with the grade's changes, compared by sha256 with a build of the 1.3 release commit (runs/18); sfb's whole sign-off
+   * - 62
+     - The outline is kept, but prefix adders alone would add about 300 to 600 um2, 1 to 2 points of utilization, before register copies and repair. The floorplan check holds the block to a 50% start, so the grade would fail its own check or have the check's setting changed without a written reason. The list of own checks for the grade also left out utilization and the four-state reset simulation.
+     - medium
+     - The specification derives the grade's starting utilization from its first synthesis in the kept outline (50.34%, runs/18) and bounds it at 55%, and the floorplan check holds the grade to that bound. Every own check of 1.0 to 1.3 is listed for the grade.
+     - make check-floorplan on the grade, which runs in CI; make check-floorplan-grade-bad, which fails above 55% (55.7%) and on one pin moved off the abstract's place

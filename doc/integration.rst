@@ -94,3 +94,16 @@ Register port and software
 The register map and every outcome at the port are in the interface specification. Coefficients are loaded with the block disabled and idle (STATUS.CORE_IDLE). SHIFT is written before ENABLE. Counters may be read, or read and cleared, at any time while the core is out of reset.
 
 From release 1.3, software that only wants to know whether anything went wrong reads EVENTS (0x016) or, to clear the flags in the same access, 0x01E, in place of the six counts: one core access instead of six. A flag is set by every event that steps its count, also once the count has stopped at 65,535, and is cleared only by a read at 0x01E or a core reset. The counts' own read-and-clear addresses leave the flags alone. REVISION (0x005) reads 1 in 1.3 and 0 in releases 1.0 to 1.2, so a driver reads it first and falls back to the counts where it reads 0. CONFIG still reads the number of taps alone.
+
+The 1.536 GHz grade
+-------------------
+
+Release 2.0 adds a grade of the block for a DAC at 6.144 GS/s. The DAC clock divider then gives core_clk at 1.536 GHz (651.0 ps), and the grade is built for that period. It is the 1.3 function in a new layout of its own, and the specification (The 1.536 GHz grade) gives its targets.
+
+The grade keeps 1.3's outline of 199.962 x 142.830 um, its pins on the same edges, layers and rectangles, and their order, so it drops into the top's floorplan of two instances in place of 1.3. The keep-out stays at the south-east corner, beside the DAC.
+
+The timing views are new. The Liberty views at SS, TT and FF are the grade's own and are written in the second part of release 2.0. Until then the top has no timing view of the grade, since 1.3's views describe 1.3's layout. The port budgets stay in time: 330 ps outside the block each way on the transform side, 410 ps to the DAC and 1.8 ns each way on the register port.
+
+Every delay is the same in cycles. The coefficient address reaches dac_data in 8 cycles, and the delay from input to output is the one that the specification gives in cycles, so software and the top's constant-delay calibration carry over if they count cycles. In time the delays are 20% shorter (for example, the 41 cycles from the first tf_last to the first sample of hop 0 take 26.7 ns at 1.536 GHz against 33.4 ns at 1.2288 GHz). REVISION reads 1 on the grade as on 1.3, because it names the register map, so software can't tell the grades apart by it.
+
+reg_clk stays at 250 MHz and asynchronous, and scan keeps its 16 chains shifted at 200 MHz on both clock ports, with the same scan ports and shift-mode budgets. The reset sequence is the same in cycles of each clock. Each SRAM is taken at 6.25 mW for power and IR drop, the 5 mW at 1.2288 GHz scaled with the clock, and the block keeps its 2% share of the IR drop.

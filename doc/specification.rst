@@ -493,3 +493,142 @@ A used spare is live logic. The patch stage writes the list of spares that it to
 The change took the only AO22, AOI22, OAI22 and NAND3 and both NOR4 of spare12_c001, and the AO22, MAJ and NOR2 of spare12_d016 and spare12_d039. No other cluster of the same mix lies within reach of the cells around them, so 1,027 logic cells now lack a spare of at least one kind within reach: 508 lane cells of lane 1 and 129 control registers among them. The worst distances are 26.0 um for any cell, 24.9 um for a lane cell and 30.8 um for a control register. This is listed as open in tb/pending. A change of 1.1's size still fits: its 35 cells map onto the spares left, each within reach (make spare-mapping-used). The spares left in each cluster are:
 
 .. include:: spare_reserve.rst
+
+The 1.536 GHz grade (release 2.0)
+---------------------------------
+
+Release 2.0 pairs the block with a DAC at 6.144 GS/s, so the DAC clock divider gives a core clock of 1.536 GHz (651.0 ps), 25% faster than 1.2288 GHz. The grade is a new base-layer implementation of the 1.3 function. Every mask is new, and releases 1.0 to 1.3 still build beside it unchanged. Its sign-off level is ``sfb_1536`` (top module ``sfb``), configured by signoff/sfb_1536.toml with the locked limits in signoff/sfb_1536.limits.toml.
+
+The rates follow from the DAC rate, with four samples per cycle, K = 256 and M = 240:
+
+::
+
+   core clock        6.144 GS/s / 4    = 1.536 GHz (651.0 ps)
+   branch spacing    6.144 GS/s / 256  = 24 MHz
+   vector rate       6.144 GS/s / 240  = 25.6 MHz, one vector per 60 cycles
+   register port     4.0 ns / 651.0 ps = 6.144 core cycles per register cycle
+
+A hop is still 240 samples in 60 cycles. Only the ratio of the two clocks changes for the register port, from 4.915 core cycles per register cycle at 1.2288 GHz to 6.144.
+
+What stays
+~~~~~~~~~~
+
+At the ports the grade is 1.3 cycle for cycle. It has the same function, reference model and testbench, and the same register map with EVENTS and REVISION. REVISION reads 1 on the grade as well, because it names the register map and not the grade. The coefficient address still reaches the DAC output register in 8 cycles, and output sample n = 240h + 4c + l still leaves in cycle L + 41 + 60h + c (Input timing and hop phase). The delays are therefore the same in cycles and 20% shorter in time, so the top's software and its constant-delay calibration, which count cycles, carry over.
+
+The outline, the pins and the pin order are those of 1.3's abstract (views/sfb.lef), so the grade takes 1.3's place in the top's floorplan of two instances. The port budgets are kept in time, not as fractions of the period: 330 ps outside the block on the transform side, 410 ps to the DAC and 1.8 ns on the register port. The rest of 1.3's plan is kept as well:
+
+==========================  ==================================================================
+Item                        Kept value
+==========================  ==================================================================
+Clock uncertainty           25 ps setup and 8 ps hold on core_clk, 120 and 8 ps on reg_clk
+OCV and corners             5% on cells and nets (10% on the SRAMs); setup at SS, 0.63 V,
+                            100 C; hold at SS, TT and FF
+Register clock              250 MHz, asynchronous to core_clk
+Scan                        shift at 200 MHz on both clock ports, 16 chains within 2%
+Clock gates                 each MAC lane, window bank and line register; the DAC output
+                            registers on the ungated tree
+Vt                          LVT base, SLVT on at most 35% of the cells
+Routing                     signals on M1 to M7, supply pins on M7
+Keep-out                    22 x 22 um at the south-east corner, no cells and no block
+                            wiring below M5
+Static IR drop              the block's 2% share of the chip's 3% per rail
+Spare cells                 the plan of release 1.2: kinds, spread, reach and anchors
+==========================  ==================================================================
+
+Each SRAM is taken at 6.25 mW for power and IR drop, the 5 mW that the specification gives at 1.2288 GHz scaled with the clock. Power has no limit and is reported. At the same activity per cycle it rises with the clock.
+
+Timing budgets at 651.0 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are at SS, 0.63 V, 100 C, as in Timing budgets, and the port budgets count from the mean clock arrival at the port registers.
+
+==============================  ==================================================================
+Path                            Budget inside the block
+==============================  ==================================================================
+Register to register, core      651.0 - 25 uncertainty = 626.0 ps
+Transform input to register     626.0 - 330 = 296.0 ps
+Register to tf_ready            626.0 - 330 = 296.0 ps
+Register to dac_data            626.0 - 410 = 216.0 ps
+Register port, each way         4,000 - 120 - 1,800 = 2,080 ps, as in 1.3
+SRAM read to operand register   626.0 - 218 x 1.1 clock to output = 386 ps for wire and setup
+Port registers                  within 5% of the period (32.6 ps) of the mean arrival
+==============================  ==================================================================
+
+dac_data leaves a register that stands against the east edge, so its 216 ps must hold the register's clock-to-output and the short wire to the pin at SS. The transform inputs must reach their first register within about 296 ps. The SRAM row rests on the typical-only SRAM views and is an estimate. A register stage added on a path that reaches a port would change the behaviour in cycles, so it is not a remedy for the grade. If the grade could not close without one, the miss would be listed with its figure and cause, and the latency would be a separate decision of the specification.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==================================================
+Target                                 Specification
+=====================================  ==================================================
+Core clock                             1.536 GHz (651.0 ps)
+Register clock                         250 MHz
+Setup, SS 0.63 V 100 C, 5% OCV         >= 0 in both modes
+Hold, every corner                     >= 0 in both modes
+Port registers to mean arrival         within 5% of the period (32.6 ps, functional mode)
+Clock slew at TT                       at most 60 ps
+Throughput                             one vector per 60 cycles
+Output                                 bit-exact to the model, cycle for cycle as 1.3
+Coefficient address to DAC             8 cycles
+Utilization at start                   at most 55%
+Outline                                1.3's die, 199.962 x 142.830 um, with its pins
+                                       and pin order
+SRAM power                             6.25 mW each, for power and IR drop
+SLVT share                             at most 35% of cells
+Scan                                   16 chains within 2%
+Static IR drop                         the block's 2% share of 3% per rail
+Read ports, bank flop to operand       one cycle at SS, at most 50 um
+=====================================  ==================================================
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is the 1.3 sources unchanged, which are the 1.0 RTL with both released patches applied as make eco13-sources writes them. design_1536.json lists them. Nothing in rtl/, tb/ or eco/ changes for it.
+
+1.3 closes with +46.3 ps at 813.8 ps, so its worst path takes 813.8 - 46.3 = 767.5 ps with the uncertainty. We therefore estimate that the released 1.3 netlist, synthesized for 813.8 ps, would miss by about 116 ps at 651.0 ps (651.0 - 767.5 = -116.5 ps). Its worst path is the multiplier's second stage, the final add of the carry-save sum and carry rows with the two increments, 28 bits in one cycle, which synthesis maps as a carry chain at 813.8 ps.
+
+Synthesized for 651.0 ps, the same RTL placed with +40.6 ps of worst setup slack at SS (runs/18). Synthesis builds its carry networks by timing at the period that it is given, so no parallel-prefix adder had to be written in the RTL and no register moved. The worst paths were already balanced across the classes:
+
+=================================================  ==============================
+Endpoint                                           Worst setup slack at SS, placed
+=================================================  ==============================
+Multiplier, second stage (product_q)               +40.6 ps
+Multiplier, first stage (sum_q)                    +44.4 ps
+Lane, shift, round and range check (overflow_q)    +45.1 ps
+Lane adder, second stage (sum_q)                   +53.8 ps
+=================================================  ==============================
+
+The registers are 1.3's one for one, so the grade's RTL is equal to 1.3's by being the same source files, and no register is named as moved by retiming. The latency check reads 8 cycles on these sources (runs/18). After the grade's RTL freeze, a change to it needs a reason from a report, a review or a failing test.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is kept, so the grade's start follows from its cells instead of setting the die. The first synthesis at 651.0 ps gave 31,681 cells and 8,647 registers in 12,425 um2 of cell area, the SRAMs included (runs/18). The 1.0 RTL at 813.8 ps gave 30,642 cells, 8,640 registers and 12,338 um2 (runs/02).
+
+The grade's floorplan counts 5,468.3 um2 of standard cells after the scan swap, 147.8 um2 of tap cells and 7,780.5 um2 of SRAMs (runs/18). They sit in 1.3's core of 195.642 x 138.510 um less the keep-out:
+
+::
+
+   free core area = 195.642 x 138.510 - 22 x 22 = 27,098.4 - 484 = 26,614.4 um2
+   start          = (5,468.3 + 147.8 + 7,780.5) / 26,614.4 = 13,396.6 / 26,614.4 = 50.34%
+
+1.3 started at 50.0%. The bound for the grade is 55%, which leaves about 1,240 um2 for cells that timing repair may add in the kept outline. The floorplan check holds the grade to that bound, and it fails on a crowded case (tests/cases/floorplan_bad/grade_crowded.tcl), which reads 55.7% and has one pin moved.
+
+The floorplan takes the die, and each signal pin's layer and rectangle, from the released abstract views/sfb.lef (303 signal pins), so the outline, the pins and the pin order are 1.3's. The floorplan check compares them with the abstract and fails when one pin is moved. The SRAMs stand where 1.3 placed them, because the placed grade meets timing with them there.
+
+Testbench
+~~~~~~~~~
+
+The grade runs the 1.3 testbench unchanged, at 651.0 ps. Note that the testbench generates its clock with a time precision of 1 ps, so the half period of 325.5 ps rounds to 326 ps and the simulated period is 652 ps. This changes no cycle behaviour.
+
+One released case depends on the ratio of the clocks. The enable_disable program is planned for 4.915 core cycles per register cycle, and at 651.0 ps its counter reads end after the stop that it aims at, so the run stops with "program late for cycle L+243". The case generator therefore has a twin, enable_disable_1536 (seed 114), which is the same program planned at 6.144. The grade's run list is the released one with the twin in place of enable_disable. The released cases stay as they are and are locked with the testbench, and make check-cases shows that a fresh generation equals them.
+
+On the 1.3 RTL at 651.0 ps all twelve runs of the grade's list pass in both simulators. The sign-off's lock, design and bench checks of sfb_1536 passed, with 16 of 16 bench items and 60 cycles per vector (runs/18).
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The grade is built by make with GRADE=1536, into build/sfb_1536. It has its own design description (design_1536.json), constraints (constraints/sfb_1536/func.sdc and shift.sdc, which set core_period to 651.0 ps and then read the released constraints) and flow settings (flow/settings_1536.tcl, read after flow/settings.tcl). The stage scripts read these through variables, so without a grade they read none of them, and releases 1.0 to 1.3 build exactly as released. The final DEFs of 1.0 to 1.3, rebuilt with the grade's changes in place, equal a build of the 1.3 release commit by sha256 (runs/18).
+
+The grade runs the stages of 1.0 from synthesis to routing and the ECO stage on sign-off's extraction, and then 1.2's spare stage and its repair, which give its final layout. The 1.1 ECO patch and the 1.3 metal-only change are not applied, because the grade's RTL already holds their function, so every spare of the grade is unused. make signoff-1536 builds the final layout and GDS, runs the own checks of 1.0 to 1.3 that apply to a new layout, then the sign-off command on sfb_1536 and the power by class. The own checks are the floorplan check (outline, utilization, keep-out, pins and pin order against 1.3's abstract, macro orientation, scan enable and layers), the scan chains and the shift simulation through every chain, the four-state reset simulation, latency, SLVT share, the read ports, and spare reach and mapping. The routed figures and the grade's views come with the second part of release 2.0.
