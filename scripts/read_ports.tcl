@@ -15,10 +15,11 @@ set length_limit 50.0
 
 # The constraints must apply cleanly, or the slacks mean nothing.
 # A grade gives its own functional constraints.
-set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sfb_func.sdc"}]
-with_output_to_variable sdc_log { read_sdc $sdc_file }
+set ::sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sfb_func.sdc"}]
+with_output_to_variable sdc_log { read_sdc $::sdc_file }
 set misses [regexp -all -inline -line {^\[(WARNING|ERROR) STA-\d+\].*$} $sdc_log]
 if {[llength $misses]} { error "the functional constraints do not apply cleanly:\n[join $misses \n]" }
+if {[get_clocks -quiet core_clk] eq ""} { error "$::sdc_file defines no core_clk:\n$sdc_log" }
 
 # parasitics and clocks
 # A routed DEF is timed from its SPEF, or from an extraction when none is given, and a
