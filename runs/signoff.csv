@@ -16,3 +16,20 @@ sfb,setup_slack_ns,0.046326
 sfb,synth_cells,30667
 sfb,timed_endpoints,37134
 sfb,wire_length_um,355747
+sfb_1536,bench_cycles_per_vector,60
+sfb_1536,bench_stream_end_ns,48203.3
+sfb_1536,bench_stream_start_ns,47169.8
+sfb_1536,bench_underruns,0
+sfb_1536,cell_area_um2,5907.63
+sfb_1536,core_area_um2,27098.4
+sfb_1536,die_area_um2,28560.6
+sfb_1536,excepted_endpoints,180
+sfb_1536,exceptions,9
+sfb_1536,hold_slack_ns,0.002415
+sfb_1536,max_delays_ns,0.651
+sfb_1536,period_ns,0.651
+sfb_1536,power_mw,94.8056
+sfb_1536,setup_slack_ns,0.038682
+sfb_1536,synth_cells,31676
+sfb_1536,timed_endpoints,37144
+sfb_1536,wire_length_um,362888
