@@ -205,5 +205,27 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,956 synth (1.3), 34,529 placed (27 spares used)
      - 13,603 placed; die 200.0 x 142.8 um
+   * - `18 <18_grade_placement.rst>`_
+     - 958da4c, grade 1536
+     - 7
+     - detailed placement at 651.0 ps; 1.0 to 1.3 rebuilt byte for byte
+     - +40.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,681 synth (grade), 33,538 placed
+     - 12,425 synth, 13,528 placed; 1.3's die
+   * - `19 <19_grade_first_signoff.rst>`_
+     - 958da4c, grade 1536
+     - 7
+     - routed, spares, GDS; SIGNOFF PASS of sfb_1536 after --record
+     - +38.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 31,676 synth (grade), 35,496 placed (1,125 spares)
+     - 13,688 placed; die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16).
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 and 19 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period.
