@@ -599,7 +599,7 @@ Lane, shift, round and range check (overflow_q)    +45.1 ps
 Lane adder, second stage (sum_q)                   +53.8 ps
 =================================================  ==============================
 
-The registers are 1.3's one for one, so the grade's RTL is equal to 1.3's by being the same source files, and no register is named as moved by retiming. The latency check reads 8 cycles on these sources (runs/18). After the grade's RTL freeze, a change to it needs a reason from a report, a review or a failing test.
+The registers are 1.3's one for one, so the grade's RTL is equal to 1.3's by being the same source files, and no register is named as moved by retiming. The latency check reads 8 cycles on these sources (runs/19). After the grade's RTL freeze, a change to it needs a reason from a report, a review or a failing test.
 
 Starting utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -631,4 +631,4 @@ How it is built
 
 The grade is built by make with GRADE=1536, into build/sfb_1536. It has its own design description (design_1536.json), constraints (constraints/sfb_1536/func.sdc and shift.sdc, which set core_period to 651.0 ps and then read the released constraints) and flow settings (flow/settings_1536.tcl, read after flow/settings.tcl). The stage scripts read these through variables, so without a grade they read none of them, and releases 1.0 to 1.3 build exactly as released. The final DEFs of 1.0 to 1.3, rebuilt with the grade's changes in place, equal a build of the 1.3 release commit by sha256 (runs/18).
 
-The grade runs the stages of 1.0 from synthesis to routing and the ECO stage on sign-off's extraction, and then 1.2's spare stage and its repair, which give its final layout. The 1.1 ECO patch and the 1.3 metal-only change are not applied, because the grade's RTL already holds their function, so every spare of the grade is unused. make signoff-1536 builds the final layout and GDS, runs the own checks of 1.0 to 1.3 that apply to a new layout, then the sign-off command on sfb_1536 and the power by class. The own checks are the floorplan check (outline, utilization, keep-out, pins and pin order against 1.3's abstract, macro orientation, scan enable and layers), the scan chains and the shift simulation through every chain, the four-state reset simulation, latency, SLVT share, the read ports, and spare reach and mapping. The routed figures and the grade's views come with the second part of release 2.0.
+The grade runs the stages of 1.0 from synthesis to routing and the ECO stage on sign-off's extraction, and then 1.2's spare stage and its repair, which give its final layout. The 1.1 ECO patch and the 1.3 metal-only change are not applied, because the grade's RTL already holds their function, so every spare of the grade is unused. make signoff-1536 builds the final layout and GDS, runs the own checks of 1.0 to 1.3 that apply to a new layout, then the sign-off command on sfb_1536 and the power by class. The own checks are the floorplan check (outline, utilization, keep-out, pins and pin order against 1.3's abstract, macro orientation, scan enable and layers), the scan chains and the shift simulation through every chain, the four-state reset simulation, latency, SLVT share, the read ports, and spare reach and mapping. The first full pass ended in SIGNOFF PASS of sfb_1536 with setup +38.7 ps at SS and hold +2.4 ps at FF (runs/19). The mapping of 1.1's patch onto the grade's spares fails there, because that check finds the patch's cells only in a 1.x layout, and is open. The grade's views come with the second part of release 2.0.
