@@ -584,7 +584,7 @@ Read ports, bank flop to operand       one cycle at SS, at most 50 um
 RTL of the grade
 ~~~~~~~~~~~~~~~~
 
-The grade's RTL is the 1.3 sources unchanged, which are the 1.0 RTL with both released patches applied as make eco13-sources writes them. design_1536.json lists them. Nothing in rtl/, tb/ or eco/ changes for it.
+The grade's RTL is the 1.3 sources unchanged, which are the 1.0 RTL with both released patches applied as make eco13-sources writes them. design_1536.json lists them. Nothing in rtl/, tb/ or eco/ changes for it. The plan gives the grade a source folder of its own for the changes that timing needs. None was needed, so the grade reads the 1.3 copy directly rather than a second copy of the same files. A later change would start that folder from these sources, and design_1536.json would list it.
 
 1.3 closes with +46.3 ps at 813.8 ps, so its worst path takes 813.8 - 46.3 = 767.5 ps with the uncertainty. We therefore estimate that the released 1.3 netlist, synthesized for 813.8 ps, would miss by about 116 ps at 651.0 ps (651.0 - 767.5 = -116.5 ps). Its worst path is the multiplier's second stage, the final add of the carry-save sum and carry rows with the two increments, 28 bits in one cycle, which synthesis maps as a carry chain at 813.8 ps.
 
