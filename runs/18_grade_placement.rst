@@ -97,4 +97,6 @@ The grade's variables touch shared scripts (flow/settings.tcl, flow/floorplan.tc
    15bd209ef91003faa305cc16ee5ee26d865d66b066e9f8de18a63077768df1c5 events_patch.def  (1.3)
    15bd209ef91003faa305cc16ee5ee26d865d66b066e9f8de18a63077768df1c5 events_repair.def (1.3)
 
+A clean clone of commit b7e9d58, with an empty build folder, repeated both builds (``make THREADS=8 events-repair`` in 18.3 minutes and ``make GRADE=1536 THREADS=8 gds`` in 11.6 minutes, side by side). Every DEF of 1.0 to 1.3 again equalled the 9c4e769 build, and every DEF of the grade and its GDS equalled those of run 19.
+
 Not run here: sfb's whole sign-off, which run 17 holds for these same DEFs, and the views of 1.3.

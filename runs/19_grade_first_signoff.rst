@@ -13,8 +13,8 @@ synthesis to route    see run 18; clock tree +23.6 ps, 149 hold buffers at FF;  
                       global route +31.3 ps, 41 tracks over on M6 (adjusted capacity,
                       all with free tracks); detailed route 0 violations, +31.6 ps
                       setup, 213 hold buffers
-eco                   on sign-off's extraction of route_detail; +38.2 ps setup, +2.4 ps   8.4 min
-                      hold
+eco                   on sign-off's extraction of route_detail: +38.2 ps setup, +2.4 ps   8.4 min
+                      hold, nothing to repair, written out unchanged
 spares                87 clusters (8 control, 79 datapath), 1,125 cells, 3.17% of the     (with
                       placed cells; 1,609 cells added with their ties, 330 nets rerouted  the GDS)
 spares_repair         hold at FF in both modes: 6 hold buffers, 12 nets rerouted
