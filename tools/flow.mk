@@ -156,7 +156,7 @@ trial-route:
 	$(call metal_route_steps,events_repair,$(dir $(BUILD))events_patch.def)
 
 # hand-off views of the final routed block, each corner in a session of its own
-$(BUILD)/views/sfb_%.lib: $(ROUTED).odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
+$(BUILD)/views/sfb_%.lib: $(ROUTED).odb flow/views.tcl flow/stage.tcl flow/settings.tcl $(GRADE_SETTINGS) $(LAYOUT_HOOKS) $(SDC_FILES)
 	@mkdir -p $(BUILD)/logs
 	$(LAYOUT_ENV) CORNER=$* FINAL_STAGE=$(notdir $(ROUTED)) $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
 
