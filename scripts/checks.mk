@@ -159,15 +159,19 @@ spare-reach-bad:
 	done < $(SPARE_BAD)/expected.txt
 
 # 1.1's netlist patch mapped onto the spares, cell by cell; without the second NOR4 of each
-# control cluster the address decode must find no spare.
+# control cluster the address decode must find no spare. A grade has the 1.1 function in its
+# own logic, so the patch is read from 1.2's final layout and its points are found in the
+# grade's by the signals on its nets.
+SPARE_PATCH_FROM = $(if $(GRADE),--patch-from build/sfb/spares_repair.def)
+
 spare-mapping:
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --lef $(CELL_LEFS) > $(CHECKS)/spare_mapping.log 2>&1; \
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) $(SPARE_PATCH_FROM) --lef $(CELL_LEFS) > $(CHECKS)/spare_mapping.log 2>&1; \
 	  status=$$?; $(call expect_pass,spare_mapping,$(CHECKS)/spare_mapping.log)
 
 spare-mapping-bad:
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_mapping.py --def $(SPARE_DEF) --lef $(CELL_LEFS) --drop 'spare12_c*_nor4_1' \
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) $(SPARE_PATCH_FROM) --lef $(CELL_LEFS) --drop 'spare12_c*_nor4_1' \
 	  > $(CHECKS)/spare_mapping_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_bad.log)
 	grep -q '^eco11_address_high_[ab]_gate .* none ' $(CHECKS)/spare_mapping_bad.log

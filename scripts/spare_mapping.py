@@ -19,74 +19,51 @@ PATCH_GATE = re.compile(r"^eco11_.*_gate$")
 # Clock, scan enable and resets span the die; a later change takes them at an anchor register.
 SKIPPED_PINS = {"CLK", "SE"}
 WIDE_NET = 12
+# Names from the RTL's hierarchy stand in every synthesis of it; numbered names of gates and
+# of the flow's buffers are the build's own.
+STABLE_NAME = re.compile(r"^u_|[.$]")
+FOLLOWED = ("BUF", "INV", "HB")
 
 
-def main() -> int:
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--drop", default="", help="leave out the spares that this pattern matches (a bad input)")
-    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only change has taken into use, one a line")
-    parser.add_argument("--reference", metavar="DEF",
-                        help="take the points that the patch cells serve from this DEF, the layout as released")
-    args = parser.parse_args()
+def driver(layout, net):
+    for inst, pin in layout.nets.get(net, []):
+        cell = layout.cells.get(inst)
+        if cell is not None and pin in layout.masters[cell.master].outputs:
+            return cell, pin
+    return None, None
 
-    try:
-        masters = read_lef(args.lef)
-        layout = read_def(args.def_path, masters)
-        used = read_used(args.used) if args.used else None
-        released = read_def(args.reference, masters) if args.reference else layout
-    except (OSError, LayoutError) as error:
-        print(f"spare_mapping FAIL: {error}")
-        return 1
 
-    # only cells that count as spares: inputs on their cluster's tie nets, outputs open
-    clusters, counted, stray = check_clusters(layout, used)
-    if used is not None:
-        taken = [name for cluster in clusters.values() for name in cluster.used]
-        print(f"used spares: {len(taken)} left out of the mapping")
-        wrong = [fault for fault in stray if fault.startswith(USED_LIST)]
-        wrong += [f"{cluster.name}: {fault}" for cluster in sorted(clusters.values(), key=lambda cluster: cluster.name)
-                  for fault in cluster.used_faults]
-        for fault in wrong:
-            print(f"fault {fault}")
-        if wrong:
-            print(f"spare_mapping FAIL: {len(wrong)} faults in the used list")
-            return 1
-    spares = [layout.cells[name] for name in sorted(counted) if not layout.cells[name].master.startswith("TIE")
-              and not (args.drop and fnmatch.fnmatchcase(name, args.drop))]
+def signal(layout, net, depth=0):
+    """What a net carries, by name alone: a port, or a pin of a named cell, through buffers and
+    inverters; None for the output of a numbered gate."""
+    members = layout.nets.get(net, [])
+    for inst, pin in members:
+        if inst == "PIN":
+            return ("port", pin)
+    cell, pin = driver(layout, net)
+    if cell is None or depth > 8:
+        return None
+    if STABLE_NAME.search(cell.name):
+        return ("pin", cell.name, pin)
+    if function(cell.master).startswith(FOLLOWED):
+        inputs = [cell.pins[name] for name in layout.masters[cell.master].inputs if name in cell.pins]
+        if len(inputs) == 1:
+            return signal(layout, inputs[0], depth + 1)
+    return None
 
-    # the patch as it stands in the released layout
-    layout = released
-    patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
-    patch_names = {cell.name for cell in patch}
-    if len(patch) != 35 or not spares:
-        print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
-        return 1
-    units = cell_units(layout, logic_cells(layout, exclude=is_spare_name))
 
-    # The point that a patch cell serves is the middle of the frozen cells on its nets, or
-    # of the patch cells there where it joins nothing else, as the 1.1 patch was placed. A
-    # cell between a lane's logic and its DAC register alone has the datapath reach.
-    aim = {}
-    reach = {}
-    for cell in patch:
-        frozen, patched = set(), set()
-        for pin, net in cell.pins.items():
-            members = layout.nets.get(net, [])
-            if pin in SKIPPED_PINS or len(members) > WIDE_NET:
-                continue
-            for inst, _ in members:
-                if inst in layout.cells and inst != cell.name and not is_spare_name(inst):
-                    (patched if inst in patch_names else frozen).add(inst)
-        points = [layout.cells[name].centre for name in sorted(frozen or patched)]
-        if not points:
-            print(f"spare_mapping FAIL: {cell.name} joins no cell")
-            return 1
-        aim[cell.name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        tight = frozen and all(units.get(name, "").startswith(TIGHT_UNITS) for name in frozen)
-        reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
+def signal_nets(layout):
+    nets = {}
+    for net in layout.nets:
+        key = signal(layout, net)
+        if key is not None:
+            nets.setdefault(key, []).append(net)
+    return nets
 
+
+def place_patch(patch, aim, reach, spares) -> int:
+    """Takes for each patch cell, fewest candidates first, the nearest free spare of its function
+    within its reach, and prints the table."""
     def distance(spare, cell):
         return abs(spare.centre[0] - aim[cell.name][0]) + abs(spare.centre[1] - aim[cell.name][1])
 
@@ -117,6 +94,147 @@ def main() -> int:
         return 1
     print(f"spare_mapping PASS: {summary}")
     return 0
+
+
+def map_across(source, layout, spares) -> int:
+    """Maps the patch of SOURCE onto the spares of LAYOUT, a new layout of the same RTL. A net of
+    the patch is found in LAYOUT by what it carries, or by the pins of named cells on it, and
+    the patch cell's point is the middle of the cells on those nets there."""
+    patch = [cell for cell in source.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
+    patch_names = {cell.name for cell in patch}
+    if len(patch) != 35 or not spares:
+        print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
+        return 1
+    targets = signal_nets(layout)
+    units = cell_units(layout, logic_cells(layout, exclude=is_spare_name))
+
+    points = {}
+    neighbours = {}
+    for cell in patch:
+        found = set()
+        neighbours[cell.name] = set()
+        for pin, net in cell.pins.items():
+            members = source.nets.get(net, [])
+            if pin in SKIPPED_PINS or len(members) > WIDE_NET:
+                continue
+            neighbours[cell.name] |= {inst for inst, _ in members if inst in patch_names and inst != cell.name}
+            key = signal(source, net)
+            if key is not None:
+                found |= {inst for target in targets.get(key, []) for inst, _ in layout.nets[target]
+                          if inst in layout.cells and not is_spare_name(inst)}
+            # A named cell's pin on the net brings in the net on that pin in LAYOUT, with the
+            # numbered gate that drives or loads it there.
+            for inst, inst_pin in members:
+                if inst in patch_names or not STABLE_NAME.search(inst) or inst not in layout.cells:
+                    continue
+                found.add(inst)
+                target = layout.cells[inst].pins.get(inst_pin)
+                joined = layout.nets.get(target, []) if target else []
+                if len(joined) <= WIDE_NET:
+                    found |= {other for other, _ in joined if other in layout.cells and not is_spare_name(other)}
+        points[cell.name] = found
+
+    # A cell that finds nothing of its own takes the middle of the points of its patch
+    # neighbours, as the 1.1 patch was placed beside the rest of the patch.
+    aim = {}
+    reach = {}
+    for cell in patch:
+        found = points[cell.name]
+        if found:
+            centres = [layout.cells[name].centre for name in sorted(found)]
+            aim[cell.name] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+            tight = all(units.get(name, "").startswith(TIGHT_UNITS) for name in found)
+            reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
+            print(f"point {cell.name} from {len(found)} cells")
+    for _ in patch:
+        for cell in patch:
+            if cell.name in aim:
+                continue
+            known = [aim[name] for name in sorted(neighbours[cell.name]) if name in aim]
+            if known:
+                aim[cell.name] = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
+                reach[cell.name] = REACH_UM
+                print(f"point {cell.name} from {len(known)} patch neighbours")
+    lost = sorted(cell.name for cell in patch if cell.name not in aim)
+    if lost:
+        print(f"spare_mapping FAIL: no point found for {', '.join(lost)}")
+        return 1
+    return place_patch(patch, aim, reach, spares)
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--drop", default="", help="leave out the spares that this pattern matches (a bad input)")
+    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only change has taken into use, one a line")
+    parser.add_argument("--reference", metavar="DEF",
+                        help="take the points that the patch cells serve from this DEF, the layout as released")
+    parser.add_argument("--patch-from", metavar="DEF",
+                        help="read the patch from this DEF, a layout of another build, and find the points that it "
+                             "serves in --def by the names of the signals on its nets")
+    args = parser.parse_args()
+
+    try:
+        masters = read_lef(args.lef)
+        layout = read_def(args.def_path, masters)
+        used = read_used(args.used) if args.used else None
+        released = read_def(args.reference, masters) if args.reference else layout
+        source = read_def(args.patch_from, masters) if args.patch_from else None
+    except (OSError, LayoutError) as error:
+        print(f"spare_mapping FAIL: {error}")
+        return 1
+
+    # only cells that count as spares: inputs on their cluster's tie nets, outputs open
+    clusters, counted, stray = check_clusters(layout, used)
+    if used is not None:
+        taken = [name for cluster in clusters.values() for name in cluster.used]
+        print(f"used spares: {len(taken)} left out of the mapping")
+        wrong = [fault for fault in stray if fault.startswith(USED_LIST)]
+        wrong += [f"{cluster.name}: {fault}" for cluster in sorted(clusters.values(), key=lambda cluster: cluster.name)
+                  for fault in cluster.used_faults]
+        for fault in wrong:
+            print(f"fault {fault}")
+        if wrong:
+            print(f"spare_mapping FAIL: {len(wrong)} faults in the used list")
+            return 1
+    spares = [layout.cells[name] for name in sorted(counted) if not layout.cells[name].master.startswith("TIE")
+              and not (args.drop and fnmatch.fnmatchcase(name, args.drop))]
+
+    # the patch as it stands in the released layout
+    layout = released
+    if source is not None:
+        return map_across(source, layout, spares)
+    patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
+    patch_names = {cell.name for cell in patch}
+    if len(patch) != 35 or not spares:
+        print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
+        return 1
+    units = cell_units(layout, logic_cells(layout, exclude=is_spare_name))
+
+    # The point that a patch cell serves is the middle of the frozen cells on its nets, or
+    # of the patch cells there where it joins nothing else, as the 1.1 patch was placed. A
+    # cell between a lane's logic and its DAC register alone has the datapath reach.
+    aim = {}
+    reach = {}
+    for cell in patch:
+        frozen, patched = set(), set()
+        for pin, net in cell.pins.items():
+            members = layout.nets.get(net, [])
+            if pin in SKIPPED_PINS or len(members) > WIDE_NET:
+                continue
+            for inst, _ in members:
+                if inst in layout.cells and inst != cell.name and not is_spare_name(inst):
+                    (patched if inst in patch_names else frozen).add(inst)
+        points = [layout.cells[name].centre for name in sorted(frozen or patched)]
+        if not points:
+            print(f"spare_mapping FAIL: {cell.name} joins no cell")
+            return 1
+        aim[cell.name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        tight = frozen and all(units.get(name, "").startswith(TIGHT_UNITS) for name in frozen)
+        reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
+
+    return place_patch(patch, aim, reach, spares)
 
 
 if __name__ == "__main__":
