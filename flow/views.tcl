@@ -232,11 +232,45 @@ proc rewrite_obstructions {path} {
     }
 }
 
+# The writer lists pins in the order in which the database made them, and that order follows
+# the stages that a layout went through. The supply pins are put first, as a layout read back
+# from DEF has them, so that every build of the block gives its pins in one order.
+proc supply_pins_first {path} {
+    set lines [read_lines $path]
+    set supply {}
+    set other {}
+    set head {}
+    set tail {}
+    set pin {}
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin [list $line]
+            continue
+        }
+        if {[llength $pin]} {
+            lappend pin $line
+            if {$line eq "  END $name"} {
+                if {[lsearch -regexp $pin {^\s*USE (POWER|GROUND) ;}] >= 0} {
+                    lappend supply {*}$pin
+                } else {
+                    lappend other {*}$pin
+                }
+                set pin {}
+            }
+            continue
+        }
+        if {[llength $supply] || [llength $other]} { lappend tail $line } else { lappend head $line }
+    }
+    if {![llength $supply]} { error "$path has no supply pin" }
+    write_lines $path [concat $head $supply $other $tail]
+}
+
 # abstract, netlist and constraints, once
 if {$corner eq "typical"} {
     set keepout [keepout_box]
     collect_keepout_shapes
     write_abstract_lef -bloat_occupied_layers $views_dir/sfb.lef.raw
+    supply_pins_first $views_dir/sfb.lef.raw
     rewrite_obstructions $views_dir/sfb.lef.raw
     restamp $views_dir/sfb.lef.raw $views_dir/sfb.lef "# $generator"
 

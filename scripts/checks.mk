@@ -105,6 +105,29 @@ check-integration-bad:
 	  grep -q "^FAIL $$rule:" $(INTEGRATION_DIR)/check_bad.log || { echo "check_integration missed $$rule"; exit 1; }; done
 	grep -q '^miss at slow: u_sfb0/tf_valid setup core_clk' $(INTEGRATION_DIR)/check_bad.log
 
+# A grade's abstract equals the released one outside the obstructions: outline, pins and
+# their order. Each damaged copy must fail on the message that its first line expects.
+RELEASED_ABSTRACT := views/sfb.lef
+ABSTRACT_BAD = $(CHECKS)/abstract_bad
+
+.PHONY: check-abstract check-abstract-bad
+
+check-abstract:
+	@mkdir -p $(CHECKS)
+	python3 scripts/compare_abstract.py $(BUILD)/views/sfb.lef $(RELEASED_ABSTRACT) > $(CHECKS)/abstract.log 2>&1; \
+	  status=$$?; $(call expect_pass,abstract,$(CHECKS)/abstract.log)
+
+check-abstract-bad:
+	@mkdir -p $(ABSTRACT_BAD)
+	@for damage in tests/cases/abstract_bad/*.sed; do \
+	  name=$(ABSTRACT_BAD)/$$(basename $$damage .sed); \
+	  sed -f $$damage $(BUILD)/views/sfb.lef > $$name.lef; \
+	  cmp -s $$name.lef $(BUILD)/views/sfb.lef && { echo "$$damage changed nothing"; exit 1; }; \
+	  python3 scripts/compare_abstract.py $$name.lef $(RELEASED_ABSTRACT) > $$name.log 2>&1; \
+	  status=$$?; { $(call expect_fail,abstract,$$name.log); } || exit 1; \
+	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$name.log || { echo "abstract missed $$damage"; exit 1; }; \
+	done
+
 # The sign-off command's own coverage check, run on its own.
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(COVERAGE_DIR) -j $(CHECK_THREADS) -v

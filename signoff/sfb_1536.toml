@@ -14,6 +14,16 @@ synth = "build/sfb_1536/synth.v"
 def = "build/sfb_1536/$routed.def"
 gds = "build/sfb_1536/sfb.gds"
 
+# The grade's hand-off views; its abstract equals the released one outside the obstructions
+# (make check-abstract).
+[[rebuilt]]
+committed = "views/sfb_1536/sfb.lef"
+built = "build/sfb_1536/views/sfb.lef"
+
+[[rebuilt]]
+committed = "views/sfb_1536/sfb_*.lib"
+built = "build/sfb_1536/views/sfb_*.lib"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
