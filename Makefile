@@ -431,7 +431,7 @@ GRADE_CHECKS := check-floorplan scan-chains scan-shift reset-x latency vt-share 
 grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v views
 	@test -n "$(GRADE)" || { echo 'grade-signoff is for a grade: make signoff-1536'; exit 1; }
 	@mkdir -p $(CHECKS) && rm -f $(GRADE_FAILED)
-	$(MAKE) GRADE= build/sfb/spares_repair.def
+	env -u GRADE_SETTINGS $(MAKE) GRADE= build/sfb/spares_repair.def
 	@for check in $(GRADE_CHECKS); do \
 	  $(MAKE) $$check CHECKED_DEF=$(ROUTED).def SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v \
 	    VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def SPARE_DEF=$(ROUTED).def || echo $$check >> $(GRADE_FAILED); \
