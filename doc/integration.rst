@@ -102,7 +102,7 @@ Release 2.0 adds a grade of the block for a DAC at 6.144 GS/s. The DAC clock div
 
 The grade keeps 1.3's outline of 199.962 x 142.830 um, its pins on the same edges, layers and rectangles, and their order, so it drops into the top's floorplan of two instances in place of 1.3. The keep-out stays at the south-east corner, beside the DAC.
 
-The timing views are new. The Liberty views at SS, TT and FF are the grade's own and are written in the second part of release 2.0. Until then the top has no timing view of the grade, since 1.3's views describe 1.3's layout. The port budgets stay in time: 330 ps outside the block each way on the transform side, 410 ps to the DAC and 1.8 ns each way on the register port.
+The grade's views are in views/sfb_1536/. Its abstract (sfb.lef) equals 1.3's line for line outside the obstructions, so the outline, the pins, their rectangles and their order are the same (make GRADE=1536 check-abstract). Only the obstructions inside the keep-out differ, because they carry the grade's own M5 to M7 wiring there. The Liberty views at SS, TT and FF are the grade's own, written as for 1.3 with one corner loaded in each session, and must not be mixed with 1.3's: the library and cell names are the same (sfb_slow, sfb_typical, sfb_fast and sfb), so a top reads one grade's set at a time. The integration check reads them in a top of two instances and compares every port figure with the routed grade's own timing. The port budgets stay in time: 330 ps outside the block each way on the transform side, 410 ps to the DAC and 1.8 ns each way on the register port.
 
 Every delay is the same in cycles. The coefficient address reaches dac_data in 8 cycles, and the delay from input to output is the one that the specification gives in cycles, so software and the top's constant-delay calibration carry over if they count cycles. In time the delays are 20% shorter (for example, the 41 cycles from the first tf_last to the first sample of hop 0 take 26.7 ns at 1.536 GHz against 33.4 ns at 1.2288 GHz). REVISION reads 1 on the grade as on 1.3, because it names the register map, so software can't tell the grades apart by it.
 

@@ -13,7 +13,7 @@ Release 1.2's configuration held the spares to 1.1's final DEF with the spare fl
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
-The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout, and without [[rebuilt]] until the grade's views exist. ``make signoff-1536`` builds the grade's final layout and GDS, runs the own checks below on it, then the whole sign-off and power by class, and lists every check that fails. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
+The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. ``make signoff`` runs it last, after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
 
 Own checks
 ----------
@@ -58,7 +58,16 @@ Check                               What it does                                
                                     live net, a kind taken out)
 ``make spare-mapping``              maps 1.1's netlist patch onto the spares cell by cell, each     scripts/spare_mapping.py
                                     within reach of the point it serves; fails without the
-                                    second NOR4 of each control cluster (``spare-mapping-bad``)
+                                    second NOR4 of each control cluster (``spare-mapping-bad``).
+                                    On the grade the patch is read from 1.2's final layout and
+                                    its points are found in the grade's by the signals on its
+                                    nets
+``make check-rebuilt``              the netlist and DEFs of 1.0 to 1.3 against the release          runs/release_1_3.sha256
+                                    build's sha256; fails on one hash changed
+                                    (``check-rebuilt-bad``)
+``make GRADE=1536 check-abstract``  the grade's abstract against 1.3's, line for line outside       scripts/compare_abstract.py
+                                    the obstructions: outline, pins, rectangles and order
+                                    (``check-abstract-bad``: a moved pin, a renamed pin, no OBS)
 ``make spare-reach-used``           1.3's final DEF with the list of spares that the change used:   scripts/spare_reach.py
                                     a listed spare must be rewired, every other spare tied as in
                                     1.2, and every logic cell must keep a spare of each kind of a

@@ -631,4 +631,18 @@ How it is built
 
 The grade is built by make with GRADE=1536, into build/sfb_1536. It has its own design description (design_1536.json), constraints (constraints/sfb_1536/func.sdc and shift.sdc, which set core_period to 651.0 ps and then read the released constraints) and flow settings (flow/settings_1536.tcl, read after flow/settings.tcl). The stage scripts read these through variables, so without a grade they read none of them, and releases 1.0 to 1.3 build exactly as released. The final DEFs of 1.0 to 1.3, rebuilt with the grade's changes in place, equal a build of the 1.3 release commit by sha256 (runs/18).
 
-The grade runs the stages of 1.0 from synthesis to routing and the ECO stage on sign-off's extraction, and then 1.2's spare stage and its repair, which give its final layout. The 1.1 ECO patch and the 1.3 metal-only change are not applied, because the grade's RTL already holds their function, so every spare of the grade is unused. make signoff-1536 builds the final layout and GDS, runs the own checks of 1.0 to 1.3 that apply to a new layout, then the sign-off command on sfb_1536 and the power by class. The own checks are the floorplan check (outline, utilization, keep-out, pins and pin order against 1.3's abstract, macro orientation, scan enable and layers), the scan chains and the shift simulation through every chain, the four-state reset simulation, latency, SLVT share, the read ports, and spare reach and mapping. The first full pass ended in SIGNOFF PASS of sfb_1536 with setup +38.7 ps at SS and hold +2.4 ps at FF (runs/19). The mapping of 1.1's patch onto the grade's spares fails there, because that check finds the patch's cells only in a 1.x layout, and is open. The grade's views come with the second part of release 2.0.
+The grade runs the stages of 1.0 from synthesis to routing and the ECO stage on sign-off's extraction, and then 1.2's spare stage and its repair, which give its final layout. The 1.1 ECO patch and the 1.3 metal-only change are not applied, because the grade's RTL already holds their function, so every spare of the grade is unused. make signoff-1536 builds the final layout and GDS, runs the own checks of 1.0 to 1.3 that apply to a new layout, then the sign-off command on sfb_1536 and the power by class. The own checks are the floorplan check (outline, utilization, keep-out, pins and pin order against 1.3's abstract, macro orientation, scan enable and layers), the scan chains and the shift simulation through every chain, the four-state reset simulation, latency, SLVT share, the read ports, and spare reach and mapping. The first full pass ended in SIGNOFF PASS of sfb_1536 with setup +38.7 ps at SS and hold +2.4 ps at FF (runs/19). make signoff-1536 also writes the grade's views, compares its abstract with 1.3's, and reads the views in a top of two instances (Hand-off views of the grade). make signoff runs it after the sign-off of 1.3, so that one call from a clean checkout signs off both levels.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes 1.2's spare plan unchanged: the planner reads the grade's layout after its ECO stage, places the clusters of 1.2's mix where the reach rules need them, and anchors their flops as in 1.2. The grade came out at 87 clusters of 1,125 cells (3.17% of the placed cells), with every logic cell within 19.9 um of a full cluster and every lane cell within 9.9 um of a datapath cluster (runs/19).
+
+The fit is shown as for 1.2, by mapping 1.1's patch cell by cell onto the grade's spares. The grade has the 1.1 function in its own logic, so the 35 cells of the patch are read from 1.2's final layout, where they stand, and the point that each serves is found in the grade's layout. A net of the patch is looked up there by what it carries (a port, or an output of a named register, through buffers and inverters) and by the pins of the named cells on it, and the cell's point is the middle of the grade's cells on those nets. A patch cell whose nets join only other patch cells takes the middle of its patch neighbours' points. For example, the address decode of OUTPUT aims at the grade's own cells on the reg_addr nets near the register port, and each lane's sign gate aims at the DAC register of bit 13 and the gate that drives its D input.
+
+All 35 cells map onto spares of 11 clusters within reach (runs/20). The tightest is lane 2's sign gate: spare12_d036 lies between the bit-13 registers of lanes 0 and 2 and has one XOR2, which lane 0 takes at 1.5 um, so lane 2 takes the XOR2 of spare12_d043 at 9.7 um of its 10 um reach. A 1.1-sized change therefore fits on the grade, but the output stage of lanes 0 and 2 has little room for a second sign fix.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make GRADE=1536 views writes the grade's abstract, its Liberty at SS, TT and FF (one corner loaded in each session), its netlist, SPEF and constraints, and make GRADE=1536 release-views copies the LEF and Liberty into views/sfb_1536/, which the grade's configuration lists under [[rebuilt]]. The abstract must equal 1.3's outside its obstructions (make GRADE=1536 check-abstract). The two differ only in the obstructions inside the keep-out, which carry each layout's own M5 to M7 wiring there. The views write the supply pins first, as a layout read back from DEF has them, because the grade's database made VDD and VSS after the signal pins and its abstract first listed them last. 1.3's views come out unchanged with that order.
