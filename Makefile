@@ -408,7 +408,8 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 	$(MAKE) power-classes
-	$(MAKE) spare-timing-case SPARE_DEF=$(ROUTED).def
+	$(MAKE) scan-enable scan-enable-bad
+	$(MAKE) spare-timing-case spare-timing-case-bad SPARE_DEF=$(ROUTED).def
 	$(MAKE) signoff-1536
 else
 signoff:
@@ -428,6 +429,8 @@ signoff-1536:
 GRADE_FAILED = $(CHECKS)/failed.txt
 GRADE_CHECKS := check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports spare-reach spare-mapping \
                 spare-mapping-bad check-abstract check-abstract-bad check-integration
+# These read sign-off's own extraction, so they follow the command.
+GRADE_LATE_CHECKS := power-classes scan-enable scan-enable-bad spare-timing-case spare-timing-case-bad
 grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v views
 	@test -n "$(GRADE)" || { echo 'grade-signoff is for a grade: make signoff-1536'; exit 1; }
 	@mkdir -p $(CHECKS) && rm -f $(GRADE_FAILED)
@@ -437,7 +440,9 @@ grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v views
 	    VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def SPARE_DEF=$(ROUTED).def || echo $$check >> $(GRADE_FAILED); \
 	done
 	signoff run $(SIGNOFF_CONFIG) || echo signoff >> $(GRADE_FAILED)
-	$(MAKE) power-classes || echo power-classes >> $(GRADE_FAILED)
+	@for check in $(GRADE_LATE_CHECKS); do \
+	  $(MAKE) $$check SPARE_DEF=$(ROUTED).def || echo $$check >> $(GRADE_FAILED); \
+	done
 	@if [ -s $(GRADE_FAILED) ]; then echo "grade sign-off: failed: $$(tr '\n' ' ' < $(GRADE_FAILED))"; exit 1; fi
 
 # continuous integration: the flow through the scan stitch, then its checks

@@ -310,13 +310,40 @@ wiring-changes-bad:
 	@echo "wiring_changes failed on a net left off the list, a moved cell and an unread line, as expected"
 
 # The worked timing case of a bit fix through a datapath spare, on sign-off's SS extraction of
-# the final block; it changes nothing that it reads.
-SPARE_CASE_SPEF ?= build/signoff/sfb/parasitics/SS.spef
-.PHONY: spare-timing-case
+# the final block; it changes nothing that it reads. The timer must first give the worst setup
+# slack that runs/signoff.csv records for the level, so the other level's constraints must
+# stop it.
+SPARE_CASE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_LEVEL = $(basename $(notdir $(SIGNOFF_CONFIG)))
+SPARE_CASE_WORST = $(shell awk -F, '$$1 == "$(SIGNOFF_LEVEL)" && $$2 == "setup_slack_ns" { print $$3 * 1000 }' runs/signoff.csv)
+SPARE_CASE_RUN = ODB=$(SPARE_DEF:.def=.odb) SPEF=$(SPARE_CASE_SPEF) SIGNOFF_WORST_PS=$(SPARE_CASE_WORST) \
+  $(OPENROAD) -no_init -exit -threads 4 scripts/spare_timing_case.tcl
+SPARE_CASE_OTHER_SDC = $(if $(GRADE),$(RELEASE_FUNC_SDC),constraints/sfb_1536/func.sdc)
+.PHONY: spare-timing-case spare-timing-case-bad
 spare-timing-case:
 	@mkdir -p $(CHECKS)
-	ODB=$(SPARE_DEF:.def=.odb) SPEF=$(SPARE_CASE_SPEF) $(OPENROAD) -no_init -exit -threads 4 scripts/spare_timing_case.tcl \
-	  > $(CHECKS)/spare_timing_case.log 2>&1 || { tail -20 $(CHECKS)/spare_timing_case.log; exit 1; }
+	SDC_FILE=$(FUNC_SDC) $(SPARE_CASE_RUN) > $(CHECKS)/spare_timing_case.log 2>&1 || { tail -20 $(CHECKS)/spare_timing_case.log; exit 1; }
 	sed -n '/^figure /,$$p' $(CHECKS)/spare_timing_case.log
+
+spare-timing-case-bad:
+	@mkdir -p $(CHECKS)
+	! SDC_FILE=$(SPARE_CASE_OTHER_SDC) $(SPARE_CASE_RUN) > $(CHECKS)/spare_timing_case_bad.log 2>&1
+	grep -q "the timer does not reproduce sign-off's worst setup slack" $(CHECKS)/spare_timing_case_bad.log
+	@echo "spare_timing_case stopped on the other level's constraints, as expected"
+
+# scan_en from its port to every scan enable pin within one tester period, on sign-off's SS
+# extraction of the final block; a 2.5 ns tester clock must fail it.
+SCAN_ENABLE_RUN = DEF=$(ROUTED).def SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SDC_FILE=$(SHIFT_SDC) \
+  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/scan_enable.tcl
+.PHONY: scan-enable scan-enable-bad
+scan-enable:
+	@mkdir -p $(CHECKS)
+	$(SCAN_ENABLE_RUN) > $(CHECKS)/scan_enable.log 2>&1; \
+	  status=$$?; grep '^scan_enable: ' $(CHECKS)/scan_enable.log; $(call expect_pass,scan_enable,$(CHECKS)/scan_enable.log)
+
+scan-enable-bad:
+	@mkdir -p $(CHECKS)
+	DAMAGE=tests/cases/scan_enable/fast_tester.tcl $(SCAN_ENABLE_RUN) > $(CHECKS)/scan_enable_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,scan_enable,$(CHECKS)/scan_enable_bad.log)
 
 include tools/checks.mk

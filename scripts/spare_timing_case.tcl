@@ -39,9 +39,12 @@ read_spef $spef_file
 # constraints
 # The block is routed, so the clocks propagate and port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/sfb_func.sdc
+foreach name {SDC_FILE SIGNOFF_WORST_PS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "spare_timing_case: $name is not given" }
+}
+read_sdc $::env(SDC_FILE)
 
-set signoff_worst_slack [expr {[info exists ::env(SIGNOFF_WORST_PS)] ? $::env(SIGNOFF_WORST_PS) : 46.3}]
+set signoff_worst_slack $::env(SIGNOFF_WORST_PS)
 set block_worst [worst_slack -max]
 puts [format "spare_timing_case: worst setup slack %.2f ps at SS, sign-off %.1f ps" $block_worst $signoff_worst_slack]
 if {abs($block_worst - $signoff_worst_slack) > 1.0} {
