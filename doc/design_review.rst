@@ -426,3 +426,48 @@ Release 2.0 is a grade of the block at a core clock of 1.536 GHz, a new layout o
      - medium
      - The specification derives the grade's starting utilization from its first synthesis in the kept outline (50.34%, runs/18) and bounds it at 55%, and the floorplan check holds the grade to that bound. Every own check of 1.0 to 1.3 is listed for the grade.
      - make check-floorplan on the grade, which runs in CI; make check-floorplan-grade-bad, which fails above 55% (55.7%) and on one pin moved off the abstract's place
+
+Review of the built 1.536 GHz grade
+-----------------------------------
+
+The built grade was read by a reviewer who had no part in it: its constraints and settings, the floorplan against the data flow, the worst paths in the sign-off reports of run 19 and in a timing run of the reviewer's own, the layout pictures and the records of runs 18 and 19. The reviewer also ran timing sessions of its own on the final layout. Every figure in the records of runs 18 and 19 and in runs/signoff.csv was found to match the sign-off report and the stage logs. The following were found sound: what limits setup (the lane arithmetic, then the transform input, dac_data and tf_ready) and hold (scan hops between gated line-register leaves), the clock slew at TT on every clock pin (56.7 ps at worst, on a clock buffer's input), the SRAM clock lead and input hold at FF (+9.5 ps, an estimate), the SRAM read paths and minimum period, the SRAM places and the floorplan against the data flow, and the IR drop, which rose 1.39 times over 1.3's where the definition review expected about 1.25. Not read: the sign-off groups other than timing, gate-level simulation, coverage and mutants, synchronizer MTBF at 1.536 GHz, the spare clusters' clock anchors and the congestion maps. The work of run 20 (views, abstract check, spare mapping) was not reviewed either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 63
+     - The 10 um lane reach of 1.2's plan does not carry a one-bit fix at 651.0 ps. On the grade's reach case (bit 15 of a tap-5 sum register of lane 1, +56.4 ps, driven by a full adder's weak sum output) an XOR2x2 at 9.3 um leaves -40.3 ps and an INVx2 at 8.1 um -10.2 ps. On the worst endpoint an XOR2x2 at 3.3 um leaves -9.5 ps. The specification's rule from 1.3, that a product-register fix may take an inverter wherever the path has about 30 ps, does not hold on the grade.
+     - medium
+     - Stated, not changed. The grade keeps 1.2's spare plan (mix and 10 um reach), so no stronger spare was added. The specification gives the grade's worked case and its rule: a bit fix in the multipliers goes one register later (264.9 ps there), unless it is timed with the spare first; the DAC output registers keep at least 166.9 ps, so a 1.1-style sign-bit XOR fits.
+     - make GRADE=1536 spare-timing-case, in make signoff-1536 (runs/22); the specification, Spare cells of the grade
+   * - 64
+     - The worked timing case could not run on the grade. scripts/spare_timing_case.tcl read constraints/sfb_func.sdc and took 46.3 ps as sign-off's worst slack, so on the grade it timed at 813.8 ps, found 201.5 ps and stopped. It was not in the grade's sign-off target either.
+     - low
+     - The script takes the level's SDC and the worst setup slack that runs/signoff.csv records for the level, and stops without either. make signoff-1536 runs it after the sign-off command.
+     - make spare-timing-case-bad, which must stop on the other level's constraints, at both levels (runs/22)
+   * - 65
+     - scan_en is timed in no mode, since both modes hold it by case analysis. Freed, it reaches the last scan enable pin 1.72 ns after the port at SS, through a chain of 17 buffers of 33 to 66 loads each, and the integration notes gave the top no settle time before a capture.
+     - low
+     - make scan-enable times scan_en in the shift mode with its case analysis freed and must leave slack at the 5.0 ns tester period (+2.09 ns on the grade). The integration notes ask the top to change scan_en at least one tester period before a capture, and say that capture at the functional rate is not supported. The chain of buffers is kept, because it meets that period.
+     - make scan-enable and scan-enable-bad (a 2.5 ns tester clock) at both levels (runs/22)
+   * - 66
+     - Hold at FF has about 2.4 ps of margin, and the kit has one set of extraction rules, so FF uses the same wire capacitance as SS. With every R and C of the FF extraction scaled to 0.85, scan_in[8] to an SI pin of lane 2 missed hold by 1.19 ps in the shift mode, and four register-port read-data D pins by up to 2.71 ps in the shift mode (on the scan mux's unselected input).
+     - low
+     - Stated, not changed. The sign-off corners are the kit's, with its one set of extraction rules, and the grade passes hold at FF, TT and SS in both modes with the 2 ps repair margin that 1.3 also uses (+2.0 ps at FF). A wire spread below the extraction is not part of the specification's corners.
+     - the reviewer's probe with a scaled SPEF; hold at FF in sign-off (runs/22)
+   * - 67
+     - Detailed routing cost the grade up to 9.5 ps of hold (99th percentile 7.1 ps), against 3.8 ps on 1.3, while the global-route hold margin of 4.5 ps rests on the 1.x runs. Four endpoints fell below the 2 ps final margin (worst +1.3 ps) and took buffers after detailed routing. Run 19's record did not say so.
+     - low
+     - Stated, margin kept. The hold repair after detailed routing mends what the global-route margin leaves, and no endpoint went negative, so the grade's settings keep 4.5 ps. The figure is given here and in run 22's record.
+     - the route_detail stage log of the grade; hold at FF in sign-off (runs/22)
+   * - 68
+     - The README gave the grade's routed utilization as 50.9%, which is sign-off's figure over the whole core. The bound is on the core less the keep-out, where the final layout reads 51.8%. The specification's 50.34% start counts 147.8 um2 of taps, the floorplan's estimate, where the 3,240 inserted taps take 94.5 um2 (50.14%).
+     - low
+     - The README quotes 51.8% against the 55% bound, and the specification names the tap figure as the floorplan's estimate and gives the start with the inserted taps.
+     - make check-floorplan on the final layout (utilization line)

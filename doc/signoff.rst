@@ -86,6 +86,14 @@ Check                               What it does                                
                                     wiring of every net compared with 1.2's final DEF: a changed    scripts/wiring_changes.py
                                     net that the patch did not list, a moved or resized cell, or a
                                     line it cannot read stops the step (``wiring-changes-bad``)
+``make scan-enable``                times scan_en from its port to every scan enable pin in the     scripts/scan_enable.tcl
+                                    shift mode at SS on sign-off's extraction, with its case
+                                    analysis freed: it must settle within one tester period
+                                    (``scan-enable-bad``: a 2.5 ns tester clock)
+``make spare-timing-case``          the worked case of a bit fix through a datapath spare, at SS    scripts/spare_timing_case.tcl
+                                    on sign-off's extraction; a report, which stops unless the
+                                    timer first gives the level's recorded worst slack
+                                    (``spare-timing-case-bad``: the other level's constraints)
 ``make check-integration``          reads the released LEF and the Liberty of each corner into a    scripts/check_integration.tcl
                                     top of two instances: pin edges and layers, M7 supply straps,
                                     keep-out free below M5, and every port's setup, hold and

@@ -606,7 +606,7 @@ Starting utilization
 
 The outline is kept, so the grade's start follows from its cells instead of setting the die. The first synthesis at 651.0 ps gave 31,681 cells and 8,647 registers in 12,425 um2 of cell area, the SRAMs included (runs/18). The 1.0 RTL at 813.8 ps gave 30,642 cells, 8,640 registers and 12,338 um2 (runs/02).
 
-The grade's floorplan counts 5,468.3 um2 of standard cells after the scan swap, 147.8 um2 of tap cells and 7,780.5 um2 of SRAMs (runs/18). They sit in 1.3's core of 195.642 x 138.510 um less the keep-out:
+The grade's floorplan counts 5,468.3 um2 of standard cells after the scan swap, an estimate of 147.8 um2 of tap cells and 7,780.5 um2 of SRAMs (runs/18). The estimate counts each row's taps at the tap distance with one at each end, as for 1.0. The 3,240 taps that are inserted take 94.5 um2, so the start with them is 50.14%. They sit in 1.3's core of 195.642 x 138.510 um less the keep-out:
 
 ::
 
@@ -641,6 +641,21 @@ The grade takes 1.2's spare plan unchanged: the planner reads the grade's layout
 The fit is shown as for 1.2, by mapping 1.1's patch cell by cell onto the grade's spares. The grade has the 1.1 function in its own logic, so the 35 cells of the patch are read from 1.2's final layout, where they stand, and the point that each serves is found in the grade's layout. A net of the patch is looked up there by what it carries (a port, or an output of a named register, through buffers and inverters) and by the pins of the named cells on it, and the cell's point is the middle of the grade's cells on those nets. A patch cell whose nets join only other patch cells takes the middle of its patch neighbours' points. For example, the address decode of OUTPUT aims at the grade's own cells on the reg_addr nets near the register port, and each lane's sign gate aims at the DAC register of bit 13 and the gate that drives its D input.
 
 All 35 cells map onto spares of 11 clusters within reach (runs/20). The tightest is lane 2's sign gate: spare12_d036 lies between the bit-13 registers of lanes 0 and 2 and has one XOR2, which lane 0 takes at 1.5 um, so lane 2 takes the XOR2 of spare12_d043 at 9.7 um of its 10 um reach. A 1.1-sized change therefore fits on the grade, but the output stage of lanes 0 and 2 has little room for a second sign fix.
+
+The worked timing case of 1.2 (Worked timing case) runs on the grade too, with the grade's constraints and sign-off's SS extraction (make GRADE=1536 spare-timing-case). The reach holds, but at 651.0 ps the lanes have less slack to give than the spares take:
+
+========================================  ================  ================  ================  ================
+Figure at SS                              Reach case,       Reach case,       Worst endpoint,   Worst endpoint,
+                                          XOR2x2 (d008)     INVx2 (d008)      XOR2x2 (d021)     INVx2 (d021)
+========================================  ================  ================  ================  ================
+Spare to load, to driver                  9.3 um, 8.2 um    8.1 um, 7.0 um    3.3 um, 4.5 um    2.2 um, 3.6 um
+Driver load before and after              0.65 to 2.31 fF   0.65 to 2.39 fF   0.68 to 1.67 fF   0.68 to 1.75 fF
+Driver's output later by                  39.6 ps           41.4 ps           8.1 ps            9.3 ps
+Spare's delay                             56.7 ps           23.0 ps           43.8 ps           12.0 ps
+Slack before, after                       +56.4, -40.3 ps   +56.4, -10.2 ps   +38.7, -9.5 ps    +38.7, +21.8 ps
+========================================  ================  ================  ================  ================
+
+The reach case is bit 15 of a tap-5 first-stage sum register of lane 1, driven by the sum output of a full adder (FAx1). That output is weak, so the spare's input pin delays it by about 40 ps, where 1.3's reach case lost 14.6 ps. On the grade a bit fix in the multipliers therefore goes one register later, where the same bit has 264.9 ps at the worst endpoint, unless the path is timed with the spare first and keeps its slack. Only an inverter right beside a driver of normal strength fits in place (+21.8 ps). The DAC output registers keep at least 166.9 ps on every D pin, so a 1.1-style sign-bit XOR still fits there. The spare plan is 1.2's, with its mix and 10 um reach, so no stronger cell was added for the grade.
 
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
