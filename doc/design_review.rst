@@ -454,7 +454,7 @@ The built grade was read by a reviewer who had no part in it: its constraints an
    * - 65
      - scan_en is timed in no mode, since both modes hold it by case analysis. Freed, it reaches the last scan enable pin 1.72 ns after the port at SS, through a chain of 17 buffers of 33 to 66 loads each, and the integration notes gave the top no settle time before a capture.
      - low
-     - make scan-enable times scan_en in the shift mode with its case analysis freed and must leave slack at the 5.0 ns tester period (+2.09 ns on the grade). The integration notes ask the top to change scan_en at least one tester period before a capture, and say that capture at the functional rate is not supported. The chain of buffers is kept, because it meets that period.
+     - make scan-enable times scan_en in the shift mode with its case analysis freed and must leave slack at the 5.0 ns tester period (+2.09 ns on the grade, +1.99 ns on 1.3). The integration notes ask the top to change scan_en at least one tester period before a capture, and say that capture at the functional rate is not supported. The chain of buffers is kept, because it meets that period.
      - make scan-enable and scan-enable-bad (a 2.5 ns tester clock) at both levels (runs/22)
    * - 66
      - Hold at FF has about 2.4 ps of margin, and the kit has one set of extraction rules, so FF uses the same wire capacitance as SS. With every R and C of the FF extraction scaled to 0.85, scan_in[8] to an SI pin of lane 2 missed hold by 1.19 ps in the shift mode, and four register-port read-data D pins by up to 2.71 ps in the shift mode (on the scan mux's unselected input).

@@ -56,7 +56,7 @@ Scan
 
 Each instance has its own 16 chains of 539 to 544 flops (release 1.3; 539 to 543 in 1.1 and 1.2), from scan_in[i] to scan_out[i], with scan_en high for the whole shift. Chains 2, 3 and 4 pass from core_clk to reg_clk through a lockup latch, so both clocks must pulse during shift. Each chain inverts or not by the number of flops on it that have only an inverted output; the scan shift check (``make scan-shift``) prints the polarity of every chain. The top either chains the two instances' scan ports or brings them out to its own scan ports, and drives scan_en low in functional use. The clock gates' test enable is scan_en, so every register clocks during shift.
 
-Sign-off holds scan_en constant in each mode, so its change between the last shift and the capture is not timed there. make scan-enable times it in the shift mode at SS on sign-off's extraction. scan_en reaches every scan enable pin within 1.72 ns of the port on the grade (a chain of buffers of 33 to 66 loads each), with 2.09 ns to spare at the 5.0 ns tester period and the 1.0 ns input budget (runs/22). The top must therefore change scan_en at least one tester period before a capture edge. Capture at the functional clock rate (at-speed test) is not supported.
+Sign-off holds scan_en constant in each mode, so its change between the last shift and the capture is not timed there. make scan-enable times it in the shift mode at SS on sign-off's extraction. scan_en reaches every scan enable pin within 1.91 ns of the port on 1.3 and 1.72 ns on the grade, through a chain of buffers of 33 to 66 loads each, and leaves 1.99 and 2.09 ns to spare at the 5.0 ns tester period and the 1.0 ns input budget (runs/22). The top must therefore change scan_en at least one tester period before a capture edge. Capture at the functional clock rate (at-speed test) is not supported.
 
 Reset sequence
 --------------
