@@ -238,5 +238,16 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 31,676 synth (grade), 35,496 placed (1,125 spares)
      - 13,688 placed; die 200.0 x 142.8 um
+   * - `21 <21_grade_review.rst>`_
+     - 567777e, grade 1536
+     - 7
+     - review of run 19's layout; spare timing case and scan_en check on the grade and 1.3
+     - +38.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 31,676 synth (grade), 35,496 placed (1,125 spares)
+     - 13,688 placed; die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 20 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period.
