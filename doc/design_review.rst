@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed last. Every fault below is fixed in the specification, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, and last the built 1.536 GHz grade. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review of the plan
 ------------------------
