@@ -249,5 +249,16 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 31,676 synth (grade), 35,496 placed (1,125 spares)
      - 13,688 placed; die 200.0 x 142.8 um
+   * - `22 <22_release_2_0.rst>`_
+     - 5a9748e, 1.3 and grade 1536
+     - 7
+     - clean checkout: 1.0 to 1.3 byte for byte and the grade to GDS; SIGNOFF PASS of sfb and sfb_1536
+     - +46.3 (1.3), +38.7 (grade)
+     - 0
+     - +2.0 (1.3), +2.4 (grade)
+     - 0
+     - 0 router, 0 DRC
+     - 30,956 and 31,676 synth; 34,529 and 35,496 placed
+     - die 200.0 x 142.8 um for both
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period. Run 22 is the clean-checkout sign-off of release 2.0, with both levels.
