@@ -106,25 +106,52 @@ proc find_macro {pattern} {
 set sram_master [[lindex $macros 0] getMaster]
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
-set west_channel_end [expr {$core_left + $sram_width + $channel_width + $macro_gap}]
-set coefficient_1_x [expr {$die_width - $keepout_size - $macro_halo - $channel_width - $sram_width}]
-set coefficient_0_x [expr {$coefficient_1_x - $macro_gap - $channel_width - $sram_width}]
-if {$coefficient_0_x < $west_channel_end} {
-    error [format "the core is too narrow for the coefficient SRAMs: CF0 would stand at %.2f um, inside DL1's channel" $coefficient_0_x]
-}
-set delay_line_2_x [expr {max($delay_line_sram2_x, $west_channel_end)}]
-set delay_line_2_y [expr {max(($core_bottom + $core_top - $sram_height) / 2, $core_bottom + $sram_height + 2 * $macro_halo)}]
-set sram_places [list \
-    *u_delay_line*u_sram0* [list $core_left [expr {$core_top - $sram_height - 0.1}]] \
-    *u_delay_line*u_sram1* [list $core_left $core_bottom] \
-    *u_delay_line*u_sram2* [list $delay_line_2_x $delay_line_2_y] \
-    *u_coefficient*u_sram0* [list $coefficient_0_x $core_bottom] \
-    *u_coefficient*u_sram1* [list $coefficient_1_x $core_bottom]]
-if {[llength $macros] != [llength $sram_places] / 2} { error "expected [expr {[llength $sram_places] / 2}] SRAMs, found [llength $macros]" }
-foreach {pattern location} $sram_places {
-    set inst [find_macro $pattern]
-    place_macro -macro_name [$inst getName] -location $location -orientation MY
-    $inst setPlacementStatus FIRM
+if {[info exists sram_rows]} {
+    # Each row runs west to east, an SRAM with its channel after it. The south row must end
+    # with its channel clear of the keep-out and its halo.
+    if {[llength $macros] != [llength [concat {*}[dict values $sram_rows]]]} {
+        error "expected [llength [concat {*}[dict values $sram_rows]]] SRAMs, found [llength $macros]"
+    }
+    dict for {row patterns} $sram_rows {
+        set x $core_left
+        set y [expr {$row eq "north" ? $core_top - $sram_height - 0.1 : $core_bottom}]
+        foreach pattern $patterns {
+            set inst [find_macro $pattern]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $sram_width + $channel_width + $macro_gap}]
+        }
+        set row_end [expr {$x - $macro_gap}]
+        if {$row eq "south" && $row_end > $die_width - $keepout_size - $macro_halo} {
+            error [format "the south row of SRAMs ends at %.2f um, inside the keep-out's halo" $row_end]
+        }
+        if {$row_end > $die_width - $core_margin} {
+            error [format "the %s row of SRAMs ends at %.2f um, outside the core" $row $row_end]
+        }
+        dict set row_ends $row $row_end
+        puts [format "floorplan: %s row of SRAMs ends with its channel at %.2f um" $row $row_end]
+    }
+} else {
+    set west_channel_end [expr {$core_left + $sram_width + $channel_width + $macro_gap}]
+    set coefficient_1_x [expr {$die_width - $keepout_size - $macro_halo - $channel_width - $sram_width}]
+    set coefficient_0_x [expr {$coefficient_1_x - $macro_gap - $channel_width - $sram_width}]
+    if {$coefficient_0_x < $west_channel_end} {
+        error [format "the core is too narrow for the coefficient SRAMs: CF0 would stand at %.2f um, inside DL1's channel" $coefficient_0_x]
+    }
+    set delay_line_2_x [expr {max($delay_line_sram2_x, $west_channel_end)}]
+    set delay_line_2_y [expr {max(($core_bottom + $core_top - $sram_height) / 2, $core_bottom + $sram_height + 2 * $macro_halo)}]
+    set sram_places [list \
+        *u_delay_line*u_sram0* [list $core_left [expr {$core_top - $sram_height - 0.1}]] \
+        *u_delay_line*u_sram1* [list $core_left $core_bottom] \
+        *u_delay_line*u_sram2* [list $delay_line_2_x $delay_line_2_y] \
+        *u_coefficient*u_sram0* [list $coefficient_0_x $core_bottom] \
+        *u_coefficient*u_sram1* [list $coefficient_1_x $core_bottom]]
+    if {[llength $macros] != [llength $sram_places] / 2} { error "expected [expr {[llength $sram_places] / 2}] SRAMs, found [llength $macros]" }
+    foreach {pattern location} $sram_places {
+        set inst [find_macro $pattern]
+        place_macro -macro_name [$inst getName] -location $location -orientation MY
+        $inst setPlacementStatus FIRM
+    }
 }
 
 # keep-out
@@ -157,14 +184,25 @@ foreach inst [$block getInsts] {
 }
 if {![info exists banks]} { error "no window bank cells match $bank_pattern" }
 set taps [dict size $banks]
-set delay_line_2 [[find_macro *u_delay_line*u_sram2*] getBBox]
-set array_left [expr {[um [$delay_line_2 xMax]] + $channel_width}]
 set array_right [expr {$die_width - $core_margin - $lane_sum_width}]
-set array_bottom [expr {$core_bottom + $sram_height + $macro_halo}]
-set column [expr {($array_right - $array_left) / $taps}]
-set region_width [expr {min($column - $macro_gap, sqrt($bank_region_area))}]
-set region_height [expr {$bank_region_area / $region_width}]
-set region_y [expr {($array_bottom + $core_top) / 2}]
+if {[info exists sram_rows]} {
+    # In two rows the array lies east of the south row's last channel, and its columns hang
+    # from the north row's halo through the band into the south-east.
+    set array_left [expr {[dict get $row_ends south] + $macro_gap}]
+    set column [expr {($array_right - $array_left) / $taps}]
+    set region_width [expr {min($column - $macro_gap, sqrt($bank_region_area))}]
+    set region_height [expr {$bank_region_area / $region_width}]
+    set region_top [expr {$core_top - $sram_height - 0.1 - $macro_halo}]
+    set region_y [expr {max($region_top - $region_height / 2, $core_bottom + $region_height / 2)}]
+} else {
+    set delay_line_2 [[find_macro *u_delay_line*u_sram2*] getBBox]
+    set array_left [expr {[um [$delay_line_2 xMax]] + $channel_width}]
+    set array_bottom [expr {$core_bottom + $sram_height + $macro_halo}]
+    set column [expr {($array_right - $array_left) / $taps}]
+    set region_width [expr {min($column - $macro_gap, sqrt($bank_region_area))}]
+    set region_height [expr {$bank_region_area / $region_width}]
+    set region_y [expr {($array_bottom + $core_top) / 2}]
+}
 foreach tap [lsort -integer [dict keys $banks]] {
     set region_x [expr {$array_left + ($tap + 0.5) * $column}]
     set region [odb::dbRegion_create $block bank_$tap]
@@ -195,7 +233,62 @@ set scan_low [expr {max([lindex $scan_pin_span 0], [um [[[find_macro *u_delay_li
 set scan_high [expr {min([lindex $scan_pin_span 1], [um [[[find_macro *u_coefficient*u_sram0*] getBBox] xMin]] - $macro_halo)}]
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:$scan_low-$scan_high
 set_io_pin_constraint -pin_names [get_ports core_clk] -region right:[expr {$die_height / 2 - 1}]-[expr {$die_height / 2 + 1}]
-if {[info exists kept_abstract]} {
+if {[info exists pin_order_abstract]} {
+    # Each edge keeps the released pins in their order along it, on its own pin layer at an
+    # even pitch: the west pins centred on the band between the west SRAMs, the east pins on
+    # the middle of the edge, the north pins against the north-east corner as released, and
+    # the scan pins centred on their span.
+    set released [read_abstract $pin_order_abstract]
+    lassign [dict get $released size] released_width released_height
+    dict for {name pin} [dict get $released pins] {
+        lassign [dict get $pin rect] x0 y0 x1 y1
+        if {$x0 <= 0} {
+            dict lappend edge_pins west [list [expr {($y0 + $y1) / 2}] $name $pin]
+        } elseif {$x1 >= $released_width} {
+            dict lappend edge_pins east [list [expr {($y0 + $y1) / 2}] $name $pin]
+        } elseif {$y1 >= $released_height} {
+            dict lappend edge_pins north [list [expr {($x0 + $x1) / 2}] $name $pin]
+        } else {
+            dict lappend edge_pins south [list [expr {($x0 + $x1) / 2}] $name $pin]
+        }
+    }
+    set north_margin [expr {$released_width - [lindex [lsort -real -index 0 [dict get $edge_pins north]] end 0]}]
+    set edge_centres [dict create \
+        west [expr {($west_low + $west_high) / 2}] \
+        east [expr {$die_height / 2}] \
+        south [expr {([lindex $scan_pin_span 0] + [lindex $scan_pin_span 1]) / 2}]]
+    dict for {edge pins} $edge_pins {
+        set pins [lsort -real -index 0 $pins]
+        set layer [dict get [lindex $pins 0 2] layer]
+        set grid [[[ord::get_db_tech] findLayer $layer] getPitch]
+        set pitch [expr {[dict get $pin_pitch_tracks $edge] * $grid}]
+        set span [expr {([llength $pins] - 1) * $pitch}]
+        if {$edge eq "north"} {
+            set first [expr {[dbu [expr {$die_width - $north_margin}]] - $span}]
+        } else {
+            set first [expr {[dbu [dict get $edge_centres $edge]] - $span / 2}]
+        }
+        set track [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set origin [expr {$edge in {west east} ? [lindex [$track getGridPatternY 0] 0] : [lindex [$track getGridPatternX 0] 0]}]
+        set first [expr {$origin + int(ceil(double($first - $origin) / $grid)) * $grid}]
+        set index 0
+        foreach entry $pins {
+            lassign $entry position name pin
+            lassign [dict get $pin rect] x0 y0 x1 y1
+            set along [um [expr {$first + $index * $pitch}]]
+            switch $edge {
+                west { set location [list [expr {($x1 - $x0) / 2}] $along] }
+                east { set location [list [expr {$die_width - ($x1 - $x0) / 2}] $along] }
+                north { set location [list $along [expr {$die_height - ($y1 - $y0) / 2}]] }
+                south { set location [list $along [expr {($y1 - $y0) / 2}]] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            incr index
+        }
+        puts [format "floorplan: %d %s pins from %.3f to %.3f um, %.3f um apart" [llength $pins] $edge \
+            [um $first] [um [expr {$first + $span}]] [um $pitch]]
+    }
+} elseif {[info exists kept_abstract]} {
     foreach {name pin} [dict get $abstract pins] {
         lassign [dict get $pin rect] x0 y0 x1 y1
         place_pin -pin_name $name -layer [dict get $pin layer] -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
