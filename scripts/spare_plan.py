@@ -223,7 +223,8 @@ def main() -> int:
             y, x = best
             reached = {cell.name for cell in remaining
                        if abs(int(cell.centre[0]) - x) + abs(int(cell.centre[1]) - y) <= limit}
-            unit = Counter(units[name] for name in reached).most_common(1)[0][0]
+            # Counted in the list's order, so that a tie goes the same way in every run.
+            unit = Counter(units[cell.name] for cell in remaining if cell.name in reached).most_common(1)[0][0]
             added.append({"kind": kind, "centre": (x + 0.5, y + 0.5), "bin": (x, y), "unit": unit, "mix": mix})
             remaining = [cell for cell in remaining if cell.name not in reached]
             feasible[max(0, y - 3):y + 4, max(0, x - 5):x + 6] = False
