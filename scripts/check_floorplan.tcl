@@ -65,6 +65,19 @@ if {[info exists kept_abstract]} {
     # A grade in the kept outline has no start of its own to hold, only the bound.
     verdict utilization [expr {$utilization <= $start_utilization_limit}] \
         [format "%.1f%% of the core less the keep-out (at most %.0f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization_limit}]]
+} elseif {[info exists start_utilization_tolerance]} {
+    # The compact outline starts at its setting within the tolerance. A layout without a
+    # clock tree is taken as the start; once the tree and repair are in, only the bound holds.
+    set started [expr {![llength [lmap net [$block getNets] { expr {[string match clknet_* [$net getName]] ? 1 : [continue]} }]]}]
+    if {$started} {
+        verdict utilization [expr {abs($utilization - $core_utilization) <= $start_utilization_tolerance}] \
+            [format "%.2f%% of the core less the keep-out at the start (%.0f%% within %.1f point)" [expr {100 * $utilization}] \
+                [expr {100 * $core_utilization}] [expr {100 * $start_utilization_tolerance}]]
+    } else {
+        verdict utilization [expr {$utilization >= $core_utilization - $start_utilization_tolerance && $utilization <= $placed_utilization_limit}] \
+            [format "%.2f%% of the core less the keep-out once placed (start %.0f%%, at most %.0f%%)" [expr {100 * $utilization}] \
+                [expr {100 * $core_utilization}] [expr {100 * $placed_utilization_limit}]]
+    }
 } else {
     verdict utilization [expr {$core_utilization == 0.50 && $utilization >= 0.49 && $utilization <= 0.60}] \
         [format "%.1f%% of the core less the keep-out (start %.0f%%, at most 60%% once placed)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
@@ -75,6 +88,10 @@ set rounding [expr {([um [$site getWidth]] + $core_aspect * [um [$site getHeight
 set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {$core_aspect == 1.4 && abs($aspect - $core_aspect) <= $rounding}] \
     [format "die %.3f x %.3f um, %.4f:1 (1.4 within %.4f)" $die_width $die_height $aspect $rounding]
+if {[info exists die_area_goal]} {
+    verdict die_area [expr {$die_width * $die_height <= $die_area_goal}] \
+        [format "die %.1f um2 (at most %.0f um2)" [expr {$die_width * $die_height}] $die_area_goal]
+}
 
 # A grade in the kept outline has the abstract's die, and each signal pin on its layer and
 # rectangle, in the same order.
@@ -210,6 +227,64 @@ foreach bterm [$block getBTerms] {
     if {!$ok} { lappend misplaced [format "%s (%s %.1f %.1f)" $name $side $x $y] }
 }
 verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
+
+# An outline of its own keeps the released pins on their edges in the released order.
+if {[info exists pin_order_abstract]} {
+    set released [read_abstract $pin_order_abstract]
+    lassign [dict get $released size] released_width released_height
+    set wanted {}
+    dict for {name pin} [dict get $released pins] {
+        lassign [dict get $pin rect] x0 y0 x1 y1
+        if {$x0 <= 0} {
+            dict lappend wanted west [list [expr {($y0 + $y1) / 2}] $name]
+        } elseif {$x1 >= $released_width} {
+            dict lappend wanted east [list [expr {($y0 + $y1) / 2}] $name]
+        } elseif {$y1 >= $released_height} {
+            dict lappend wanted north [list [expr {($x0 + $x1) / 2}] $name]
+        } else {
+            dict lappend wanted south [list [expr {($x0 + $x1) / 2}] $name]
+        }
+    }
+    set found {}
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        incr signals
+        lassign [pin_place [$bterm getName]] side x y
+        dict lappend found $side [list [expr {$side in {west east} ? $y : $x}] [$bterm getName]]
+    }
+    set order_faults {}
+    dict for {edge pins} $wanted {
+        set released_order [lmap entry [lsort -real -index 0 $pins] { lindex $entry 1 }]
+        set order [expr {[dict exists $found $edge] ? [lmap entry [lsort -real -index 0 [dict get $found $edge]] { lindex $entry 1 }] : {}}]
+        if {$order eq $released_order} continue
+        set wrong [lmap name $released_order { expr {$name in $order ? [continue] : $name} }]
+        set extra [lmap name $order { expr {$name in $released_order ? [continue] : $name} }]
+        if {[llength $wrong] || [llength $extra]} {
+            lappend order_faults "$edge edge: [llength $wrong] released pins elsewhere [lrange $wrong 0 2], [llength $extra] others [lrange $extra 0 2]"
+        }
+        set shared_order [lmap name $order { expr {$name in $released_order ? $name : [continue]} }]
+        set shared_released [lmap name $released_order { expr {$name in $order ? $name : [continue]} }]
+        if {$shared_order ne $shared_released} {
+            for {set index 0} {[lindex $shared_order $index] eq [lindex $shared_released $index]} {incr index} {}
+            lappend order_faults "$edge edge: order differs from place $index ([lindex $shared_order $index] where [lindex $shared_released $index] was)"
+        }
+    }
+    verdict pin_order [expr {![llength $order_faults] && $signals == [dict size [dict get $released pins]]}] \
+        "$signals signal pins against [dict size [dict get $released pins]] in $pin_order_abstract; [llength $order_faults] edges off the released order [join $order_faults {; }]"
+}
+
+# SRAMs and their halos stay clear of the keep-out.
+set crowding {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMin] - $halo < $x1 && $x0 < [$box xMax] + $halo && [$box yMin] - $halo < $y1 && $y0 < [$box yMax] + $halo} {
+        lappend crowding [$inst getName]
+    }
+}
+verdict macro_keepout [expr {![llength $crowding]}] "[llength $crowding] SRAMs within $macro_halo um of the keep-out $crowding"
 
 # SRAM orientation and pin channels
 set turned {}

@@ -318,7 +318,8 @@ SIGNOFF_LEVEL = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SPARE_CASE_WORST = $(shell awk -F, '$$1 == "$(SIGNOFF_LEVEL)" && $$2 == "setup_slack_ns" { print $$3 * 1000 }' runs/signoff.csv)
 SPARE_CASE_RUN = ODB=$(SPARE_DEF:.def=.odb) SPEF=$(SPARE_CASE_SPEF) SIGNOFF_WORST_PS=$(SPARE_CASE_WORST) \
   $(OPENROAD) -no_init -exit -threads 4 scripts/spare_timing_case.tcl
-SPARE_CASE_OTHER_SDC = $(if $(GRADE),$(RELEASE_FUNC_SDC),constraints/sfb_1536/func.sdc)
+# The compact outline has 1.3's clocks, so the grade's constraints stand in as the other level's.
+SPARE_CASE_OTHER_SDC = $(if $(filter 1536,$(GRADE)),$(RELEASE_FUNC_SDC),constraints/sfb_1536/func.sdc)
 .PHONY: spare-timing-case spare-timing-case-bad
 spare-timing-case:
 	@mkdir -p $(CHECKS)
