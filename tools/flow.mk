@@ -246,3 +246,17 @@ eqcheck-eco-bad: $(BUILD)/scan_stitch.odb $(ECO_BUILD)/synth.v
 	  EQCHECK_HINTS=$(ECO_BUILD)/synth_stages EQCHECK_DIR=$(realpath $(BUILD))/eqcheck_eco_bad > $(ECO_BAD)/eqcheck.log 2>&1
 	grep -q 'Verdict: NOT-EQUIVALENT' $(realpath $(BUILD))/eqcheck_eco_bad/eqcheck.log
 	@echo "the patch proof failed on the damaged patch, as expected"
+
+# congestion map of the global route, read by region; a layout without guides must fail it
+.PHONY: congestion-map congestion-map-bad
+congestion-map: $(BUILD)/route_global.odb
+	@mkdir -p $(BUILD)/reports
+	ODB=$(BUILD)/route_global.odb MAP=$(BUILD)/reports/congestion.map $(LAYPNR) -exit scripts/congestion_map.tcl \
+	  > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; exit 1; }
+	sed -n '/^region /,$$p' $(BUILD)/logs/congestion_map.log | tee $(BUILD)/reports/congestion.txt
+
+congestion-map-bad: $(BUILD)/place_detail.odb
+	! ODB=$(BUILD)/place_detail.odb MAP=$(BUILD)/reports/congestion_bad.map $(LAYPNR) -exit scripts/congestion_map.tcl \
+	  > $(BUILD)/logs/congestion_map_bad.log 2>&1
+	grep -q 'no routing guides in' $(BUILD)/logs/congestion_map_bad.log
+	@echo "congestion_map failed on a layout without routing guides, as expected"
