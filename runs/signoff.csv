@@ -33,3 +33,20 @@ sfb_1536,setup_slack_ns,0.038682
 sfb_1536,synth_cells,31676
 sfb_1536,timed_endpoints,37144
 sfb_1536,wire_length_um,362888
+sfb_compact,bench_cycles_per_vector,60
+sfb_compact,bench_stream_end_ns,55178.2
+sfb_compact,bench_stream_start_ns,53889.8
+sfb_compact,bench_underruns,0
+sfb_compact,cell_area_um2,5871
+sfb_compact,core_area_um2,19515.3
+sfb_compact,die_area_um2,20759.1
+sfb_compact,excepted_endpoints,184
+sfb_compact,exceptions,9
+sfb_compact,hold_slack_ns,0.001771
+sfb_compact,max_delays_ns,0.8138
+sfb_compact,period_ns,0.8138
+sfb_compact,power_mw,77.0176
+sfb_compact,setup_slack_ns,0.037754
+sfb_compact,synth_cells,30956
+sfb_compact,timed_endpoints,37146
+sfb_compact,wire_length_um,341783
