@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, and last the built 1.536 GHz grade. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, and the definition of the compact outline. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review of the plan
 ------------------------
@@ -471,3 +471,33 @@ The built grade was read by a reviewer who had no part in it: its constraints an
      - low
      - The README quotes 51.8% against the 55% bound, and the specification names the tap figure as the floorplan's estimate and gives the start with the inserted taps.
      - make check-floorplan on the final layout (utilization line)
+
+Review of the compact outline
+-----------------------------
+
+Release 3.0 is the 1.3 function at 1.2288 GHz in a compact outline, built new at 70% starting utilization. Its definition was read against the requirements, the plan, the draft limits, the released floorplan and power-grid scripts, the released abstract and the SRAM abstract before any work, and was fixed for each finding (rows 69 to 71). The 70% outline arithmetic (about 170.6 x 121.9 um, under the 21,000 um2 goal), two SRAMs in the core height, the east, north and south pins in 1.3's order beside the keep-out, the line and capture registers at about 40% of their channels, the wire lengths against 1.0's, IR drop at 1.0 to 1.4%, the spare count and reach, the port register spread, the read ports and the rebuild through setting variables were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - With both west SRAMs against the west edge, the transform pins have the 24 um band between them, 20 um inside the SRAM halos. The 131 pins at 1.3's pitch of four M4 tracks (0.192 um) need 25 um, so pin placement would stop at the floorplan.
+     - medium
+     - The transform pins stand three M4 tracks apart (0.144 um, 18.7 um of the 19.75 um between the halos). The floorplan check holds edge and order against 1.3's abstract, not pitch.
+     - make check-floorplan on the compact outline in CI (pin_order); make check-floorplan-compact-bad, which fails on a pin moved to another edge and on two west pins that change places (runs/23)
+   * - 70
+     - The plan's example put three SRAMs in the south row with 15.5 um channels. With the 0.5 um gap after each channel and the 2 um halo before the keep-out, that row needs 151.4 um and runs 2.8 um into the keep-out at x = 148.6 um.
+     - medium
+     - The row of three stands along the north edge with 20 um channels (ending at 162.91 um), and the south row holds two (ending at 109.16 um). Each coefficient SRAM stands in the row beside the half of the array that holds its two lanes. No channel is narrower than 20 um.
+     - make check-floorplan (orientation, sram_channels, macro_keepout); make check-floorplan-compact-bad with an SRAM moved against the keep-out; the congestion map and overflow at global routing (runs/23)
+   * - 71
+     - The draft limits kept the chip's 3% of static IR drop as the only IR bar, while the block's share is 2%. The derivative spends about 1.3's power in 72% of its core, so a layout at 2.5% would pass every locked item and the chip would see 3.5%.
+     - medium
+     - The locked limits of sfb_compact hold a goal of at most 2.0% static drop per rail. The specification estimates 1.04% for 1.3's strap pitch at the higher density and keeps the pitch.
+     - the ir check and the goals of sfb_compact's whole sign-off (runs/24)

@@ -109,3 +109,12 @@ The grade's views are in views/sfb_1536/. Its abstract (sfb.lef) equals 1.3's li
 Every delay is the same in cycles. The coefficient address reaches dac_data in 8 cycles, and the delay from input to output is the one that the specification gives in cycles, so software and the top's constant-delay calibration carry over if they count cycles. In time the delays are 20% shorter (for example, the 41 cycles from the first tf_last to the first sample of hop 0 take 26.7 ns at 1.536 GHz against 33.4 ns at 1.2288 GHz). REVISION reads 1 on the grade as on 1.3, because it names the register map, so software can't tell the grades apart by it.
 
 reg_clk stays at 250 MHz and asynchronous, and scan keeps its 16 chains shifted at 200 MHz on both clock ports, with the same scan ports and shift-mode budgets. The reset sequence is the same in cycles of each clock. Each SRAM is taken at 6.25 mW for power and IR drop, the 5 mW at 1.2288 GHz scaled with the clock, and the block keeps its 2% share of the IR drop.
+
+The compact outline
+-------------------
+
+Release 3.0 is the 1.3 function at 1.2288 GHz in a smaller outline, for a top with less room. Its die is 170.478 x 121.770 um (20,759.1 um2) where 1.3's is 199.962 x 142.830 um, so each instance gives back 7,801.5 um2 and the chip's two give back 15,603 um2. The specification (The compact outline) gives its floorplan and targets.
+
+The derivative has an abstract of its own, which the top takes in place of 1.3's. Every pin stays on its edge and layer, and along each edge the pins keep 1.3's order, so the buses to the transform block and the DAC stay untangled. The positions and the pitch are new. The transform pins stand three M4 tracks apart (0.144 um) in the middle of the west edge, from 51.564 to 70.284 um. dac_data, core_clk and core_rst_n stand at 0.192 um on the east edge around its mid-height, above the keep-out. The register port stands at 0.192 um against the north-east corner, and scan at 0.192 um on the south edge, west of the keep-out. The keep-out is the same 22 x 22 um at the south-east corner, and the M7 supply straps keep 1.3's pitch.
+
+Every delay is 1.3's in cycles and in time, because the clock is the same: the coefficient address reaches dac_data in 8 cycles, and the port budgets, the reset sequence, the register map (REVISION reads 1) and scan are 1.3's. The top's tree must balance to the derivative's own clock insertion, which its timing views give, not to 1.3's. Each SRAM is taken at 5 mW, and the block keeps its 2% share of the IR drop.

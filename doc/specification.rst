@@ -661,3 +661,99 @@ Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 make GRADE=1536 views writes the grade's abstract, its Liberty at SS, TT and FF (one corner loaded in each session), its netlist, SPEF and constraints, and make GRADE=1536 release-views copies the LEF and Liberty into views/sfb_1536/, which the grade's configuration lists under [[rebuilt]]. The abstract must equal 1.3's outside its obstructions (make GRADE=1536 check-abstract). The two differ only in the obstructions inside the keep-out, which carry each layout's own M5 to M7 wiring there. The views write the supply pins first, as a layout read back from DEF has them, because the grade's database made VDD and VSS after the signal pins and its abstract first listed them last. 1.3's views come out unchanged with that order.
+
+The compact outline (release 3.0)
+---------------------------------
+
+Release 3.0 is the block for a top with less room. It is the 1.3 function at the 1.2288 GHz core clock, built new at 70% starting utilization instead of 50%, in a smaller 1.4:1 outline with pins and an abstract of its own. Every mask is new, and releases 1.0 to 1.3 and the 1.536 GHz grade still build beside it unchanged. Its sign-off level is ``sfb_compact`` (top module ``sfb``), configured by signoff/sfb_compact.toml with the locked limits in signoff/sfb_compact.limits.toml. These are sfb's limits with two goals added: a die of at most 21,000 um2, and at most 2.0% static IR drop per rail, the block's share of the chip's 3%.
+
+What stays
+~~~~~~~~~~
+
+At the ports the derivative is 1.3 cycle for cycle. It is built from the 1.3 sources (the 1.0 RTL with both released patches), at 813.8 ps, with the released testbench, cases and run list, so design_compact.json differs from 1.3's description only in its settings and constraints files. The register map is 1.3's and REVISION reads 1. The coefficient address reaches the DAC output register in 8 cycles, and every delay in cycles is 1.3's. The clocks, port budgets, uncertainty, corners and OCV, scan shift at 200 MHz with 16 chains within 2%, the clock gates on lanes and banks, SLVT at most 35%, signal routing on M1 to M7 with the supply pins on M7, the 22 x 22 um keep-out at the south-east corner, 5 mW for each SRAM and 1.2's spare plan (kinds, anchors, 2 to 3% of the placed cells, 20 um reach and 10 um in the lanes) are all kept. The constraints (constraints/sfb_compact/) read 1.3's unchanged.
+
+Outline
+~~~~~~~
+
+The die is sized from the first synthesis as for 1.0 (Floorplan), at 70% of the core less the keep-out. The synthesis of the 1.3 sources at 813.8 ps gives 30,961 cells and 8,647 registers in 12,353 um2 with the SRAMs (1.0's RTL gave 30,642 cells and 12,338 um2). After the scan swap the standard cells take 5,396.8 um2, 16.1 um2 more than 1.0's, for the 1.1 and 1.3 logic. With the floorplan's estimate of 109.4 um2 of taps:
+
+::
+
+   core area = (5,396.8 + 109.4 + 7,780.5) / 0.70 + 22 x 22 = 18,981 + 484 = 19,465 um2
+   (1.4 h - 4.32) (h - 4.32) = 19,465,   h = 121.73 um,   w = 170.42 um
+
+Rounded up to whole rows and sites, the core is 166.158 x 117.450 um and the die 170.478 x 121.770 um, 20,759.1 um2 and 1.4000:1. The start is 69.82% with the estimated taps, and 69.61% with the 2,419 taps that are inserted (70.6 um2). The die is 7,801.5 um2 (27.3%) smaller than 1.3's 28,560.6 um2, so the chip's two instances give back 15,603 um2, and the goal of 21,000 um2 leaves 241 um2 of rounding and growth.
+
+The floorplan check holds the start to 70% within half a point on a layout without its clock tree (70.46% at the scan stitch, with the scan enable buffers and lockup latches), and the placed and routed block to at most 75%. It also holds the die to the area goal.
+
+Pins
+~~~~
+
+Every interface keeps its edge, and along each edge the pins keep the order of 1.3's abstract (views/sfb.lef), so the top's buses to the transform block and the DAC stay untangled. The positions are the derivative's own. Each edge's pins stand at one even pitch, on 1.3's layers:
+
+==========  =====  =====  ===========  ===================================================
+Edge        Pins   Layer  Pitch        Span and position
+==========  =====  =====  ===========  ===================================================
+west        131    M4     0.144 um     51.564 to 70.284 um, centred on the band between DL1
+                          (3 tracks)   and DL0, whose halos leave 50.96 to 70.71 um
+east        58     M4     0.192 um     55.452 to 66.396 um, centred on the die's mid-height,
+                                       core_clk at its place in 1.3's order
+north       81     M5     0.192 um     152.892 to 168.252 um, as far from the north-east
+                                       corner as in 1.3 (2.226 um)
+south       33     M5     0.192 um     42.444 to 48.588 um, in DL1's channel, west of the
+                                       keep-out
+==========  =====  =====  ===========  ===================================================
+
+The 131 transform pins need 25 um at 1.3's pitch of four M4 tracks, more than the 19.75 um between the west SRAMs' halos, so they stand three tracks apart (18.7 um). The floorplan check holds edge and order against 1.3's abstract, not pitch, and fails on a pin moved to another edge or two pins that change places (tests/cases/floorplan_bad/compact_pins.tcl).
+
+Floorplan
+~~~~~~~~~
+
+The core is 117.45 um high, so at most two SRAMs (46.8 um each) stand one above the other, and a row of three with 20 um channels takes 161 um of its 166.2 um width. The SRAMs therefore stand in two rows along the north and south edges, each MY with its pins east into a 20 um channel, and the logic fills the band between the rows and the south-east. A row runs from the west edge, each SRAM followed by its channel and a 0.5 um gap:
+
+=====  =======================  =====  =============  ============================
+SRAM   Instance                 Row    x, y (um)      Channel east of it (x, um)
+=====  =======================  =====  =============  ============================
+DL0    u_delay_line.u_sram0     north  2.16, 72.71    35.41 to 55.41
+DL2    u_delay_line.u_sram2     north  55.91, 72.71   89.16 to 109.16
+CF0    u_coefficients.u_sram0   north  109.66, 72.71  142.91 to 162.91
+DL1    u_delay_line.u_sram1     south  2.16, 2.16     35.41 to 55.41
+CF1    u_coefficients.u_sram1   south  55.91, 2.16    89.16 to 109.16
+=====  =======================  =====  =============  ============================
+
+The data still flow west to east. The transform pins enter between DL1 and DL0, where the input stage stands in the west of the band and writes all three delay-line SRAMs. The line registers of DL0 and DL1 take the channel between them and the band, and DL2's take its own channel. Each coefficient SRAM stands beside the half of the array that holds its two lanes: CF0 (lanes 0 and 1) at the east end of the north row, CF1 (lanes 2 and 3) in the south row, with its operand registers in its channel on the array's west side. The array lies east of CF1's channel, from x = 109.7 to 148.5 um, in the band and the south-east down to the core's south edge. Its seven bank columns (5.0 x 51.0 um, 256 um2 each, at x = 112.4 to 145.6 um) hang from the north row's halo through the band into the south-east, so that each bank and its operand registers stay together. The lane sums and the DAC output registers stand in the 20 um east of the array, above the keep-out, and the register port in the north-east corner beside its pins.
+
+The south row ends with CF1's channel at 109.16 um, clear of the keep-out at x = 148.48 um and its 2 um halo. The north row ends with CF0's channel at 162.91 um, inside the core's east edge at 168.32 um. Channels keep 1.0's 20 um, because the SRAM pin escape and the line and capture registers need them. No channel is shared by two SRAMs' pin edges. The floorplan check holds the SRAMs to R0 or MY, each pin edge to a channel of 20 um free of other SRAMs, and the SRAMs with their halos clear of the keep-out.
+
+Power grid
+~~~~~~~~~~
+
+The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um as the supply pins, and M5 straps across each SRAM. With straps at a fixed pitch, the drop from a strap to the cells follows the current per unit area, not the die size. The derivative draws about 1.3's power (76 mW, half of it the SRAMs' stated figure) in 72% of 1.3's core, so we estimated its drop at 1.3's 0.75% x 27,098 / 19,515 = 1.04% per rail, half the block's 2% share, and kept the pitch. The sign-off's ir check read 0.96% on VDD and 0.93% on VSS on the first final layout (runs/24). The figure is an estimate, because it rests on the SRAMs' stated power.
+
+Targets of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==================================================
+Target                                 Specification
+=====================================  ==================================================
+Core clock                             1.2288 GHz (813.8 ps)
+Setup, SS 0.63 V 100 C, 5% OCV         >= 0 in both modes
+Hold, every corner                     >= 0 in both modes
+Port registers to mean arrival         within 5% of the period (40.7 ps)
+Clock slew at TT                       at most 60 ps
+Throughput, output, latency            1.3's: one vector per 60 cycles, bit-exact, 8 cycles
+Utilization at start                   70% within half a point, at most 75% once placed
+Die                                    1.4:1, at most 21,000 um2
+Pins                                   1.3's edges and order
+SRAM power                             5 mW each, for power and IR drop
+SLVT share                             at most 35% of cells
+Scan                                   16 chains within 2%
+Static IR drop                         at most 2% per rail (the block's share)
+Read ports, bank flop to operand       one cycle at SS, at most 50 um
+Spare cells                            1.2's plan, and 1.1's patch maps onto them
+=====================================  ==================================================
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The derivative is built by make with GRADE=compact, into build/sfb_compact, from design_compact.json, constraints/sfb_compact/ and flow/settings_compact.tcl, read through the same variables as the grade's. It runs the stages of 1.0 from synthesis to routing, the ECO stage on sign-off's extraction, and 1.2's spare stage and its repair, which give its final layout. make signoff-compact runs the own checks of 1.0 to 1.3 on the final layout (the floorplan check with its rules for the compact outline and their bad inputs, scan chains and the shift simulation, the four-state reset, latency, SLVT share, read ports, spare reach and mapping), the sign-off command on sfb_compact, power by class, the scan_en settle time and the worked spare timing case. make signoff runs it after the grade's.
