@@ -260,5 +260,27 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 30,956 and 31,676 synth; 34,529 and 35,496 placed
      - die 200.0 x 142.8 um for both
+   * - `23 <23_compact_placement.rst>`_
+     - 6258c11, compact
+     - 7
+     - global route
+     - +45.0 placed, +29.8 global route
+     - 0
+     - not run
+     - 0 short of tracks; 43 edges one over the adjusted capacity
+     - not run
+     - 30,961 synth, 32,579 placed
+     - 12,353 synth; die 170.5 x 121.8 um (20,759 um2)
+   * - `24 <24_compact_first_signoff.rst>`_
+     - 65cdeef, compact
+     - 7
+     - whole sign-off: record failed, then SIGNOFF PASS with --record; spare mapping 29 of 35
+     - +37.8
+     - 0
+     - +1.8
+     - 0
+     - 0 router, 0 DRC
+     - 30,956 synth, 34,885 placed with 1,072 spares
+     - die 170.5 x 121.8 um, 72.1% routed
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period. Run 22 is the clean-checkout sign-off of release 2.0, with both levels.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period. Run 22 is the clean-checkout sign-off of release 2.0, with both levels. Runs 23 and 24 are the compact outline of release 3.0, a layout of its own at 813.8 ps and 70% starting utilization.
