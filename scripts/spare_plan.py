@@ -286,6 +286,14 @@ def main() -> int:
             cover(missed, radius - (attempt and 1.0), mix, kind or "datapath")
         if beyond(targets, radius, kind):
             raise LayoutError(f"{len(beyond(targets, radius, kind))} cells left beyond {radius:g} um of a cluster")
+    # The register port runs on reg_clk, and only a cluster of its own takes a reg_clk leaf for
+    # its flops. Where clusters of other units came to all its registers first, it gets one,
+    # placed for the registers that lie farthest from the others.
+    port_registers = [cell for cell in control_registers if units[cell.name] == "register_port"]
+    if port_registers and not any(cluster["unit"] == "register_port" for cluster in clusters):
+        cover(port_registers, REACH_UM, CONTROL_MIX, "control")
+        if not any(cluster["unit"] == "register_port" for cluster in clusters):
+            raise LayoutError("no register-port cluster could be placed")
     if args.limit:
         del clusters[args.limit:]
 
