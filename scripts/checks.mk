@@ -109,21 +109,24 @@ check-integration-bad:
 # their order. Each damaged copy must fail on the message that its first line expects.
 RELEASED_ABSTRACT := views/sfb.lef
 ABSTRACT_BAD = $(CHECKS)/abstract_bad
+# An outline of its own keeps only the edges, layers and order of 1.3's pins.
+ABSTRACT_MODE = $(if $(filter compact,$(GRADE)),--edges)
+ABSTRACT_DAMAGE = $(if $(filter compact,$(GRADE)),tests/cases/abstract_edges_bad,tests/cases/abstract_bad)
 
 .PHONY: check-abstract check-abstract-bad
 
 check-abstract:
 	@mkdir -p $(CHECKS)
-	python3 scripts/compare_abstract.py $(BUILD)/views/sfb.lef $(RELEASED_ABSTRACT) > $(CHECKS)/abstract.log 2>&1; \
+	python3 scripts/compare_abstract.py $(BUILD)/views/sfb.lef $(RELEASED_ABSTRACT) $(ABSTRACT_MODE) > $(CHECKS)/abstract.log 2>&1; \
 	  status=$$?; $(call expect_pass,abstract,$(CHECKS)/abstract.log)
 
 check-abstract-bad:
 	@mkdir -p $(ABSTRACT_BAD)
-	@for damage in tests/cases/abstract_bad/*.sed; do \
+	@for damage in $(ABSTRACT_DAMAGE)/*.sed; do \
 	  name=$(ABSTRACT_BAD)/$$(basename $$damage .sed); \
 	  sed -f $$damage $(BUILD)/views/sfb.lef > $$name.lef; \
 	  cmp -s $$name.lef $(BUILD)/views/sfb.lef && { echo "$$damage changed nothing"; exit 1; }; \
-	  python3 scripts/compare_abstract.py $$name.lef $(RELEASED_ABSTRACT) > $$name.log 2>&1; \
+	  python3 scripts/compare_abstract.py $$name.lef $(RELEASED_ABSTRACT) $(ABSTRACT_MODE) > $$name.log 2>&1; \
 	  status=$$?; { $(call expect_fail,abstract,$$name.log); } || exit 1; \
 	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$name.log || { echo "abstract missed $$damage"; exit 1; }; \
 	done
@@ -184,8 +187,10 @@ spare-reach-bad:
 # 1.1's netlist patch mapped onto the spares, cell by cell; without the second NOR4 of each
 # control cluster the address decode must find no spare. A grade has the 1.1 function in its
 # own logic, so the patch is read from 1.2's final layout and its points are found in the
-# grade's by the signals on its nets.
+# grade's by the signals on its nets. There the two NOR4 gates may aim at different clusters,
+# so the bad input leaves out every control cluster's NOR4.
 SPARE_PATCH_FROM = $(if $(GRADE),--patch-from build/sfb/spares_repair.def)
+SPARE_MAPPING_DROP = $(if $(GRADE),spare12_c*_nor4_*,spare12_c*_nor4_1)
 
 spare-mapping:
 	@mkdir -p $(CHECKS)
@@ -194,7 +199,7 @@ spare-mapping:
 
 spare-mapping-bad:
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_mapping.py --def $(SPARE_DEF) $(SPARE_PATCH_FROM) --lef $(CELL_LEFS) --drop 'spare12_c*_nor4_1' \
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) $(SPARE_PATCH_FROM) --lef $(CELL_LEFS) --drop '$(SPARE_MAPPING_DROP)' \
 	  > $(CHECKS)/spare_mapping_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_bad.log)
 	grep -q '^eco11_address_high_[ab]_gate .* none ' $(CHECKS)/spare_mapping_bad.log

@@ -99,7 +99,8 @@ def place_patch(patch, aim, reach, spares) -> int:
 def map_across(source, layout, spares) -> int:
     """Maps the patch of SOURCE onto the spares of LAYOUT, a new layout of the same RTL. A net of
     the patch is found in LAYOUT by what it carries, or by the pins of named cells on it, and
-    the patch cell's point is the middle of the cells on those nets there."""
+    the patch cell's point is the one of the cells on those nets there that lies nearest all
+    the others."""
     patch = [cell for cell in source.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
     patch_names = {cell.name for cell in patch}
     if len(patch) != 35 or not spares:
@@ -141,8 +142,11 @@ def map_across(source, layout, spares) -> int:
     for cell in patch:
         found = points[cell.name]
         if found:
+            # The aim is the cell nearest all the others, not their middle: cells on both sides
+            # of an SRAM have their middle on it, where no spare can stand.
             centres = [layout.cells[name].centre for name in sorted(found)]
-            aim[cell.name] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+            aim[cell.name] = min(centres, key=lambda centre: (sum(abs(centre[0] - x) + abs(centre[1] - y)
+                                                                  for x, y in centres), centre))
             tight = all(units.get(name, "").startswith(TIGHT_UNITS) for name in found)
             reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
             print(f"point {cell.name} from {len(found)} cells")
