@@ -467,16 +467,17 @@ signoff-compact:
 GRADE_FAILED = $(CHECKS)/failed.txt
 ifeq ($(GRADE),compact)
 # The compact outline has pins of its own, so the floorplan check holds their edges and order
-# to 1.3's abstract and its bad inputs run on the final layout.
+# to 1.3's abstract, its bad inputs run on the final layout, and the abstract check compares
+# edges and order alone.
 GRADE_CHECKS := check-floorplan check-floorplan-compact-bad scan-chains scan-shift reset-x latency vt-share read-ports \
-                spare-reach spare-mapping spare-mapping-bad
+                spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports \
                 spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 endif
 # These read sign-off's own extraction, so they follow the command.
 GRADE_LATE_CHECKS := power-classes scan-enable scan-enable-bad spare-timing-case spare-timing-case-bad
-grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v $(if $(filter compact,$(GRADE)),,views)
+grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v views
 	@test -n "$(GRADE)" || { echo 'grade-signoff is for a grade: make signoff-1536 or make signoff-compact'; exit 1; }
 	@mkdir -p $(CHECKS) && rm -f $(GRADE_FAILED)
 	env -u GRADE_SETTINGS $(MAKE) GRADE= build/sfb/spares_repair.def

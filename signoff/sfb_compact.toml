@@ -15,6 +15,16 @@ synth = "build/sfb_compact/synth.v"
 def = "build/sfb_compact/$routed.def"
 gds = "build/sfb_compact/sfb.gds"
 
+# The compact outline's hand-off views; its abstract keeps 1.3's pins on their edges and in
+# their order (make GRADE=compact check-abstract).
+[[rebuilt]]
+committed = "views/sfb_compact/sfb.lef"
+built = "build/sfb_compact/views/sfb.lef"
+
+[[rebuilt]]
+committed = "views/sfb_compact/sfb_*.lib"
+built = "build/sfb_compact/views/sfb_*.lib"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
