@@ -638,9 +638,9 @@ Spare cells of the grade
 
 The grade takes 1.2's spare plan unchanged: the planner reads the grade's layout after its ECO stage, places the clusters of 1.2's mix where the reach rules need them, and anchors their flops as in 1.2. The grade came out at 87 clusters of 1,125 cells (3.17% of the placed cells), with every logic cell within 19.9 um of a full cluster and every lane cell within 9.9 um of a datapath cluster (runs/19).
 
-The fit is shown as for 1.2, by mapping 1.1's patch cell by cell onto the grade's spares. The grade has the 1.1 function in its own logic, so the 35 cells of the patch are read from 1.2's final layout, where they stand, and the point that each serves is found in the grade's layout. A net of the patch is looked up there by what it carries (a port, or an output of a named register, through buffers and inverters) and by the pins of the named cells on it, and the cell's point is the middle of the grade's cells on those nets. A patch cell whose nets join only other patch cells takes the middle of its patch neighbours' points. For example, the address decode of OUTPUT aims at the grade's own cells on the reg_addr nets near the register port, and each lane's sign gate aims at the DAC register of bit 13 and the gate that drives its D input.
+The fit is shown as for 1.2, by mapping 1.1's patch cell by cell onto the grade's spares. The grade has the 1.1 function in its own logic, so the 35 cells of the patch are read from 1.2's final layout, where they stand, and the point that each serves is found in the grade's layout. A net of the patch is looked up there by what it carries (a port, or an output of a named register, through buffers and inverters) and by the pins of the named cells on it, and the cell's point is the one of the grade's cells on those nets that lies nearest all the others. Up to release 2.0 the point was their middle, which on the compact outline fell on an SRAM for two patch cells whose nets reach both sides of it, where no spare can stand (runs/25). A patch cell whose nets join only other patch cells takes the middle of its patch neighbours' points. For example, the address decode of OUTPUT aims at the grade's own cells on the reg_addr nets near the register port, and each lane's sign gate aims at the DAC register of bit 13 and the gate that drives its D input.
 
-All 35 cells map onto spares of 11 clusters within reach (runs/20). The tightest is lane 2's sign gate: spare12_d036 lies between the bit-13 registers of lanes 0 and 2 and has one XOR2, which lane 0 takes at 1.5 um, so lane 2 takes the XOR2 of spare12_d043 at 9.7 um of its 10 um reach. A 1.1-sized change therefore fits on the grade, but the output stage of lanes 0 and 2 has little room for a second sign fix.
+All 35 cells map onto spares of 9 clusters within reach (runs/25; 11 clusters with the middle as the point, runs/20). The tightest is lane 2's sign gate: spare12_d036 lies between the bit-13 registers of lanes 0 and 2 and has one XOR2, which lane 0 takes, so lane 2 takes the XOR2 of spare12_d043 at 9.5 um of its 10 um reach (9.7 um with the middle). A 1.1-sized change therefore fits on the grade, but the output stage of lanes 0 and 2 has little room for a second sign fix.
 
 The worked timing case of 1.2 (Worked timing case) runs on the grade too, with the grade's constraints and sign-off's SS extraction (make GRADE=1536 spare-timing-case). The reach holds, but at 651.0 ps the lanes have less slack to give than the spares take:
 
@@ -753,7 +753,19 @@ Read ports, bank flop to operand       one cycle at SS, at most 50 um
 Spare cells                            1.2's plan, and 1.1's patch maps onto them
 =====================================  ==================================================
 
+Spare cells of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes 1.2's spare plan, run on its own layout after the ECO stage, as the grade does. The plan covers the control registers with control clusters first, so in the compact outline, where the register port shares the north-east corner with the sequencer, the sequencer's cluster spare12_c001 came to the register port's registers first. The register port then had no cluster of its own and no spare flop on a reg_clk leaf, and 1.1's patch, whose OUTPUT decode sits there, mapped 29 of its 35 cells (runs/24). The planner therefore gives the register port a control cluster of its own wherever no other came to it, anchored on a reg_clk leaf (spare12_c007 here). The rule adds nothing on 1.1's layout or the grade's, which already have one, so their plans are unchanged.
+
+The derivative comes out at 87 clusters (7 control, 80 datapath) of 1,104 cells, 3.16% of the placed cells, with every cell within 20 um of a full cluster and every lane cell within 10 um of a datapath cluster (runs/25). 1.1's patch is mapped as on the grade (Spare cells of the grade), from 1.2's final layout, with each patch cell aimed at the one of its cells that lies nearest all the others. All 35 cells map, onto 10 clusters.
+
+Hand-off views of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make GRADE=compact views writes the abstract and the Liberty at SS, TT and FF, one corner in each session, and make GRADE=compact release-views copies them into views/sfb_compact/, which the configuration lists under [[rebuilt]]. The abstract has the compact die and pins, so the abstract check compares only each pin's edge, layer and order with 1.3's abstract (make GRADE=compact check-abstract), and it fails on two pins that change places, a pin on another edge and a renamed pin (tests/cases/abstract_edges_bad/). The integration check reads the views in a top of two instances at the compact outline.
+
 How it is built
 ~~~~~~~~~~~~~~~
 
-The derivative is built by make with GRADE=compact, into build/sfb_compact, from design_compact.json, constraints/sfb_compact/ and flow/settings_compact.tcl, read through the same variables as the grade's. It runs the stages of 1.0 from synthesis to routing, the ECO stage on sign-off's extraction, and 1.2's spare stage and its repair, which give its final layout. make signoff-compact runs the own checks of 1.0 to 1.3 on the final layout (the floorplan check with its rules for the compact outline and their bad inputs, scan chains and the shift simulation, the four-state reset, latency, SLVT share, read ports, spare reach and mapping), the sign-off command on sfb_compact, power by class, the scan_en settle time and the worked spare timing case. make signoff runs it after the grade's.
+The derivative is built by make with GRADE=compact, into build/sfb_compact, from design_compact.json, constraints/sfb_compact/ and flow/settings_compact.tcl, read through the same variables as the grade's. It runs the stages of 1.0 from synthesis to routing, the ECO stage on sign-off's extraction, and 1.2's spare stage and its repair, which give its final layout. make signoff-compact writes the final layout, GDS and views, runs the own checks of 1.0 to 1.3 on them (the floorplan check with its rules for the compact outline and their bad inputs, scan chains and the shift simulation, the four-state reset, latency, SLVT share, read ports, spare reach and mapping, the abstract and integration checks), the sign-off command on sfb_compact, power by class, the scan_en settle time and the worked spare timing case. make signoff runs it after the grade's.
