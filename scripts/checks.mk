@@ -188,7 +188,9 @@ spare-reach-bad:
 # control cluster the address decode must find no spare. A grade has the 1.1 function in its
 # own logic, so the patch is read from 1.2's final layout and its points are found in the
 # grade's by the signals on its nets. There the two NOR4 gates may aim at different clusters,
-# so the bad input leaves out every control cluster's NOR4.
+# so the bad input leaves out every control cluster's NOR4. A patch flop takes only a spare
+# flop on its own clock, so without the core_clk spare flops the synchronizer must find none,
+# though reg_clk spare flops stand by it.
 SPARE_PATCH_FROM = $(if $(GRADE),--patch-from build/sfb/spares_repair.def)
 SPARE_MAPPING_DROP = $(if $(GRADE),spare12_c*_nor4_*,spare12_c*_nor4_1)
 
@@ -203,6 +205,10 @@ spare-mapping-bad:
 	  > $(CHECKS)/spare_mapping_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_bad.log)
 	grep -q '^eco11_address_high_[ab]_gate .* none ' $(CHECKS)/spare_mapping_bad.log
+	python3 scripts/spare_mapping.py --def $(SPARE_DEF) $(SPARE_PATCH_FROM) --lef $(CELL_LEFS) --drop-clock core_clk \
+	  > $(CHECKS)/spare_mapping_clock_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,spare_mapping,$(CHECKS)/spare_mapping_clock_bad.log)
+	grep -q '^u_core_access.u_offset_binary_sync.stage_q.1.* none within reach' $(CHECKS)/spare_mapping_clock_bad.log
 
 # The spares after a metal-only change that took the spares of SPARE_USED into use (one
 # instance name a line, perhaps with the function that it serves). Those are live logic,

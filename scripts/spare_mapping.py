@@ -19,6 +19,8 @@ PATCH_GATE = re.compile(r"^eco11_.*_gate$")
 # Clock, scan enable and resets span the die; a later change takes them at an anchor register.
 SKIPPED_PINS = {"CLK", "SE"}
 WIDE_NET = 12
+MACRO_SIZE_UM = 10.0
+MACRO_HALO_UM = 2.0
 # Names from the RTL's hierarchy stand in every synthesis of it; numbered names of gates and
 # of the flow's buffers are the build's own.
 STABLE_NAME = re.compile(r"^u_|[.$]")
@@ -52,6 +54,42 @@ def signal(layout, net, depth=0):
     return None
 
 
+def clock_root(layout, cell):
+    """The clock port behind a register's CLK pin, through buffers, inverters and clock gates."""
+    net = cell.pins.get("CLK")
+    for _ in range(60):
+        if net is None:
+            return None
+        for inst, pin in layout.nets.get(net, []):
+            if inst == "PIN":
+                return pin
+        source, _ = driver(layout, net)
+        if source is None:
+            return None
+        net = source.pins.get("CLK", source.pins.get("A"))
+    return None
+
+
+def off_macros(layout, point):
+    """A point that falls on an SRAM or its halo, where no spare can stand, moves to the
+    nearest edge of that halo that lies among the rows."""
+    x, y = point
+    rows = [cell for cell in layout.cells.values() if layout.masters[cell.master].width < MACRO_SIZE_UM]
+    left, bottom = min(cell.x for cell in rows), min(cell.y for cell in rows)
+    right, top = max(cell.x + cell.width for cell in rows), max(cell.y + cell.height for cell in rows)
+    for cell in layout.cells.values():
+        if layout.masters[cell.master].width < MACRO_SIZE_UM:
+            continue
+        x0, y0 = cell.x - MACRO_HALO_UM, cell.y - MACRO_HALO_UM
+        x1, y1 = cell.x + cell.width + MACRO_HALO_UM, cell.y + cell.height + MACRO_HALO_UM
+        if not (x0 < x < x1 and y0 < y < y1):
+            continue
+        exits = [(abs(x - x0), (x0, y)), (abs(x1 - x), (x1, y)), (abs(y - y0), (x, y0)), (abs(y1 - y), (x, y1))]
+        exits = [exit for exit in exits if left < exit[1][0] < right and bottom < exit[1][1] < top]
+        return min(exits)[1]
+    return point
+
+
 def signal_nets(layout):
     nets = {}
     for net in layout.nets:
@@ -61,14 +99,15 @@ def signal_nets(layout):
     return nets
 
 
-def place_patch(patch, aim, reach, spares) -> int:
+def place_patch(patch, aim, reach, spares, clocks) -> int:
     """Takes for each patch cell, fewest candidates first, the nearest free spare of its function
-    within its reach, and prints the table."""
+    within its reach, a flop only on its own clock, and prints the table."""
     def distance(spare, cell):
         return abs(spare.centre[0] - aim[cell.name][0]) + abs(spare.centre[1] - aim[cell.name][1])
 
     candidates = {cell.name: [spare for spare in spares if function(spare.master) == function(cell.master)
-                              and distance(spare, cell) <= reach[cell.name]] for cell in patch}
+                              and distance(spare, cell) <= reach[cell.name]
+                              and clocks.get(spare.name) == clocks.get(cell.name)] for cell in patch}
     used = set()
     rows = []
     missing = []
@@ -83,10 +122,10 @@ def place_patch(patch, aim, reach, spares) -> int:
         rows.append((cell.name, function(cell.master), spare.name, spare.master.split("_ASAP7")[0], reach[cell.name],
                      distance(spare, cell)))
 
-    print(f"{'patch cell':58s} {'function':8s} {'spare':26s} {'cell':10s} reach  distance")
+    print(f"{'patch cell':58s} {'function':8s} {'spare':26s} {'cell':10s} reach  distance  clock")
     for name, kind, spare, master, limit, far in sorted(rows):
         far_text = f"{far:5.1f} um" if far is not None else "none within reach"
-        print(f"{name:58s} {kind:8s} {spare:26s} {master:10s} {limit:4.0f}  {far_text}")
+        print(f"{name:58s} {kind:8s} {spare:26s} {master:10s} {limit:4.0f}  {far_text}  {clocks.get(name) or ''}")
     clusters = sorted({spare[:len(PREFIX) + 4] for _, _, spare, _, _, far in rows if far is not None})
     summary = f"{len(patch) - len(missing)} of {len(patch)} patch cells on spares of {len(clusters)} clusters ({', '.join(clusters)})"
     if missing:
@@ -96,11 +135,21 @@ def place_patch(patch, aim, reach, spares) -> int:
     return 0
 
 
-def map_across(source, layout, spares) -> int:
+def patch_clocks(layout, patch, spare_clocks):
+    """The clock port of each spare and patch flop; a patch flop without one is a fault."""
+    clocks = dict(spare_clocks)
+    for cell in patch:
+        if "CLK" in cell.pins:
+            clocks[cell.name] = clock_root(layout, cell)
+            if clocks[cell.name] is None:
+                raise LayoutError(f"no clock port found behind {cell.name}/CLK")
+    return clocks
+
+
+def map_across(source, layout, spares, spare_clocks) -> int:
     """Maps the patch of SOURCE onto the spares of LAYOUT, a new layout of the same RTL. A net of
     the patch is found in LAYOUT by what it carries, or by the pins of named cells on it, and
-    the patch cell's point is the one of the cells on those nets there that lies nearest all
-    the others."""
+    the patch cell's point is the middle of the cells on those nets there, moved off any SRAM."""
     patch = [cell for cell in source.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
     patch_names = {cell.name for cell in patch}
     if len(patch) != 35 or not spares:
@@ -142,11 +191,9 @@ def map_across(source, layout, spares) -> int:
     for cell in patch:
         found = points[cell.name]
         if found:
-            # The aim is the cell nearest all the others, not their middle: cells on both sides
-            # of an SRAM have their middle on it, where no spare can stand.
             centres = [layout.cells[name].centre for name in sorted(found)]
-            aim[cell.name] = min(centres, key=lambda centre: (sum(abs(centre[0] - x) + abs(centre[1] - y)
-                                                                  for x, y in centres), centre))
+            middle = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+            aim[cell.name] = off_macros(layout, middle)
             tight = all(units.get(name, "").startswith(TIGHT_UNITS) for name in found)
             reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
             print(f"point {cell.name} from {len(found)} cells")
@@ -163,7 +210,7 @@ def map_across(source, layout, spares) -> int:
     if lost:
         print(f"spare_mapping FAIL: no point found for {', '.join(lost)}")
         return 1
-    return place_patch(patch, aim, reach, spares)
+    return place_patch(patch, aim, reach, spares, patch_clocks(source, patch, spare_clocks))
 
 
 def main() -> int:
@@ -171,6 +218,8 @@ def main() -> int:
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--drop", default="", help="leave out the spares that this pattern matches (a bad input)")
+    parser.add_argument("--drop-clock", default="", metavar="PORT",
+                        help="leave out the spare flops on this clock (a bad input)")
     parser.add_argument("--used", metavar="FILE", help="spares that a metal-only change has taken into use, one a line")
     parser.add_argument("--reference", metavar="DEF",
                         help="take the points that the patch cells serve from this DEF, the layout as released")
@@ -205,10 +254,18 @@ def main() -> int:
     spares = [layout.cells[name] for name in sorted(counted) if not layout.cells[name].master.startswith("TIE")
               and not (args.drop and fnmatch.fnmatchcase(name, args.drop))]
 
+    spare_clocks = {spare.name: clock_root(layout, spare) for spare in spares if "CLK" in spare.pins}
+    if args.drop_clock:
+        spares = [spare for spare in spares if spare_clocks.get(spare.name) != args.drop_clock]
+
     # the patch as it stands in the released layout
     layout = released
-    if source is not None:
-        return map_across(source, layout, spares)
+    try:
+        if source is not None:
+            return map_across(source, layout, spares, spare_clocks)
+    except LayoutError as error:
+        print(f"spare_mapping FAIL: {error}")
+        return 1
     patch = [cell for cell in layout.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
     patch_names = {cell.name for cell in patch}
     if len(patch) != 35 or not spares:
@@ -238,7 +295,12 @@ def main() -> int:
         tight = frozen and all(units.get(name, "").startswith(TIGHT_UNITS) for name in frozen)
         reach[cell.name] = REACH_DATAPATH_UM if tight else REACH_UM
 
-    return place_patch(patch, aim, reach, spares)
+    try:
+        clocks = patch_clocks(layout, patch, spare_clocks)
+    except LayoutError as error:
+        print(f"spare_mapping FAIL: {error}")
+        return 1
+    return place_patch(patch, aim, reach, spares, clocks)
 
 
 if __name__ == "__main__":
