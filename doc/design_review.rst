@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, and the definition of the compact outline. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, and the definition and the built layout of the compact outline. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review of the plan
 ------------------------
@@ -499,5 +499,50 @@ Release 3.0 is the 1.3 function at 1.2288 GHz in a compact outline, built new at
    * - 71
      - The draft limits kept the chip's 3% of static IR drop as the only IR bar, while the block's share is 2%. The derivative spends about 1.3's power in 72% of its core, so a layout at 2.5% would pass every locked item and the chip would see 3.5%.
      - medium
-     - The locked limits of sfb_compact hold a goal of at most 2.0% static drop per rail. The specification estimates 1.04% for 1.3's strap pitch at the higher density and keeps the pitch.
+     - The locked limits of sfb_compact hold a goal of at most 2.0% static drop per rail. The specification estimates 0.94% (VDD) and 1.04% (VSS) for 1.3's strap pitch at the higher density and keeps the pitch.
      - the ir check and the goals of sfb_compact's whole sign-off (runs/24)
+
+Review of the built compact outline
+-----------------------------------
+
+The built derivative was read by a reviewer who had no part in it: its constraints and settings, the floorplan and power-grid scripts, the floorplan check, the congestion map, the spare planner and mapping, the records of runs 23 and 24, the stage logs and reports, and the sign-off report of the closure run. The reviewer parsed the final DEF and 1.3's for where the cells landed, and ran timing sessions of its own on sign-off's extraction in both modes. The following were found sound: the constraints (1.3's unchanged), the port registers within 16.1 ps of the mean arrival, setup and hold at SS, TT and FF in the functional mode against the report, the SRAM places and orientations, the bank columns, the pins' counts, spans and pitch, the keep-out, the bad inputs of the floorplan check, the read ports, the congestion table, the IR logs, the spare plan's counts with the register-port cluster on its reg_clk leaf, and 1.3's spare plan unchanged. Not read: the pictures, shift hold at TT, the scan, reset and gate-level simulations, and the grade's spare plan. The reviewer's shift-mode hold (+2.4 ps at FF) differed from the report's, which equals the functional mode's, because its session read the SDC alone, while the configuration gives the shift mode the functional ports' budgets, so the same port input path is the worst in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 72
+     - The spare mapping passed 35 of 35 with a use that a metal-only change could not take. Its new aim, the cell nearest all the others, put the OUTPUT.OFFSET_BINARY synchronizer's first stage about 105 um from its data source, and with no clock rule the second stage, a core_clk register, took spare12_c007_sdfh_2, anchored on reg_clk.
+     - high
+     - The aim is the middle of the cells again, moved to the nearest edge of an SRAM's halo among the rows where it falls on an SRAM, and a patch flop takes only a spare flop whose clock pin traces to the same clock port. 35 of 35 map on every level, each flop on its own clock.
+     - make spare-mapping-bad at every level: without the core_clk spare flops the synchronizer must find none, although a reg_clk spare stands 0.9 um away (runs/25, runs/27)
+   * - 73
+     - The layout as built is not the floorplan that the specification described. DL2's line registers stand in the channel of DL0 and DL1 (median x = 48.8 um), 40 um west of DL2's pins, and the multipliers are spread over the east strip, the channels and the band, with only the banks and their operand registers in the bank columns. Only lane 0's lane sum stands in the east strip.
+     - medium
+     - Stated. The specification describes the layout as built, and the records and pictures say the same. The derivative meets every target in it (setup +37.8 ps at SS, DL2's read paths +463.5 ps), so placement regions for the line registers and lanes were not added.
+     - runs/26 (where the cells landed); the whole sign-off and the read-port check (runs/27)
+   * - 74
+     - runs/23 put the 43 over-capacity edges in one column at x = 110 um, one track over each, and quoted the first route's lines as the final ones. The final report holds 18 gcells at x = 110 um, 19 at DL2's pin edge and 3 at CF0's, three of them two tracks over.
+     - low
+     - runs/23 gives both routes' lines and the final report's places, with DL2's read data turning west as the cause at its pin edge.
+     - route_global_congestion.rpt and the route_global log (runs/23)
+   * - 75
+     - runs/24 put the larger clock tree down to more leaves. The log has 130 non-leaf buffers against 26 on 1.3 and one more level, so more leaves explain only 85 of the 189 more buffers.
+     - low
+     - runs/24 names the deeper trunk as the main difference and the likely cause of the later arrival, and says that the cause of the deeper trunk is not shown.
+     - cts.log of both levels (runs/24)
+   * - 76
+     - runs/24 gave setup at TT and FF from register paths alone (+247.5 and +309.7 ps), where the report's figures take the output paths too (+246.3 and +284.7 ps), and compared the compact outline's port register spread at SS in the functional mode (16.1 ps) with 1.3's worst mode (14.9 ps) as if it were 11.9 ps.
+     - low
+     - runs/24 gives the worse of the register and output paths, and both of 1.3's spreads.
+     - report.json of the sign-off (runs/24, runs/25)
+   * - 77
+     - The specification cited a run record for the mapping that had not been written, and its IR estimate scaled 1.3's VSS figure alone (1.04%), where VDD scales to 0.94% and measured 0.96%.
+     - low
+     - runs/25 is written, and the specification gives the estimate per rail.
+     - the ir check of the whole sign-off (runs/27)

@@ -638,9 +638,9 @@ Spare cells of the grade
 
 The grade takes 1.2's spare plan unchanged: the planner reads the grade's layout after its ECO stage, places the clusters of 1.2's mix where the reach rules need them, and anchors their flops as in 1.2. The grade came out at 87 clusters of 1,125 cells (3.17% of the placed cells), with every logic cell within 19.9 um of a full cluster and every lane cell within 9.9 um of a datapath cluster (runs/19).
 
-The fit is shown as for 1.2, by mapping 1.1's patch cell by cell onto the grade's spares. The grade has the 1.1 function in its own logic, so the 35 cells of the patch are read from 1.2's final layout, where they stand, and the point that each serves is found in the grade's layout. A net of the patch is looked up there by what it carries (a port, or an output of a named register, through buffers and inverters) and by the pins of the named cells on it, and the cell's point is the one of the grade's cells on those nets that lies nearest all the others. Up to release 2.0 the point was their middle, which on the compact outline fell on an SRAM for two patch cells whose nets reach both sides of it, where no spare can stand (runs/25). A patch cell whose nets join only other patch cells takes the middle of its patch neighbours' points. For example, the address decode of OUTPUT aims at the grade's own cells on the reg_addr nets near the register port, and each lane's sign gate aims at the DAC register of bit 13 and the gate that drives its D input.
+The fit is shown as for 1.2, by mapping 1.1's patch cell by cell onto the grade's spares. The grade has the 1.1 function in its own logic, so the 35 cells of the patch are read from 1.2's final layout, where they stand, and the point that each serves is found in the grade's layout. A net of the patch is looked up there by what it carries (a port, or an output of a named register, through buffers and inverters) and by the pins of the named cells on it, and the cell's point is the middle of the grade's cells on those nets. Where the middle falls on an SRAM or its halo, where no spare can stand, it moves to the nearest edge of the halo among the rows, and a patch flop takes only a spare flop whose clock pin traces to the same clock port. Both rules came with the compact outline (runs/25) and leave the grade's mapping as it was. A patch cell whose nets join only other patch cells takes the middle of its patch neighbours' points. For example, the address decode of OUTPUT aims at the grade's own cells on the reg_addr nets near the register port, and each lane's sign gate aims at the DAC register of bit 13 and the gate that drives its D input.
 
-All 35 cells map onto spares of 9 clusters within reach (runs/25; 11 clusters with the middle as the point, runs/20). The tightest is lane 2's sign gate: spare12_d036 lies between the bit-13 registers of lanes 0 and 2 and has one XOR2, which lane 0 takes, so lane 2 takes the XOR2 of spare12_d043 at 9.5 um of its 10 um reach (9.7 um with the middle). A 1.1-sized change therefore fits on the grade, but the output stage of lanes 0 and 2 has little room for a second sign fix.
+All 35 cells map onto spares of 11 clusters within reach (runs/20, and again with the clock rule in runs/25). The tightest is lane 2's sign gate: spare12_d036 lies between the bit-13 registers of lanes 0 and 2 and has one XOR2, which lane 0 takes at 1.5 um, so lane 2 takes the XOR2 of spare12_d043 at 9.7 um of its 10 um reach. A 1.1-sized change therefore fits on the grade, but the output stage of lanes 0 and 2 has little room for a second sign fix.
 
 The worked timing case of 1.2 (Worked timing case) runs on the grade too, with the grade's constraints and sign-off's SS extraction (make GRADE=1536 spare-timing-case). The reach holds, but at 651.0 ps the lanes have less slack to give than the spares take:
 
@@ -721,14 +721,16 @@ DL1    u_delay_line.u_sram1     south  2.16, 2.16     35.41 to 55.41
 CF1    u_coefficients.u_sram1   south  55.91, 2.16    89.16 to 109.16
 =====  =======================  =====  =============  ============================
 
-The data still flow west to east. The transform pins enter between DL1 and DL0, where the input stage stands in the west of the band and writes all three delay-line SRAMs. The line registers of DL0 and DL1 take the channel between them and the band, and DL2's take its own channel. Each coefficient SRAM stands beside the half of the array that holds its two lanes: CF0 (lanes 0 and 1) at the east end of the north row, CF1 (lanes 2 and 3) in the south row, with its operand registers in its channel on the array's west side. The array lies east of CF1's channel, from x = 109.7 to 148.5 um, in the band and the south-east down to the core's south edge. Its seven bank columns (5.0 x 51.0 um, 256 um2 each, at x = 112.4 to 145.6 um) hang from the north row's halo through the band into the south-east, so that each bank and its operand registers stay together. The lane sums and the DAC output registers stand in the 20 um east of the array, above the keep-out, and the register port in the north-east corner beside its pins.
+The data still flow west to east. The transform pins enter between DL1 and DL0, where the input stage stands in the west of the band and writes all three delay-line SRAMs. Each coefficient SRAM stands in the row beside the half of the array that holds its two lanes: CF0 (lanes 0 and 1) at the east end of the north row, CF1 (lanes 2 and 3) in the south row. The bank columns stand east of CF1's channel, from x = 109.7 to 148.5 um: seven columns of 5.0 x 51.0 um (256 um2 each, at x = 112.4 to 145.6 um), which hang from the north row's halo through the band into the south-east, so that each bank and its operand registers stay together. The register port stands in the north-east corner beside its pins.
+
+The floorplan holds only the SRAMs, the pins and the bank columns. Placement put the rest where timing and wire length led it, and that differs from the arrangement above in three ways (runs/26). The line registers of all three delay-line SRAMs stand in the channel of DL0 and DL1 (x = 39 to 62 um), so DL2's read data run about 40 um west from its pins, and its read paths keep +463.5 ps at SS. The multipliers do not form an array east of CF1's channel. Lane 0's stand in the 20 um east strip, lane 1's in the channels of DL2 and CF0, lane 2's below the bank columns and in CF1's channel, and lane 3's in the band west of the banks, while the bank columns hold the banks and their operand registers. Only lane 0's lane sum stands in the east strip, beside the DAC output registers. The derivative meets every target in this arrangement (runs/25), so it is kept and described as built.
 
 The south row ends with CF1's channel at 109.16 um, clear of the keep-out at x = 148.48 um and its 2 um halo. The north row ends with CF0's channel at 162.91 um, inside the core's east edge at 168.32 um. Channels keep 1.0's 20 um, because the SRAM pin escape and the line and capture registers need them. No channel is shared by two SRAMs' pin edges. The floorplan check holds the SRAMs to R0 or MY, each pin edge to a channel of 20 um free of other SRAMs, and the SRAMs with their halos clear of the keep-out.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um as the supply pins, and M5 straps across each SRAM. With straps at a fixed pitch, the drop from a strap to the cells follows the current per unit area, not the die size. The derivative draws about 1.3's power (76 mW, half of it the SRAMs' stated figure) in 72% of 1.3's core, so we estimated its drop at 1.3's 0.75% x 27,098 / 19,515 = 1.04% per rail, half the block's 2% share, and kept the pitch. The sign-off's ir check read 0.96% on VDD and 0.93% on VSS on the first final layout (runs/24). The figure is an estimate, because it rests on the SRAMs' stated power.
+The grid is 1.0's: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um as the supply pins, and M5 straps across each SRAM. With straps at a fixed pitch, the drop from a strap to the cells follows the current per unit area, not the die size. The derivative draws about 1.3's power (76 mW, half of it the SRAMs' stated figure) in 72% of 1.3's core, so we estimated its drop by scaling each of 1.3's rails by 27,098 / 19,515 = 1.39: 0.68% to 0.94% on VDD and 0.75% to 1.04% on VSS, about half the block's 2% share, and kept the pitch. The sign-off's ir check read 0.96% on VDD and 0.93% on VSS on the final layout (runs/24, runs/25). The figure is an estimate, because it rests on the SRAMs' stated power.
 
 Targets of the compact outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,7 +760,7 @@ Spare cells of the compact outline
 
 The derivative takes 1.2's spare plan, run on its own layout after the ECO stage, as the grade does. The plan covers the control registers with control clusters first, so in the compact outline, where the register port shares the north-east corner with the sequencer, the sequencer's cluster spare12_c001 came to the register port's registers first. The register port then had no cluster of its own and no spare flop on a reg_clk leaf, and 1.1's patch, whose OUTPUT decode sits there, mapped 29 of its 35 cells (runs/24). The planner therefore gives the register port a control cluster of its own wherever no other came to it, anchored on a reg_clk leaf (spare12_c007 here). The rule adds nothing on 1.1's layout or the grade's, which already have one, so their plans are unchanged.
 
-The derivative comes out at 87 clusters (7 control, 80 datapath) of 1,104 cells, 3.16% of the placed cells, with every cell within 20 um of a full cluster and every lane cell within 10 um of a datapath cluster (runs/25). 1.1's patch is mapped as on the grade (Spare cells of the grade), from 1.2's final layout, with each patch cell aimed at the one of its cells that lies nearest all the others. All 35 cells map, onto 10 clusters.
+The derivative comes out at 87 clusters (7 control, 80 datapath) of 1,104 cells, 3.16% of the placed cells, with every cell within 20 um of a full cluster and every lane cell within 10 um of a datapath cluster (runs/25). 1.1's patch is mapped as on the grade (Spare cells of the grade), from 1.2's final layout. Two rules came with the compact outline. The cells that eco11_invert_gate and u_core_access.offset_binary_q join lie on both sides of CF0, so their middle fell on the SRAM, and such a point now moves to the nearest edge of the SRAM's halo among the rows. A patch flop now takes only a spare flop on its own clock, so that the synchronizer of OUTPUT.OFFSET_BINARY stays on core_clk and the register port's flop on reg_clk. All 35 cells then map, onto 11 clusters, each flop on its own clock (runs/25), and so do 1.3's and the grade's. Without the core_clk spare flops the synchronizer must find none, although reg_clk spares stand beside it (make spare-mapping-bad).
 
 Hand-off views of the compact outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
