@@ -91,11 +91,13 @@ Global routing and the congestion map
 
 ::
 
-   [INFO GRT-9010] 43 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
+   [INFO GRT-9010] 52 gcell edges exceed the adjusted capacity by 53 tracks; all have free tracks.
    [INFO GRT-9011] Tightest area (86.6, 82.1) (88.9, 84.4) um: 100% of what detailed routing can fill; 0.0% of the die is above 100%.
    [INFO GRT-0018] Total wirelength: 420599 um
+   ... repair under the routed estimates ...
+   [INFO GRT-9010] 43 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
 
-No gcell edge is short of tracks. 43 edges go one track over the capacity less the 25% that the flow keeps back for detailed routing (1.3: 28 at the end of its global route, the grade 20). They lie in one column at x = 110.0 um, y = 50 to 59 um, where the band meets the first bank column. The global route is 2.7% shorter than 1.3's (432,348 um).
+No gcell edge is short of tracks, in the first route or after the repair. The first route left 52 edges over the capacity less the 25% that the flow keeps back for detailed routing, and after the repair 43 remain (1.3: 28 at the end of its global route, the grade 20). The final congestion report lists 40 gcells: 18 at x = 110 um (y = 50 to 67 um), where the band meets the first bank column, 19 at x = 87 to 88 um (y = 64 to 95 um), at DL2's pin edge, and 3 at CF0's pin edge (x = 141 um). Three of them are two tracks over, the rest one. DL2's pin edge is busy because its line registers stand in the channel of DL0 and DL1, west of the SRAM, so its read data leave its pins and turn west (runs/26). The first route was 2.7% shorter than 1.3's (432,348 um).
 
 ``make GRADE=compact congestion-map`` reads the global route's guides: for each gcell, the nets on each layer against that layer's tracks through it, with no track below M5 over an SRAM, and the busier of the two directions. By region, against 1.3's layout read the same way:
 
@@ -109,11 +111,11 @@ DL2's channel                       35%, 76%, 2            42%, 79%, 6
 CF0's channel                       34%, 79%, 7            37%, 79%, 7
 CF1's channel                       45%, 79%, 0            30%, 76%, 0
 Band between the SRAM rows          45%, 85%, 58           37%, 79%, 26
-Bank array                          31%, 68%, 0            26%, 62%, 0
+Bank columns (their bounding box)   31%, 68%, 0            26%, 62%, 0
 Die                                 34%, 82%, 127          25%, 76%, 67
 ==================================  =====================  =====================
 
-The busiest region is the channel of DL0 and DL1 at x = 35 to 55 um, where both SRAMs' line registers stand and the band's traffic from the input stage passes east. Its p99 of 91% in DL1's channel is the one figure above 90%, and it is where the map shows its red gcells, in a column at x = 38 to 42 um. The band is next, with its hot gcells at the mouths of DL2's and CF1's channels (x = 105 um). The bank array is the quietest region, because the bank columns are narrow and the array's wiring runs over them on M5 to M7. In the map (runs/compact_congestion.png) blue is below half the tracks, green and yellow up to 90%, and red over 90%. Over the SRAMs only M5 to M7 count, so their horizontal stripes are M6 wiring that crosses them.
+The busiest region is the channel of DL0 and DL1 at x = 35 to 55 um, where both SRAMs' line registers stand and the band's traffic from the input stage passes east. Its p99 of 91% in DL1's channel is the one figure above 90%, and it is where the map shows its red gcells, in a column at x = 38 to 42 um. The band is next, with its hot gcells at the mouths of DL2's and CF1's channels (x = 105 um). The bank columns are the quietest region. The map's array region is their bounding box, which holds the banks and their operand registers, while the multipliers stand in the channels and the band (runs/26). In the map (runs/compact_congestion.png) blue is below half the tracks, green and yellow up to 90%, and red over 90%. Over the SRAMs only M5 to M7 count, so their horizontal stripes are M6 wiring that crosses them.
 
 .. image:: compact_congestion.png
    :alt: congestion map of the compact outline at global routing

@@ -90,14 +90,14 @@ Timing by mode and corner
 =================================  ================  ================  ================
 Figure, sign-off extraction        SS                TT                FF
 =================================  ================  ================  ================
-Setup, func                        +37.8 ps          +247.5 ps         +309.7 ps
+Setup, func                        +37.8 ps          +246.3 ps         +284.7 ps
 Setup, shift                       +430.8 ps         +535.7 ps         +592.3 ps
 Hold, func                         +5.6 ps           +6.4 ps           +1.8 ps
 Hold, shift                        +5.6 ps           +6.4 ps           +1.8 ps
 Port registers to mean arrival     16.1 ps           11.0 ps           8.1 ps
 =================================  ================  ================  ================
 
-The port register spread is within the 40.7 ps allowed, and reg_clk's within 0.5 ps. The worst setup path is a multiplier's second stage (lane 1, tap 3); the worst hold path is tf_data[123] to its input register at FF, one of the port inputs with a 0 ps hold bound. Clock slew at TT is 39.7 ps at worst (60 ps allowed).
+Setup is the worse of the register and output paths (at FF, dac_data[38]). Hold in shift equals hold in func, because the configuration gives the shift mode the functional ports' budgets, so the same port input path is the worst in both. The port register spread is within the 40.7 ps allowed, and reg_clk's within 0.5 ps. The worst setup path is a multiplier's second stage (lane 1, tap 3); the worst hold path is tf_data[123] to its input register at FF, one of the port inputs with a 0 ps hold bound. Clock slew at TT is 39.7 ps at worst (60 ps allowed).
 
 Against 1.3
 -----------
@@ -108,7 +108,8 @@ Figure                              compact           1.3 (run 22)
 Die                                 20,759.1 um2      28,560.6 um2
 Setup at SS, func                   +37.8 ps          +46.3 ps
 Hold at FF                          +1.8 ps           +2.0 ps
-Port registers at SS, spread        16.1 ps           11.9 ps
+Port registers at SS, func          16.1 ps           11.9 ps
+Port registers, worst mode          16.1 ps           14.9 ps
 Mean port register arrival at SS    236.5 ps          216.9 ps
 Clock tree cells                    635               442
 Hold buffers                        358               241
@@ -119,7 +120,7 @@ Cell area (sign-off)                5,871 um2         5,823 um2
 Utilization, core less keep-out     72.1%             51.5%
 ==================================  ================  ================
 
-The IR drop came out at 0.96%, under the estimate of 1.04% and half the block's 2% share, so the strap pitch stays. It rests on the SRAMs' stated power and is an estimate. The wire is 3.9% shorter. The clock tree has 193 more cells and arrives 19.6 ps later at the port registers: the tree builder clusters the denser sinks into more leaves. We have not examined it further, since clock slew and the port spread hold with margin.
+The IR drop came out at 0.96% on VDD and 0.93% on VSS, against estimates of 0.94% and 1.04% scaled from 1.3's rails, and under half the block's 2% share, so the strap pitch stays. The mean drop on VDD grew 71% over 1.3's (0.91 to 1.55 mV), more than the 39% that the area alone predicts, while the worst stays well inside the share. It rests on the SRAMs' stated power and is an estimate. The wire is 3.9% shorter. The clock tree has 193 more cells and arrives 19.6 ps later at the port registers. Of its 582 core_clk buffers 452 drive leaves (1.3: 393 and 367), and it has eight levels where 1.3 has seven, so the 104 more trunk buffers and the extra level, not the extra leaves, make most of the difference and the later arrival (cts.log). We take the trunks' detours around the two SRAM rows as the likely cause, but have not shown it. Clock slew and the port spread hold with margin.
 
 Power by class at TT on the workload (make GRADE=compact power-classes; the SRAM rows are estimates):
 
@@ -137,7 +138,7 @@ spare cells (1.2)           1,072      0.29 mW   0.31 mW
 total                                  77.02 mW  75.98 mW
 ==========================  =========  ========  ========
 
-The routed compact outline, west to east: the west SRAMs with the transform pins between them, the band, the second SRAM of each row, and the array with its bank columns east of CF1's channel; CF0 in the north-east, the keep-out at the south-east corner (runs/compact_routed.png):
+The routed compact outline, west to east: the west SRAMs with the transform pins between them, the band, the second SRAM of each row, and the bank columns east of CF1's channel, with the multipliers spread over the channels and the band (runs/26); CF0 in the north-east, the keep-out at the south-east corner (runs/compact_routed.png):
 
 .. image:: compact_routed.png
    :alt: the routed compact outline

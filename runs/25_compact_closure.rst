@@ -1,7 +1,7 @@
 Run 25: closure of the compact outline, its spares and views
 =============================================================
 
-Run 24 left one own check failing on the compact outline: 1.1's patch mapped onto its spares for 29 of 35 cells. Every item of the sign-off passed, so the closure had only the spares to mend, and the views, the abstract check and the integration check to add. The layout was rebuilt from the spare stage on (``make GRADE=compact THREADS=6 build/sfb_compact/sfb.gds``, 4.1 minutes), and ``make GRADE=compact THREADS=8 grade-signoff`` ran every own check and the whole sign-off on it (21.7 minutes), with the scripts of commit 2a55091. It ended with every check passing and SIGNOFF PASS of sfb_compact, 30 items passed.
+Run 24 left one own check failing on the compact outline: 1.1's patch mapped onto its spares for 29 of 35 cells. Every item of the sign-off passed, so the closure had only the spares to mend, and the views, the abstract check and the integration check to add. The layout was rebuilt from the spare stage on (``make GRADE=compact THREADS=6 build/sfb_compact/sfb.gds``, 4.1 minutes), and ``make GRADE=compact THREADS=8 grade-signoff`` ran every own check and the whole sign-off on it (21.7 minutes), with the scripts of commit 2a55091. The spare mapping was then changed again after the review (run 26), and its check was run on the same layout; the clean checkout of run 27 ran every check with the final scripts. It ended with every check passing and SIGNOFF PASS of sfb_compact, 30 items passed.
 
 Spare mapping
 -------------
@@ -10,15 +10,20 @@ Two causes lay behind the six cells without a spare, and each was fixed where it
 
 The register port had no cluster of its own. The planner covers the control registers with control clusters, and in the compact outline the sequencer's cluster spare12_c001 came to the register port's registers first, because both stand in the north-east corner. So no spare flop had a reg_clk leaf there, and one control mix held too few AND2, OR2, NOR2 and NOR3 gates for the OUTPUT decode of the patch. The planner now gives the register port a control cluster wherever no other came to it (scripts/spare_plan.py, commit 0c82a4b). On the compact outline that is spare12_c007, on clknet_leaf_3_reg_clk, 0.5 um from its leaf. 1.1's layout and the grade's already have a register-port cluster, and their plans came out unchanged, so 1.0 to 1.3 still rebuild byte for byte (make check-rebuilt). With it, 33 of 35 cells mapped.
 
-The last two, eco11_invert_gate and u_core_access.offset_binary_q, aimed at points over CF0. Each is aimed at the cells that its nets reach in the compact layout, and those lie on both sides of the SRAM (the core-access logic west of it, the register port east), so their middle fell at (120.5, 116.7) and (125.0, 116.5) um, on the SRAM, where no spare can stand. The nearest NOR2 was 16.8 um away and taken, and the nearest flop 21.8 um. The mapping now aims each cell at the one of those cells that lies nearest all the others (scripts/spare_mapping.py, commit c24ec5a). All 35 then mapped. On the grade the same change maps 35 of 35 onto 9 clusters instead of 11, and lane 2's sign gate at 9.5 um instead of 9.7 um. The bad input of a grade now leaves out every control cluster's NOR4, because with the new aim the two NOR4 gates of the address decode can reach NOR4s of two clusters.
+The last two, eco11_invert_gate and u_core_access.offset_binary_q, aimed at points over CF0. Each is aimed at the middle of the cells that its nets reach in the compact layout, and those lie on both sides of the SRAM (the core-access logic west of it, the register port east), so the middle fell at (120.5, 116.7) and (125.0, 116.5) um, on the SRAM, where no spare can stand. The nearest NOR2 was 16.8 um away and taken, and the nearest flop 21.8 um.
+
+The first fix aimed each cell at the one of its cells that lies nearest all the others (commit c24ec5a), and all 35 mapped. The review of run 26 showed that this aim was unusable: it put the first stage of the OUTPUT.OFFSET_BINARY synchronizer about 105 um from its data source, and because the mapping had no clock rule, the synchronizer's second stage, a core_clk register, took spare12_c007_sdfh_2, which is anchored on reg_clk. The fix that stands (commit 9f209d5) keeps the middle as the aim, moves it to the nearest edge of the SRAM's halo among the rows where it falls on an SRAM, and lets a patch flop take only a spare flop whose clock pin traces to the same clock port:
 
 ::
 
+   u_core_access.offset_binary_q$_DFFE_PP_                SDFH  spare12_d071_sdfh_0  SDFHx1  20   4.5 um  core_clk
+   u_core_access.u_offset_binary_sync.stage_q[0]$_DFF_P_  SDFH  spare12_d044_sdfh_1  SDFHx1  20   2.0 um  core_clk
+   u_core_access.u_offset_binary_sync.stage_q[1]$_DFF_P_  SDFH  spare12_d053_sdfh_0  SDFHx1  20   3.1 um  core_clk
+   u_register_port.offset_binary_q$_DFFE_PP_              SDFH  spare12_c007_sdfh_3  SDFHx1  20   2.4 um  reg_clk
    spare_reach PASS: 87 of 87 clusters full (7 control, 80 datapath), 1104 spare cells (3.16%), worst reach 19.6 / 9.9 / 20.0 um (all cells / lanes / control registers)
-   spare_mapping PASS: 35 of 35 patch cells on spares of 10 clusters (spare12_c001, spare12_c002, spare12_c007, spare12_d018, spare12_d024, spare12_d030, spare12_d031, spare12_d053, spare12_d067, spare12_d071)
-   spare_mapping FAIL: 33 of 35 patch cells ... (the bad input, as expected)
+   spare_mapping PASS: 35 of 35 patch cells on spares of 11 clusters (spare12_c001, spare12_c007, spare12_d018, spare12_d024, spare12_d030, spare12_d031, spare12_d035, spare12_d044, spare12_d053, spare12_d067, spare12_d071)
 
-The mapping does not judge a flop's clock. u_core_access.u_offset_binary_sync.stage_q[1], a core_clk register, maps onto spare12_c007_sdfh_2, which is anchored on reg_clk. The metal-only change of 1.3 moved a used spare flop's clock pin to its anchor's leaf, so such a use would take a core_clk leaf within reach; we have not checked that one is. We list this as a weakness of the check.
+With the same rules 1.3 maps 35 of 35 on 11 clusters, and so does the used-spare mapping after 1.3's change. The grade maps 35 of 35 on 11 clusters with lane 2's sign gate at 9.7 um, as in run 20. The bad inputs fail as they must: without the second NOR4 of each control cluster (on the grade and the compact outline, without every control cluster's NOR4, since the two NOR4 gates of the address decode can reach two clusters) the address decode finds no spare, and without the core_clk spare flops the synchronizer's second stage finds none, although a reg_clk spare flop stands 0.9 um from it.
 
 Views, abstract and integration
 -------------------------------
@@ -43,7 +48,8 @@ Figure                              run 24                       run 25
 ==================================  ===========================  ===========================
 Spare clusters                      86 (6 control), 1,072 cells  87 (7 control), 1,104 cells
 Spares, share of placed cells       3.07%                        3.16%
-1.1's patch mapped                  29 of 35                     35 of 35, on 10 clusters
+1.1's patch mapped                  29 of 35                     35 of 35 on 11 clusters, each
+                                                                 flop on its own clock
 Setup at SS, func                   +37.8 ps                     +37.8 ps
 Hold at FF                          +1.8 ps                      +1.8 ps
 Power at TT, workload               77.02 mW                     77.02 mW
