@@ -117,4 +117,6 @@ Release 3.0 is the 1.3 function at 1.2288 GHz in a smaller outline, for a top wi
 
 The derivative has an abstract of its own, which the top takes in place of 1.3's. Every pin stays on its edge and layer, and along each edge the pins keep 1.3's order, so the buses to the transform block and the DAC stay untangled. The positions and the pitch are new. The transform pins stand three M4 tracks apart (0.144 um) in the middle of the west edge, from 51.564 to 70.284 um. dac_data, core_clk and core_rst_n stand at 0.192 um on the east edge around its mid-height, above the keep-out. The register port stands at 0.192 um against the north-east corner, and scan at 0.192 um on the south edge, west of the keep-out. The keep-out is the same 22 x 22 um at the south-east corner, and the M7 supply straps keep 1.3's pitch.
 
+The views are in views/sfb_compact/: the abstract with the compact die and pins, and the Liberty at SS, TT and FF, written as for 1.3 with one corner loaded in each session. They carry the same library and cell names as 1.3's and the grade's, so a top reads one set at a time. The abstract check holds each pin to 1.3's edge, layer and order (make GRADE=compact check-abstract), and the integration check reads the views in a top of two instances at the compact outline and compares every port figure with the routed block's own timing (runs/25).
+
 Every delay is 1.3's in cycles and in time, because the clock is the same: the coefficient address reaches dac_data in 8 cycles, and the port budgets, the reset sequence, the register map (REVISION reads 1) and scan are 1.3's. The top's tree must balance to the derivative's own clock insertion, which its timing views give, not to 1.3's. Each SRAM is taken at 5 mW, and the block keeps its 2% share of the IR drop.
