@@ -385,9 +385,9 @@ reach_miss = { \
   && [ "$$found" -le "$$listed" ] && echo "spare_reach_used: $$found cells out of reach, listed in tb/pending at $$listed"; }
 
 # The layouts of releases 1.0 to 1.3 and 1.0's netlist as the release build gave them, and
-# the 1.536 GHz grade's netlist, final layout and GDS as release 2.0's build gave them. A
-# rebuild must give them byte for byte, so that the hand-written 1.3 patch finds its spares
-# and the grade's hand-off stands.
+# the netlist, final layout and GDS of the 1.536 GHz grade and the compact outline as the
+# builds of releases 2.0 and 3.0 gave them. A rebuild must give them byte for byte, so that
+# the hand-written 1.3 patch finds its spares and each hand-off stands.
 ifeq ($(GRADE),)
 RELEASE_HASHES := runs/release_1_3.sha256
 RELEASE_FILES := synth.v scan_stitch.def place_detail.def route_detail.def eco.def eco_patch.def eco_repair.def \
@@ -399,6 +399,11 @@ RELEASE_HASHES := runs/release_2_0.sha256
 RELEASE_FILES := synth.v spares_repair.def sfb.gds
 RELEASE_COMMIT := 5a9748e
 RELEASE_NAME := release 2.0
+else ifeq ($(GRADE),compact)
+RELEASE_HASHES := runs/release_3_0.sha256
+RELEASE_FILES := synth.v spares_repair.def sfb.gds
+RELEASE_COMMIT := 9f209d5
+RELEASE_NAME := release 3.0
 endif
 .PHONY: check-rebuilt check-rebuilt-bad release-hashes
 check-rebuilt:
@@ -469,8 +474,8 @@ ifeq ($(GRADE),compact)
 # The compact outline has pins of its own, so the floorplan check holds their edges and order
 # to 1.3's abstract, its bad inputs run on the final layout, and the abstract check compares
 # edges and order alone.
-GRADE_CHECKS := check-floorplan check-floorplan-compact-bad scan-chains scan-shift reset-x latency vt-share read-ports \
-                spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
+GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan check-floorplan-compact-bad scan-chains scan-shift reset-x \
+                latency vt-share read-ports spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports \
                 spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
