@@ -62,4 +62,6 @@ Every own check passed at every level, and each bad input failed as it must (45 
    abstract PASS: 303 pins on the released edges and layers in the released order (58 east, 81 north, 33 south, 131 west)  (compact outline)
    check_integration PASS: pins, supply straps, keep-out and port timing at slow, typical, fast within 2% or 2 ps  (each level)
 
-Not run here: anything beyond make signoff; CI ran on its own clean clone (README).
+After the run, runs/release_3_0.sha256 recorded the compact outline's netlist, final DEF and GDS from this build, and make signoff-compact now holds a rebuild to them (commit 9499af0), as make signoff-1536 holds the grade to release 2.0's.
+
+Not run here: anything beyond make signoff; CI ran on its own clean clone.
