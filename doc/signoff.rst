@@ -13,7 +13,7 @@ Release 1.2's configuration held the spares to 1.1's final DEF with the spare fl
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
-The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. ``make signoff`` runs it last, after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
+The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. The compact outline of release 3.0 is signed off in the same way as the level ``sfb_compact``, by signoff/sfb_compact.toml with the locked limits of signoff/sfb_compact.limits.toml (sfb's limits with the die area and IR goals). It names design_compact.json (the 1.3 sources at 0.8138 ns with the released run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's. ``make signoff-compact`` runs the same own checks with the compact outline's floorplan rules and the abstract check by edges and order. ``make signoff`` runs the grade's and then the compact outline's after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
 
 Own checks
 ----------
@@ -57,17 +57,22 @@ Check                               What it does                                
                                     (``make spare-reach-bad``: clusters left out, an input on a
                                     live net, a kind taken out)
 ``make spare-mapping``              maps 1.1's netlist patch onto the spares cell by cell, each     scripts/spare_mapping.py
-                                    within reach of the point it serves; fails without the
-                                    second NOR4 of each control cluster (``spare-mapping-bad``).
-                                    On the grade the patch is read from 1.2's final layout and
-                                    its points are found in the grade's by the signals on its
-                                    nets
-``make check-rebuilt``              the netlist and DEFs of 1.0 to 1.3 against the release          runs/release_1_3.sha256
-                                    build's sha256; fails on one hash changed
-                                    (``check-rebuilt-bad``)
+                                    within reach of the point it serves, a flop only on its own
+                                    clock; fails without the second NOR4 of each control cluster
+                                    (every NOR4 on a grade) and without the core_clk spare flops
+                                    (``spare-mapping-bad``). On a grade the patch is read from
+                                    1.2's final layout and its points are found in the grade's
+                                    by the signals on its nets, moved off any SRAM
+``make check-rebuilt``              the netlist and DEFs of 1.0 to 1.3 against the release          runs/release_1_3.sha256,
+                                    build's sha256, and with GRADE=1536 or GRADE=compact the        runs/release_2_0.sha256,
+                                    netlist, final DEF and GDS against releases 2.0 and 3.0;        runs/release_3_0.sha256
+                                    fails on one hash changed (``check-rebuilt-bad``)
 ``make GRADE=1536 check-abstract``  the grade's abstract against 1.3's, line for line outside       scripts/compare_abstract.py
                                     the obstructions: outline, pins, rectangles and order
-                                    (``check-abstract-bad``: a moved pin, a renamed pin, no OBS)
+                                    (``check-abstract-bad``: a moved pin, a renamed pin, no OBS);
+                                    with GRADE=compact each pin's edge, layer and order alone
+                                    (bad inputs: two pins swapped, a pin on another edge, a
+                                    renamed pin)
 ``make spare-reach-used``           1.3's final DEF with the list of spares that the change used:   scripts/spare_reach.py
                                     a listed spare must be rewired, every other spare tied as in
                                     1.2, and every logic cell must keep a spare of each kind of a
@@ -109,7 +114,7 @@ Mutant survivors
 
 The mutant run on the 1.3 RTL (the draw of ``make ci``, the same in runs 16 and 17) caught 29 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 85% and 70%. One drawn mutant lay in the new logic, lane 3 left out of SATURATED (12), and test=registers caught it in its events program. In run 16, whose bench still had the events cases in a run of their own that the sign-off could not take, it survived. The events program was also probed with 23 mutants of the new logic written by hand (each flag's set term, the any-lane OR, the clear's decode and its keeping of an event, the core reset, the read select, the counter decode for 0x016, 0x017, 0x01E and 0x01F, writes, and REVISION's value and address), and test=registers caught 22. The one left selects the flags at index 7 as well as at 6, which no port can show, because the register port never sends index 7 to the core.
 
-The new survivor of the draw, the idle value of the sequencer's region inverted in bit 1 (29), is equivalent at the ports. The region is used only as an offset, modulo 4, into the delay-line SRAM addresses, for writes and reads alike, and idle reloads it, so the mutant only swaps the halves of each delay-line SRAM: every word is read from where it was written. Applied by hand and compared with the clean RTL in all twelve runs in Verilator, tf_ready, dac_data, reg_ack and reg_rdata were identical in every cycle, and every delay-line access differed in address bit 5 alone. The four control survivors are those of the 1.1 draw, below. The grade's sign-off draws from the same sources and gives the same 51 drawn mutants with the same verdicts (runs/19, compared with the draw of ``make ci`` on sfb), so these survivors are the grade's as well.
+The new survivor of the draw, the idle value of the sequencer's region inverted in bit 1 (29), is equivalent at the ports. The region is used only as an offset, modulo 4, into the delay-line SRAM addresses, for writes and reads alike, and idle reloads it, so the mutant only swaps the halves of each delay-line SRAM: every word is read from where it was written. Applied by hand and compared with the clean RTL in all twelve runs in Verilator, tf_ready, dac_data, reg_ack and reg_rdata were identical in every cycle, and every delay-line access differed in address bit 5 alone. The four control survivors are those of the 1.1 draw, below. The grade's sign-off draws from the same sources and gives the same 51 drawn mutants with the same verdicts (runs/19, compared with the draw of ``make ci`` on sfb), so these survivors are the grade's as well. The compact outline's sign-off draws from the same sources at 1.3's period, and its mutants check lists the same four control survivors (runs/24).
 
 The last mutant run (on the 1.1 RTL) caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn mutant lay in the new output-format logic (the ENABLE term of the OUTPUT write, 95) and was caught; the new run test=output_format was also probed with 19 mutants of that logic written by hand (each refusal term, the read-back bit, both resets, the copy's load condition, the synchronizer and the XOR), and caught all of them. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
 
