@@ -114,7 +114,7 @@ Mutant survivors
 
 The mutant run on the 1.3 RTL (the draw of ``make ci``, the same in runs 16 and 17) caught 29 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 85% and 70%. One drawn mutant lay in the new logic, lane 3 left out of SATURATED (12), and test=registers caught it in its events program. In run 16, whose bench still had the events cases in a run of their own that the sign-off could not take, it survived. The events program was also probed with 23 mutants of the new logic written by hand (each flag's set term, the any-lane OR, the clear's decode and its keeping of an event, the core reset, the read select, the counter decode for 0x016, 0x017, 0x01E and 0x01F, writes, and REVISION's value and address), and test=registers caught 22. The one left selects the flags at index 7 as well as at 6, which no port can show, because the register port never sends index 7 to the core.
 
-The new survivor of the draw, the idle value of the sequencer's region inverted in bit 1 (29), is equivalent at the ports. The region is used only as an offset, modulo 4, into the delay-line SRAM addresses, for writes and reads alike, and idle reloads it, so the mutant only swaps the halves of each delay-line SRAM: every word is read from where it was written. Applied by hand and compared with the clean RTL in all twelve runs in Verilator, tf_ready, dac_data, reg_ack and reg_rdata were identical in every cycle, and every delay-line access differed in address bit 5 alone. The four control survivors are those of the 1.1 draw, below. The grade's sign-off draws from the same sources and gives the same 51 drawn mutants with the same verdicts (runs/19, compared with the draw of ``make ci`` on sfb), so these survivors are the grade's as well. The compact outline's sign-off draws from the same sources at 1.3's period, and its mutants check lists the same four control survivors (runs/24).
+The new survivor of the draw, the idle value of the sequencer's region inverted in bit 1 (29), is equivalent at the ports. The region is used only as an offset, modulo 4, into the delay-line SRAM addresses, for writes and reads alike, and idle reloads it, so the mutant only swaps the halves of each delay-line SRAM: every word is read from where it was written. Applied by hand and compared with the clean RTL in all twelve runs in Verilator, tf_ready, dac_data, reg_ack and reg_rdata were identical in every cycle, and every delay-line access differed in address bit 5 alone. The four control survivors are those of the 1.1 draw, below. The grade's sign-off draws from the same sources and gives the same 51 drawn mutants with the same verdicts (runs/19, compared with the draw of ``make ci`` on sfb), so these survivors are the grade's as well. The compact outline's sign-off draws from the same sources at 1.3's period, and its mutants check lists the same survivors as sfb's, 29 and the four control survivors (run 27).
 
 The last mutant run (on the 1.1 RTL) caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn mutant lay in the new output-format logic (the ENABLE term of the OUTPUT write, 95) and was caught; the new run test=output_format was also probed with 19 mutants of that logic written by hand (each refusal term, the read-back bit, both resets, the copy's load condition, the synchronizer and the XOR), and caught all of them. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
 
