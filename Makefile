@@ -47,8 +47,36 @@ ROUTED_STAGE := spares_repair
 SPARES_START := eco
 CHECK_SOURCES = $(ECO13_SOURCES)/
 CHECK_RTL_BASE = $(patsubst $(ECO13_SOURCES)/%,%,$(RTL_FILES))
+else ifeq ($(GRADE),lp)
+DESIGN := design_lp.json
+BUILD := build/sfb_lp
+FUNC_SDC := constraints/sfb_lp/func.sdc
+SHIFT_SDC := constraints/sfb_lp/shift.sdc
+SDC_FILES += $(wildcard constraints/sfb_lp/*.sdc)
+GRADE_SETTINGS := flow/settings_lp.tcl
+export GRADE_SETTINGS
+SIGNOFF_CONFIG := signoff/sfb_lp.toml
+# The low-power block of release 4.0 is built new from RTL of its own, in 1.3's outline.
+ROUTED_STAGE := spares_repair
+SPARES_START := eco
+CHECK_SOURCES = rtl_lp/
+CHECK_RTL_BASE = $(patsubst rtl_lp/%,%,$(RTL_FILES))
+else ifeq ($(GRADE),lp_baseline)
+# Its baseline: the 1.3 sources unchanged through the same flow, in a build folder of its own.
+DESIGN := design_lp_baseline.json
+BUILD := build/sfb_lp_baseline
+FUNC_SDC := constraints/sfb_lp/func.sdc
+SHIFT_SDC := constraints/sfb_lp/shift.sdc
+SDC_FILES += $(wildcard constraints/sfb_lp/*.sdc)
+GRADE_SETTINGS := flow/settings_lp.tcl
+export GRADE_SETTINGS
+SIGNOFF_CONFIG := signoff/sfb_lp_baseline.toml
+ROUTED_STAGE := route_detail
+SPARES_START := eco
+CHECK_SOURCES = $(ECO13_SOURCES)/
+CHECK_RTL_BASE = $(patsubst $(ECO13_SOURCES)/%,%,$(RTL_FILES))
 else
-$(error GRADE is empty for release 1.3, 1536 for the 1.536 GHz grade or compact for the compact outline)
+$(error GRADE is empty for release 1.3, 1536 for the 1.536 GHz grade, compact for the compact outline, lp for the low-power block or lp_baseline for its baseline)
 endif
 SIGNOFF_PARASITICS := $(BUILD)/signoff_parasitics/parasitics
 ROUTED := $(BUILD)/$(ROUTED_STAGE)

@@ -1,0 +1,73 @@
+// Delay-line SRAMs with their pin registers
+
+module sfb_delay_line (
+  input  logic                  clock,
+  input  logic                  reset,
+
+  // reads from the sequencer, writes from the input stage, one cycle ahead
+  input  logic [2:0]            read_enable,
+  input  logic [2:0][5:0]       read_address,
+  input  logic [2:0]            write_enable,
+  input  logic [5:0]            write_address,
+  input  logic [255:0]          write_data,
+
+  output logic [2:0][255:0]     read_data
+);
+
+  logic [2:0]      chip_enable_q;
+  logic [2:0]      write_enable_q;
+  logic [2:0][5:0] address_q;
+  logic [255:0]    write_data_q;
+
+  // A write slot never meets a read of the same SRAM.
+  no_collision: assert property (@(posedge clock) disable iff (reset !== 1'b0) (read_enable & write_enable) == '0);
+
+  // pin registers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      chip_enable_q  <= '0;
+      write_enable_q <= '0;
+    end else begin
+      chip_enable_q  <= read_enable | write_enable;
+      write_enable_q <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int sram = 0; sram < 3; sram++) begin
+      address_q[sram] <= write_enable[sram] ? write_address : read_address[sram];
+    end
+    if (write_enable != '0) begin
+      write_data_q <= write_data;
+    end
+  end
+
+  // SRAMs
+  sfb_sram u_sram0 (
+    .clock        (clock),
+    .chip_enable  (chip_enable_q[0]),
+    .write_enable (write_enable_q[0]),
+    .address      (address_q[0]),
+    .write_data   (write_data_q),
+    .read_data    (read_data[0])
+  );
+
+  sfb_sram u_sram1 (
+    .clock        (clock),
+    .chip_enable  (chip_enable_q[1]),
+    .write_enable (write_enable_q[1]),
+    .address      (address_q[1]),
+    .write_data   (write_data_q),
+    .read_data    (read_data[1])
+  );
+
+  sfb_sram u_sram2 (
+    .clock        (clock),
+    .chip_enable  (chip_enable_q[2]),
+    .write_enable (write_enable_q[2]),
+    .address      (address_q[2]),
+    .write_data   (write_data_q),
+    .read_data    (read_data[2])
+  );
+
+endmodule
