@@ -237,6 +237,7 @@ module sfb #(
   sfb_delay_line u_delay_line (
     .clock         (core_clk),
     .reset         (core_reset),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .write_enable  (write_enable),
@@ -345,6 +346,7 @@ module sfb #(
   ) u_coefficients (
     .clock               (core_clk),
     .reset               (core_reset),
+    .test_enable         (scan_en),
     .coefficient_read    (coefficient_read),
     .coefficient_address (coefficient_address),
     .request             (coefficient_request),

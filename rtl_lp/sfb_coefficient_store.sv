@@ -2,13 +2,15 @@
 // the coefficients of lanes 2j and 2j+1 for hop phase c. While a hop runs, both
 // SRAMs are read in every cycle into the coefficient operand registers. While the
 // core is idle, the loader serves one register access at a time, and a write reads
-// the word, replaces one field and writes the word back.
+// the word, replaces one field and writes the word back. Each SRAM runs on a clock
+// gate that opens only in the cycles in which it is read or written.
 
 module sfb_coefficient_store #(
   parameter int TAPS = 6
 ) (
   input  logic                        clock,
   input  logic                        reset,
+  input  logic                        test_enable,
 
   // sequencer, one cycle ahead of the pins
   input  logic                        coefficient_read,
@@ -178,9 +180,26 @@ module sfb_coefficient_store #(
     end
   end
 
+  // SRAM clock gates
+  logic [1:0] sram_clock;
+
+  sfb_clock_gate u_sram0_clock_gate (
+    .clock       (clock),
+    .enable      (chip_enable_q[0]),
+    .test_enable (test_enable),
+    .gated_clock (sram_clock[0])
+  );
+
+  sfb_clock_gate u_sram1_clock_gate (
+    .clock       (clock),
+    .enable      (chip_enable_q[1]),
+    .test_enable (test_enable),
+    .gated_clock (sram_clock[1])
+  );
+
   // SRAMs
   sfb_sram u_sram0 (
-    .clock        (clock),
+    .clock        (sram_clock[0]),
     .chip_enable  (chip_enable_q[0]),
     .write_enable (write_enable_q[0]),
     .address      (address_q[0]),
@@ -189,7 +208,7 @@ module sfb_coefficient_store #(
   );
 
   sfb_sram u_sram1 (
-    .clock        (clock),
+    .clock        (sram_clock[1]),
     .chip_enable  (chip_enable_q[1]),
     .write_enable (write_enable_q[1]),
     .address      (address_q[1]),
