@@ -145,6 +145,7 @@ module sfb #(
   sfb_counters u_counters (
     .clock            (core_clk),
     .reset            (core_reset),
+    .test_enable      (scan_en),
     .saturation_event (saturated),
     .underrun_event   (underrun_event),
     .framing_event    (framing_event),
@@ -180,6 +181,7 @@ module sfb #(
   ) u_sequencer (
     .clock               (core_clk),
     .reset               (core_reset),
+    .test_enable         (scan_en),
     .enable              (enable),
     .coefficient_busy    (coefficient_busy),
     .core_idle           (core_idle),
@@ -212,6 +214,7 @@ module sfb #(
   sfb_input_stage u_input (
     .clock          (core_clk),
     .reset          (core_reset),
+    .test_enable    (scan_en),
     .tf_valid       (tf_valid),
     .tf_last        (tf_last),
     .tf_data        (tf_data),

@@ -2,8 +2,8 @@
 // the coefficients of lanes 2j and 2j+1 for hop phase c. While a hop runs, both
 // SRAMs are read in every cycle into the coefficient operand registers. While the
 // core is idle, the loader serves one register access at a time, and a write reads
-// the word, replaces one field and writes the word back. Each SRAM runs on a clock
-// gate that opens only in the cycles in which it is read or written.
+// the word, replaces one field and writes the word back. The SRAMs and the loader's
+// registers run on clock gates that open only in the cycles in which they are used.
 
 module sfb_coefficient_store #(
   parameter int TAPS = 6
@@ -59,6 +59,9 @@ module sfb_coefficient_store #(
   logic [WIDTH-1:0]    merged;
   logic [2:0]          tap;
   logic [7:0]          rest;
+  logic                request_clock;
+  logic                decode_clock;
+  logic                access_clock;
 
   // loader sequence
   always_ff @(posedge clock) begin
@@ -105,12 +108,18 @@ module sfb_coefficient_store #(
   assign busy = request || state_q != IDLE;
   assign done = done_q;
 
-  always_ff @(posedge clock) begin
-    if (state_q == IDLE && request) begin
-      write_q <= write;
-      index_q <= index;
-      data_q  <= write_data;
-    end
+  // request fields
+  sfb_clock_gate u_request_clock_gate (
+    .clock       (clock),
+    .enable      (state_q == IDLE && request),
+    .test_enable (test_enable),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    write_q <= write;
+    index_q <= index;
+    data_q  <= write_data;
   end
 
   // Index i is tap i div 240, word (i mod 240) div 4 and lane i mod 4.
@@ -125,7 +134,15 @@ module sfb_coefficient_store #(
 
   assign rest = 8'(index_q - 11'(240) * 11'(tap_q));
 
-  always_ff @(posedge clock) begin
+  // decoded fields
+  sfb_clock_gate u_decode_clock_gate (
+    .clock       (clock),
+    .enable      (state_q == DIVIDE || state_q == DECODE),
+    .test_enable (test_enable),
+    .gated_clock (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
     if (state_q == DIVIDE) begin
       tap_q <= tap;
     end
@@ -145,8 +162,17 @@ module sfb_coefficient_store #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (state_q == ACCESS && !write_q) begin
+  // The read data and both write data registers load only in the access step, so they
+  // share one gate.
+  sfb_clock_gate u_access_clock_gate (
+    .clock       (clock),
+    .enable      (state_q == ACCESS),
+    .test_enable (test_enable),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    if (!write_q) begin
       read_data_q <= loaded[12*field_q +: 12];
     end
   end
@@ -174,7 +200,12 @@ module sfb_coefficient_store #(
   always_ff @(posedge clock) begin
     for (int sram = 0; sram < 2; sram++) begin
       address_q[sram] <= state_q == IDLE ? coefficient_address : word_q;
-      if (state_q == ACCESS && sram_q == 1'(sram)) begin
+    end
+  end
+
+  always_ff @(posedge access_clock) begin
+    for (int sram = 0; sram < 2; sram++) begin
+      if (sram_q == 1'(sram)) begin
         write_data_q[sram] <= merged;
       end
     end

@@ -3,6 +3,7 @@
 module sfb_counters (
   input  logic        clock,
   input  logic        reset,
+  input  logic        test_enable,
   input  logic [3:0]  saturation_event,
   input  logic        underrun_event,
   input  logic        framing_event,
@@ -16,7 +17,7 @@ module sfb_counters (
 
   logic [COUNTERS-1:0]       event_pulse;
   logic [COUNTERS-1:0]       clear;
-  logic [COUNTERS-1:0][15:0] count_q;
+  logic [COUNTERS-1:0][15:0] count;
   logic [2:0]                event_kind;
   logic                      events_clear;
   logic [2:0]                events_q;
@@ -32,16 +33,28 @@ module sfb_counters (
   end
 
   // counts; a clear keeps an event of its own cycle, so the count restarts at one
-  always_ff @(posedge clock) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : counter
+    logic        count_clock;
+    logic [15:0] count_q;
+
+    sfb_clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (reset || clear[index] || event_pulse[index]),
+      .test_enable (test_enable),
+      .gated_clock (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
       if (reset) begin
-        count_q[index] <= '0;
+        count_q <= '0;
       end else if (clear[index]) begin
-        count_q[index] <= 16'(event_pulse[index]);
-      end else if (event_pulse[index] && count_q[index] != 16'hffff) begin
-        count_q[index] <= count_q[index] + 16'd1;
+        count_q <= 16'(event_pulse[index]);
+      end else if (count_q != 16'hffff) begin
+        count_q <= count_q + 16'd1;
       end
     end
+
+    assign count[index] = count_q;
   end
 
   // Event flags read at index 6. They are set by the same pulses as the counts, also
@@ -63,7 +76,7 @@ module sfb_counters (
     read_count = '0;
     for (int index = 0; index < COUNTERS; index++) begin
       if (read_index == 3'(index)) begin
-        read_count = count_q[index];
+        read_count = count[index];
       end
     end
     if (read_index == 3'(COUNTERS)) begin

@@ -21,6 +21,7 @@ module sfb_delay_line (
   logic [2:0]      write_enable_q;
   logic [2:0][5:0] address_q;
   logic [255:0]    write_data_q;
+  logic            write_data_clock;
   logic [2:0]      sram_clock;
 
   // A write slot never meets a read of the same SRAM.
@@ -41,9 +42,18 @@ module sfb_delay_line (
     for (int sram = 0; sram < 3; sram++) begin
       address_q[sram] <= write_enable[sram] ? write_address : read_address[sram];
     end
-    if (write_enable != '0) begin
-      write_data_q <= write_data;
-    end
+  end
+
+  // write data
+  sfb_clock_gate u_write_data_clock_gate (
+    .clock       (clock),
+    .enable      (write_enable != '0),
+    .test_enable (test_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    write_data_q <= write_data;
   end
 
   // SRAM clock gates

@@ -1,11 +1,13 @@
 // The input stage takes the transform's beats while a window is open, pairs them
 // into 256-bit words and queues the words for the write slots of the vector's
 // SRAM. It tracks each vector's beats against its window, counts framing errors
-// and underruns, and keeps the backlog of vectors that missed their window.
+// and underruns, and keeps the backlog of vectors that missed their window. The low
+// half and each queue entry load on a clock gate of their own.
 
 module sfb_input_stage (
   input  logic         clock,
   input  logic         reset,
+  input  logic         test_enable,
 
   // transform input
   input  logic         tf_valid,
@@ -187,6 +189,7 @@ module sfb_input_stage (
   // beat register and word assembly
   logic [127:0] beat_q;
   logic [127:0] low_q;
+  logic         low_clock;
   logic         beat_write_q;
   logic [4:0]   beat_index_q;
 
@@ -203,16 +206,21 @@ module sfb_input_stage (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (beat_write_q && !beat_index_q[0]) begin
-      low_q <= beat_q;
-    end
+  sfb_clock_gate u_low_clock_gate (
+    .clock       (clock),
+    .enable      (beat_write_q && !beat_index_q[0]),
+    .test_enable (test_enable),
+    .gated_clock (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    low_q <= beat_q;
   end
 
   // Words arrive at most every other cycle and leave in two slots of every four,
   // so two entries never overflow.
-  logic [1:0][255:0] queue_data_q;
-  logic [1:0][3:0]   queue_word_q;
+  logic [1:0][255:0] queue_data;
+  logic [1:0][3:0]   queue_word;
   logic              push_pointer_q;
   logic              pop_pointer_q;
   logic [1:0]        queue_count_q;
@@ -222,11 +230,26 @@ module sfb_input_stage (
   assign push = beat_write_q && beat_index_q[0];
   assign pop  = write_slot && queue_count_q != '0;
 
-  always_ff @(posedge clock) begin
-    if (push) begin
-      queue_data_q[push_pointer_q] <= {beat_q, low_q};
-      queue_word_q[push_pointer_q] <= beat_index_q[4:1];
+  // queue entries
+  for (genvar entry = 0; entry < 2; entry++) begin : queue_entry
+    logic         entry_clock;
+    logic [255:0] data_q;
+    logic [3:0]   word_q;
+
+    sfb_clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (push && push_pointer_q == 1'(entry)),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data_q <= {beat_q, low_q};
+      word_q <= beat_index_q[4:1];
     end
+
+    assign queue_data[entry] = data_q;
+    assign queue_word[entry] = word_q;
   end
 
   always_ff @(posedge clock) begin
@@ -249,7 +272,7 @@ module sfb_input_stage (
 
   // write request for the next cycle
   assign write_enable  = pop ? write_select : 3'b000;
-  assign write_address = {write_region, queue_word_q[pop_pointer_q]};
-  assign write_data    = queue_data_q[pop_pointer_q];
+  assign write_address = {write_region, queue_word[pop_pointer_q]};
+  assign write_data    = queue_data[pop_pointer_q];
 
 endmodule

@@ -12,6 +12,7 @@ module sfb_sequencer #(
 ) (
   input  logic                        clock,
   input  logic                        reset,
+  input  logic                        test_enable,
 
   // control
   input  logic                        enable,
@@ -78,6 +79,7 @@ module sfb_sequencer #(
   logic            first_hop;
   logic            next_hop;
   logic            cancel;
+  logic            hop_clock;
 
   // loop
   assign hop_end   = phase_q == HOP_LAST;
@@ -145,14 +147,29 @@ module sfb_sequencer #(
     end
   end
 
-  // Hop 0 follows the rotation and region of hop -1, which the idle state holds.
+  // hop phase
   always_ff @(posedge clock) begin
+    if (first_hop || next_hop) begin
+      phase_q <= '0;
+    end else if (mode_q != IDLE) begin
+      phase_q <= phase_q + 6'd1;
+    end
+  end
+
+  // Hop 0 follows the rotation and region of hop -1, which the idle state holds.
+  sfb_clock_gate u_hop_clock_gate (
+    .clock       (clock),
+    .enable      (mode_q == IDLE || first_hop || next_hop),
+    .test_enable (test_enable),
+    .gated_clock (hop_clock)
+  );
+
+  always_ff @(posedge hop_clock) begin
     if (mode_q == IDLE) begin
       rotation_q <= 2'd2;
       region_q   <= 2'd3;
       valid_q    <= '0;
-    end else if (first_hop || next_hop) begin
-      phase_q <= '0;
+    end else begin
       if (rotation_q == 2'd2) begin
         rotation_q <= 2'd0;
         region_q   <= region_q + 2'd1;
@@ -160,8 +177,6 @@ module sfb_sequencer #(
         rotation_q <= rotation_q + 2'd1;
       end
       valid_q <= {valid_q[TAPS-2:0], slot_valid};
-    end else begin
-      phase_q <= phase_q + 6'd1;
     end
   end
 
