@@ -56,11 +56,11 @@ SDC_FILES += $(wildcard constraints/sfb_lp/*.sdc)
 GRADE_SETTINGS := flow/settings_lp.tcl
 export GRADE_SETTINGS
 SIGNOFF_CONFIG := signoff/sfb_lp.toml
-# The low-power block of release 4.0 is built new from RTL of its own, in 1.3's outline.
+# The low-power block of release 4.0 is built new from RTL of its own, in 1.3's outline. Its
+# simulated own checks read that RTL with the 1.3 testbenches.
 ROUTED_STAGE := spares_repair
 SPARES_START := eco
-CHECK_SOURCES = rtl_lp/
-CHECK_RTL_BASE = $(patsubst rtl_lp/%,%,$(RTL_FILES))
+CHECK_TB = $(ECO13_SOURCES)/tb
 else ifeq ($(GRADE),lp_baseline)
 # Its baseline: the 1.3 sources unchanged through the same flow, in a build folder of its own.
 DESIGN := design_lp_baseline.json
@@ -541,6 +541,22 @@ check-floorplan-compact-bad: $(CHECKED_DEF)
 	grep -q 'FAIL die_area: die 21180.6 um2 (at most 21000 um2)' $(BUILD)/logs/check_floorplan_compact_die.log
 	@echo "check_floorplan failed on the compact outline's moved pins, crowded start and large die, as expected"
 
+# Power at TT on the workload's activity before routing, to judge a change by. The activity is
+# the sign-off command's own, simulated on the stage's netlist by its power check, which then
+# stops at extraction since nothing is routed; that stop, and only that, is expected.
+ESTIMATE_STAGE ?= route_global
+ESTIMATE_OUT := $(BUILD)/estimate/signoff_$(ESTIMATE_STAGE)
+.PHONY: power-estimate
+power-estimate: $(BUILD)/estimate/$(ESTIMATE_STAGE).def
+	-signoff run $(SIGNOFF_CONFIG) --only power -D routed=estimate/$(ESTIMATE_STAGE) --out $(ESTIMATE_OUT) \
+	  > $(BUILD)/logs/estimate_activity.log 2>&1
+	grep -q 'extraction found no routed net' $(BUILD)/logs/estimate_activity.log
+	grep -q '^foreach ' $(ESTIMATE_OUT)/activity/activity.tcl
+	DEF=$< ACTIVITY=$(ESTIMATE_OUT)/activity/activity.tcl SDC_FILE=$(FUNC_SDC) \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/power_estimate.tcl > $(BUILD)/logs/power_estimate.log 2>&1 \
+	  || { tail $(BUILD)/logs/power_estimate.log; exit 1; }
+	sed -n '/^Group/,/^ *[0-9.]*% *[0-9.]*% *[0-9.]*%$$/p; /^estimate: /p' $(BUILD)/logs/power_estimate.log
+
 # continuous integration: the flow through the scan stitch, then its checks
 ci-flow: $(BUILD)/scan_stitch.odb
 	$(MAKE) check-floorplan CHECKED_DEF=$(BUILD)/scan_stitch.def
@@ -573,6 +589,7 @@ ci: check-cases eco-sources eco13-sources
 	$(MAKE) reset-x latency $(CHECK_RELEASE) RESET_NETLIST=$(ECO13_BUILD)/synth.v
 	$(MAKE) ci-1536
 	$(MAKE) ci-compact
+	$(MAKE) ci-lp
 
 # continuous integration of the 1.536 GHz grade: bench, coverage and mutants of its sources,
 # its flow through the scan stitch after global placement with the floorplan check and its
@@ -594,6 +611,16 @@ ci-compact: eco13-sources
 	$(MAKE) GRADE=compact ci-flow
 	$(MAKE) GRADE=compact check-floorplan-compact-bad CHECKED_DEF=build/sfb_compact/scan_stitch.def
 	$(MAKE) GRADE=compact eqcheck
+
+# continuous integration of the low-power block: lock, design, bench, coverage and mutants of
+# its own RTL, its flow through the scan stitch after global placement with the floorplan check
+# and its bad input, the early sign-off, and the equivalence of the stitched netlist
+.PHONY: ci-lp
+ci-lp: eco13-sources
+	signoff run signoff/sfb_lp.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) GRADE=lp ci-flow
+	$(MAKE) GRADE=lp check-floorplan-grade-bad CHECKED_DEF=build/sfb_lp/scan_stitch.def
+	$(MAKE) GRADE=lp eqcheck
 
 # own checks beside the sign-off command
 include scripts/checks.mk

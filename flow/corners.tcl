@@ -34,6 +34,7 @@ proc read_modes {} {
 proc open_stage_corners {previous {tree 1}} {
     read_kit_corners
     read_db $::build_dir/$previous.odb
+    if {[llength [info procs after_open]]} { after_open }
     set ::clock_tree_built 0
     read_modes
     check_unconstrained

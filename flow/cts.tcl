@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 
 # trees
-clock_tree_synthesis -max_skew $cts_max_skew
+clock_tree_synthesis -max_skew $cts_max_skew {*}$cts_options
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
@@ -74,6 +74,39 @@ proc beside_pin {inst} {
     return [list [expr {[$box xMax] + $gap}] $y]
 }
 
+# An SRAM behind a clock gate of its own has that gate in the buffer's place. The gate is
+# given the buffer's drive, moved beside the pin and fed from the chosen tree net, so the
+# pin keeps its lead and no buffer adds to the gate's delay.
+proc sram_clock_gate {inst} {
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+# A tree buffer that fed only the moved gate now drives nothing, and goes with its net.
+proc remove_unloaded_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && [$net getBTerms] eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} return
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        puts "cts: [$buffer getName] fed only the moved gate and is removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+proc hang_sram_gate {gate net place} {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $gate setLocation {*}$place
+    $gate setPlacementStatus PLACED
+}
+
 proc hang_sram_clock {inst net place} {
     set index [llength $::sram_clock_buffers]
     set buffer [odb::dbInst_create $::block $::sram_buffer_master "sram_clock_buffer_$index"]
@@ -89,8 +122,11 @@ proc hang_sram_clock {inst net place} {
 }
 
 set sram_clock_buffers {}
+set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} continue
+    if {[[$inst getMaster] getName] eq $macro_master} { lappend srams $inst }
+}
+foreach inst $srams {
     set clock_pin [$inst findITerm clk]
     set tree_net [$clock_pin getNet]
     lassign [$clock_pin getAvgXY] found x y
@@ -100,6 +136,28 @@ foreach inst [$block getInsts] {
         list $net [expr {abs($nx - $x) + abs($ny - $y)}]
     }]]
     set best ""
+    set gate [sram_clock_gate $inst]
+    if {$gate ne ""} {
+        set gate_net [[$gate findITerm CLK] getNet]
+        $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+        foreach candidate $candidates {
+            lassign $candidate net distance
+            hang_sram_gate $gate $net $place
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+            set miss [expr {abs($arrival - $target)}]
+            if {$best eq "" || $miss < [lindex $best 2]} { set best [list $net $distance $miss $arrival] }
+            if {$miss <= $sram_clock_tolerance} break
+        }
+        if {$best eq ""} { error "no core_clk tree net arrives ahead of [$inst getName]" }
+        lassign $best net distance miss arrival
+        hang_sram_gate $gate $net $place
+        remove_unloaded_buffers $gate_net
+        set note [expr {$miss <= $sram_clock_tolerance ? "" : ", outside the tolerance"}]
+        puts [format "cts: %s clocked through its gate %s from %s, %.1f um away, lead %.1f ps at FF%s" \
+            [$inst getName] [$gate getName] [$net getName] [expr {$distance / double($dbu)}] [expr {$mean - $arrival}] $note]
+        continue
+    }
     foreach candidate $candidates {
         lassign $candidate net distance
         lassign [hang_sram_clock $inst $net $place] buffer buffered

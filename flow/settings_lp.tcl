@@ -5,3 +5,22 @@
 # from the cells. Its start is bounded at 55% of the core less the keep-out.
 set kept_abstract views/sfb.lef
 set start_utilization_limit 0.55
+
+# clock tree
+# Leaf clusters aim at 45 ps on the tree's estimates, under the 60 ps limit, because routed
+# extraction adds up to 10 ps and a slower edge costs the flops more than a smaller leaf
+# buffer saves.
+set cts_leaf_slew 45
+
+# Each SRAM's clock gate takes the place of the buffer beside its clock pin, with a drive
+# near the buffer's.
+set sram_clock_gate_master ICGx4_ASAP7_75t_L
+
+# repair
+# Setup repair gives slack beyond its margin back for power: cells are downsized and
+# buffers that timing no longer needs are removed.
+set spend_slack 1
+
+# The SRAM clock gate is slower than the buffer whose place it takes, so its tree net is
+# sought among earlier ones too.
+set sram_clock_window 90

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Options that only the place and route tool in use takes come from a file that its make
 # include names.
 set hold_repair_options {}
+set cts_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 set build_dir $::env(BUILD_DIR)
@@ -36,6 +37,7 @@ proc read_constraints {sdc} {
 proc open_stage {previous} {
     read_kit
     read_db $::build_dir/$previous.odb
+    if {[llength [info procs after_open]]} { after_open }
     read_constraints $::env(SDC_FILE)
 }
 

@@ -15,11 +15,12 @@ READ_PORT_DEF ?= $(BUILD)/place_detail.def
 COVERAGE_DIR ?= build/coverage$(GRADE:%=_%)
 
 # The RTL and testbench of the simulated checks: the repository's own, or the 1.1 copy
-# with CHECK_SOURCES=build/eco11/src/; the grade gives both from its 1.3 copy
+# with CHECK_SOURCES=build/eco11/src/; the grade gives both from its 1.3 copy, and the
+# low-power block its own RTL with the 1.3 testbenches
 CHECK_SOURCES ?=
 CHECK_RTL_BASE ?= $(RTL_FILES)
 CHECK_RTL = $(addprefix $(CHECK_SOURCES),$(CHECK_RTL_BASE))
-CHECK_TB = $(CHECK_SOURCES)tb
+CHECK_TB ?= $(CHECK_SOURCES)tb
 
 .PHONY: own-checks own-checks-bad scan-chains scan-chains-bad vt-share vt-share-bad \
         read-ports read-ports-bad check-integration check-integration-bad coverage
@@ -357,5 +358,20 @@ scan-enable-bad:
 	@mkdir -p $(CHECKS)
 	DAMAGE=tests/cases/scan_enable/fast_tester.tcl $(SCAN_ENABLE_RUN) > $(CHECKS)/scan_enable_bad.log 2>&1; \
 	  status=$$?; $(call expect_fail,scan_enable,$(CHECKS)/scan_enable_bad.log)
+
+# Lead of each SRAM clock pin over core_clk's mean arrival at FF, on sign-off's FF extraction
+# of the final block; 20 ps more on DL0's clock wire must fail it.
+SRAM_LEAD_RUN = DEF=$(ROUTED).def SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef SDC_FILE=$(FUNC_SDC) \
+  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/sram_clock_lead.tcl
+.PHONY: sram-clock-lead sram-clock-lead-bad
+sram-clock-lead:
+	@mkdir -p $(CHECKS)
+	$(SRAM_LEAD_RUN) > $(CHECKS)/sram_clock_lead.log 2>&1; \
+	  status=$$?; grep '^sram_clock_lead: ' $(CHECKS)/sram_clock_lead.log; $(call expect_pass,sram_clock_lead,$(CHECKS)/sram_clock_lead.log)
+
+sram-clock-lead-bad:
+	@mkdir -p $(CHECKS)
+	DAMAGE=tests/cases/sram_clock_lead/late_pin.tcl $(SRAM_LEAD_RUN) > $(CHECKS)/sram_clock_lead_bad.log 2>&1; \
+	  status=$$?; $(call expect_fail,sram_clock_lead,$(CHECKS)/sram_clock_lead_bad.log)
 
 include tools/checks.mk
