@@ -51,6 +51,10 @@ $(BUILD)/pdn.odb $(BUILD)/scan_swap.odb $(BUILD)/place_global.odb $(BUILD)/scan_
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/logs/$*.log || true
 
+# DEF and netlist of a stage before routing, for the power estimate
+$(BUILD)/estimate/%.def: $(BUILD)/%.odb flow/export.tcl
+	$(LAYOUT_ENV) STAGE=$* $(LAYPNR) -exit flow/export.tcl > $(BUILD)/logs/export_$*.log 2>&1 || { tail -30 $(BUILD)/logs/export_$*.log; exit 1; }
+
 # ECO stages on the frozen 1.0 layout
 $(BUILD)/eco_patch.odb: $(BUILD)/stamps/eco_patch.sha
 	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) ECO_PATCH=$(ECO_NETLIST_PATCH) $(LAYPNR) -exit flow/eco_patch.tcl \

@@ -8,3 +8,12 @@ set ::hold_repair_options {-hold_missed_only}
 proc before_timing_model {} {
     set_joint_inputs 0
 }
+
+# A level that sets a leaf slew has its tree built to it.
+if {[info exists ::cts_leaf_slew]} { set ::cts_options [list -max_slew $::cts_leaf_slew] }
+
+# A level that spends slack for power has setup repair downsize and unbuffer what has
+# slack beyond its target.
+if {[info exists ::spend_slack]} {
+    proc after_open {} { set_opt_config -spend_slack $::spend_slack }
+}

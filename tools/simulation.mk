@@ -13,8 +13,14 @@ SIM_DIR := build/sim_1536
 SIM_PERIOD := 0.651
 SIM_RUNS := $(patsubst enable_disable,enable_disable_1536,$(SIM_RUNS))
 endif
-# the 1.3 sources, which make eco13-sources writes
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
+# the 1.3 sources, which make eco13-sources writes; the low-power block runs its own RTL
+# with the 1.3 testbench
+SIM_DESIGN := eco/design13.json
+ifeq ($(GRADE),lp)
+SIM_DIR := build/sim_lp
+SIM_DESIGN := design_lp.json
+endif
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(ECO13_SOURCES)/tb/sfb_tb.sv
 SIM_CASES := $(wildcard tests/cases/*/taps*.hex)
