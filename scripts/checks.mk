@@ -161,6 +161,42 @@ power-classes-bad:
 	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "power_classes missed $$damage"; exit 1; }; \
 	done
 
+# Power by unit, each cell without a unit's name given the unit that its outputs reach, and
+# the clock and data activity of every register group and SRAM, from the same run
+POWER_UNITS_BAD = $(CHECKS)/power_units_bad
+.PHONY: power-units power-units-bad activity-groups activity-groups-bad
+power-units:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_units.py $(SIGNOFF_OUT) --netlist $(POWER_DEF:.def=.v) > $(CHECKS)/power_units.log 2>&1; \
+	  status=$$?; sed -n '/^unit/,/^total/p' $(CHECKS)/power_units.log; $(call expect_pass,power_units,$(CHECKS)/power_units.log)
+
+power-units-bad:
+	@mkdir -p $(POWER_UNITS_BAD)/power
+	@for damage in tests/cases/power_units/*.sed; do \
+	  log=$(POWER_UNITS_BAD)/$$(basename $$damage .sed).log; \
+	  sed -f $$damage $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_UNITS_BAD)/power/instances.tsv; \
+	  python3 scripts/power_units.py $(POWER_UNITS_BAD) --netlist $(POWER_DEF:.def=.v) > $$log 2>&1; \
+	  status=$$?; { $(call expect_fail,power_units,$$log); } || exit 1; \
+	  grep -qE "$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "power_units missed $$damage"; exit 1; }; \
+	done
+
+activity-groups:
+	@mkdir -p $(CHECKS)
+	python3 scripts/activity_groups.py $(SIGNOFF_OUT) --tsv $(CHECKS)/activity_groups.tsv > $(CHECKS)/activity_groups.log 2>&1; \
+	  status=$$?; sed -n '/^= SRAMs/,/^$$/p' $(CHECKS)/activity_groups.log; [ $$status -eq 0 ] || { cat $(CHECKS)/activity_groups.log; exit 1; }
+
+ACTIVITY_BAD = $(CHECKS)/activity_bad
+activity-groups-bad:
+	@mkdir -p $(ACTIVITY_BAD)/activity $(ACTIVITY_BAD)/power
+	cp $(SIGNOFF_OUT)/power/instances.tsv $(ACTIVITY_BAD)/power/
+	@for damage in tests/cases/activity_groups/*.sed; do \
+	  log=$(ACTIVITY_BAD)/$$(basename $$damage .sed).log; \
+	  sed -f $$damage $(SIGNOFF_OUT)/activity/activity.tcl > $(ACTIVITY_BAD)/activity/activity.tcl; \
+	  ! python3 scripts/activity_groups.py $(ACTIVITY_BAD) > $$log 2>&1 || { echo "activity_groups passed $$damage"; exit 1; }; \
+	  grep -q '^activity_groups FAIL: .*'"$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "activity_groups missed $$damage"; exit 1; }; \
+	  echo "activity_groups failed on $$damage, as expected"; \
+	done
+
 # spare-cell clusters of release 1.2: their contents, tie nets and reach
 SPARE_DEF ?= $(BUILD)/spares_repair.def
 SPARE_BAD = $(CHECKS)/spare_reach_bad
