@@ -1,7 +1,8 @@
-// One output lane: TAPS multipliers, the exact lane sum, the shift with rounding and the saturation
-// into the lane's DAC output register. A sample whose operands are loaded at edge E leaves at E+6,
-// and the tap 6 operands of TAPS = 7 are loaded one edge later. The pipeline runs on a gated clock
-// while live samples are in flight, and the DAC output register stays on the free-running clock.
+// One output lane: TAPS multipliers whose products stay in carry-save form, the exact lane sum of
+// their rows, the shift with rounding and the saturation into the lane's DAC output register. A
+// sample whose operands are loaded at edge E leaves at E+6, and the tap 6 operands of TAPS = 7 are
+// loaded one edge later. The pipeline runs on a gated clock while live samples are in flight, and the
+// DAC output register stays on the free-running clock.
 module sfb_mac_lane #(
   parameter int TAPS = 6
 ) (
@@ -20,7 +21,9 @@ module sfb_mac_lane #(
   logic                  lane_clock;
   logic                  lane_enable;
   logic [5:1]            live_q;
-  logic [TAPS-1:0][27:0] product;
+  logic [TAPS-1:0][26:0] product_sum;
+  logic [TAPS-1:0][27:5] product_carry;
+  logic [TAPS-1:0][1:0]  product_increment;
   logic [29:0]           lane_sum;
   logic [30:0]           shifted;
   logic [29:0]           rounded;
@@ -57,7 +60,9 @@ module sfb_mac_lane #(
       .clock       (lane_clock),
       .data        (data_operand[tap]),
       .coefficient (coefficient_operand[tap]),
-      .product     (product[tap])
+      .sum         (product_sum[tap]),
+      .carry       (product_carry[tap]),
+      .increment   (product_increment[tap])
     );
   end
 
@@ -65,9 +70,11 @@ module sfb_mac_lane #(
   sfb_lane_adder #(
     .TAPS (TAPS)
   ) u_adder (
-    .clock   (lane_clock),
-    .product (product),
-    .sum     (lane_sum)
+    .clock             (lane_clock),
+    .product_sum       (product_sum),
+    .product_carry     (product_carry),
+    .product_increment (product_increment),
+    .sum               (lane_sum)
   );
 
   // Shift, round half up and range check

@@ -1,13 +1,16 @@
-// Signed 16x12 multiplier in two pipeline stages. The coefficient is Booth recoded (radix 4) into
-// six digits, and each digit selects zero, one or two times the sample, inverted when the digit is
-// negative. The first stage reduces the six rows to a sum and a carry row, and the second stage adds
-// them into the exact product. We replace each row's sign extension by its inverted sign bit and a
-// few constant ones, and place the +1 of a negated row in a free low bit of the row above.
+// Signed 16x12 multiplier whose product stays in carry-save form. The coefficient is Booth recoded
+// (radix 4) into six digits, and each digit selects zero, one or two times the sample, inverted when
+// the digit is negative. One pipeline stage reduces the six rows to a sum and a carry row, and the
+// lane adder takes them with two increment bits in place of the product. We replace each row's sign
+// extension by its inverted sign bit and a few constant ones, and place the +1 of a negated row in a
+// free low bit of the row above.
 module sfb_multiplier (
   input  logic        clock,
   input  logic [15:0] data,
   input  logic [11:0] coefficient,
-  output logic [27:0] product
+  output logic [26:0] sum,
+  output logic [27:5] carry,
+  output logic [1:0]  increment
 );
 
   logic [12:0]      window;
@@ -29,7 +32,6 @@ module sfb_multiplier (
   logic [26:0]      sum_q;
   logic [27:5]      carry_q;
   logic [1:0]       increment_q;
-  logic [27:0]      product_q;
 
   function automatic logic [26:0] majority(input logic [26:0] first,
                                            input logic [26:0] second,
@@ -61,7 +63,8 @@ module sfb_multiplier (
 
   // Rows
   // Nothing reaches bit 27 before the last level but the constant one of row 5, so the tree is 27 bits
-  // wide and that one is added in the final add.
+  // wide. We leave that one out, so the rows add up to the product plus 2^27, and the lane adder takes
+  // off the 2^27 of all its taps at once.
   assign row[0] = {8'b0, ~selected[0][16], selected[0][16], selected[0][16], selected[0][15:0]};
   assign row[1] = {7'b0, 1'b1, ~selected[1][16], selected[1][15:0], 2'b0};
   assign row[2] = {5'b0, 1'b1, ~selected[2][16], selected[2][15:0], 1'b0, negative[1], 2'b0};
@@ -85,18 +88,15 @@ module sfb_multiplier (
                  | (carry_c[26:4] & carry_b[26:4]);
 
   // Row 5 has no free bit for its +1, and row 0 keeps its +1 out of the tree so that the low carry
-  // bits stay zero. Both are added in the final add.
+  // bits stay zero. Both go to the lane adder, at bits 10 and 0.
   always_ff @(posedge clock) begin
     sum_q <= sum_d;
     carry_q <= carry_d;
     increment_q <= {negative[5], negative[0]};
   end
 
-  // Final add
-  always_ff @(posedge clock) begin
-    product_q <= {1'b1, sum_q} + {carry_q, 4'b0, increment_q[0]} + {17'b0, increment_q[1], 10'b0};
-  end
-
-  assign product = product_q;
+  assign sum = sum_q;
+  assign carry = carry_q;
+  assign increment = increment_q;
 
 endmodule
