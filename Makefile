@@ -490,12 +490,15 @@ $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb
 # the rebuild check where the level is released, every own check of 1.0 to 1.3 that applies to
 # a new layout, the command, and power by class. A check that fails is listed in
 # $(CHECKS)/failed.txt and the target fails at its end.
-.PHONY: signoff-1536 signoff-compact grade-signoff
+.PHONY: signoff-1536 signoff-compact signoff-lp grade-signoff
 signoff-1536:
 	$(MAKE) GRADE=1536 grade-signoff
 
 signoff-compact:
 	$(MAKE) GRADE=compact grade-signoff
+
+signoff-lp:
+	$(MAKE) GRADE=lp grade-signoff
 
 GRADE_FAILED = $(CHECKS)/failed.txt
 ifeq ($(GRADE),compact)
@@ -504,12 +507,20 @@ ifeq ($(GRADE),compact)
 # edges and order alone.
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan check-floorplan-compact-bad scan-chains scan-shift reset-x \
                 latency vt-share read-ports spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
+else ifeq ($(GRADE),lp)
+# The low-power block has no released hashes until its release.
+GRADE_CHECKS := check-floorplan check-floorplan-grade-bad scan-chains scan-shift reset-x latency vt-share read-ports \
+                spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports \
                 spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 endif
-# These read sign-off's own extraction, so they follow the command.
+# These read sign-off's own extraction, so they follow the command. The low-power block adds
+# its SRAM clock lead, power by unit and the activity of its register groups.
 GRADE_LATE_CHECKS := power-classes scan-enable scan-enable-bad spare-timing-case spare-timing-case-bad
+ifeq ($(GRADE),lp)
+GRADE_LATE_CHECKS += sram-clock-lead sram-clock-lead-bad power-units power-units-bad activity-groups activity-groups-bad
+endif
 grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v views
 	@test -n "$(GRADE)" || { echo 'grade-signoff is for a grade: make signoff-1536 or make signoff-compact'; exit 1; }
 	@mkdir -p $(CHECKS) && rm -f $(GRADE_FAILED)

@@ -546,3 +546,43 @@ The built derivative was read by a reviewer who had no part in it: its constrain
      - low
      - runs/25 is written, and the specification gives the estimate per rail.
      - the ir check of the whole sign-off (runs/27)
+
+Review of the low-power block
+-----------------------------
+
+Release 4.0 is the 1.3 function at 1.2288 GHz in 1.3's outline, built new from RTL changed for power, at no more than 70.0 mW on the workload's stream window. Its definition was read against the requirements, the plan, the draft limits, the 1.3 sources and run 14's power classes before any work, and was fixed for each finding (rows 78 to 82). The levers' arithmetic, the SRAM clock energy from the macro's view, the flop counts of the lanes, the scan test enables on every new gate and the DAC output registers on the free-running tree were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 78
+     - Packed coefficient words, the plan's fallback lever, would carry 7 coefficients of cycle c+2 in the word for cycle c and the other 7 in the word for c+1, so in 20 of the 60 hop phases 14 coefficients reach the DAC register 9 or 10 cycles after their address, against the 8 that the latency check and the plan require.
+     - medium
+     - The coefficient word layout stays 1.3's. A power miss would stand listed with its figure, and a change of latency would go to the specification as a decision of its own.
+     - make GRADE=lp latency on the low-power RTL (8 cycles in every lane and tap), and the locked bench on its netlists in the whole sign-off
+   * - 79
+     - An SRAM gate enabled from the sequencer's write slots would open the filling SRAM in 30 slots a hop for its 16 writes, 9 cycles in 12 instead of about 8, and save 2.48 mW instead of 3.25 mW.
+     - medium
+     - Each SRAM's gate is enabled by its registered chip enable, high for a sequencer read or a write that the input stage has waiting, so its clock pin rises only in the cycles in which its chip enable is high.
+     - make GRADE=lp activity-groups on the whole sign-off's activity: each SRAM's clock edges per stream cycle equal its chip-enable cycles (runs/30)
+   * - 80
+     - Fresh layouts of the same RTL drew 75.5 to 77.0 mW, so a layout's spread of 1 mW would decide a 6.0 mW target met by levers worth 5.9 to 6.8 mW, and savings against 1.3's ECO layout would mix the levers with that spread. The draft lock left the power corner at its default.
+     - medium
+     - The first build is the 1.3 sources through the low-power flow in the kept outline (level lp_baseline), and every lever is measured against it by class and unit. The lock holds the corner, mode, run and window.
+     - runs/28 (baseline, expected savings) and the power check of the whole sign-off, lever by lever (runs/30)
+   * - 81
+     - Leaf clusters sized to the sign-off's 60 ps limit would fail it, since routed extraction adds up to 10 ps over the tree's estimate, and a slower edge costs the flops about as much as a smaller leaf buffer saves.
+     - medium
+     - The tree aims its leaves at 45 ps, and a slower leaf is kept only where the power report shows a net saving. The tree builder already gave 33 ps routed, and the aim changed nothing (runs/28), so no slower leaf was kept.
+     - the clocks check of the whole sign-off (slew at most 60 ps at TT) and the power record's clock tree row (runs/28, runs/30)
+   * - 82
+     - A clock gate in front of an SRAM's clock buffer adds 15 to 21 ps at FF. CF0's lead over the mean arrival would fall from 26.4 to about 11 ps, under the SRAMs' 50 ps input hold, and the 1,144 live SRAM inputs would need hold buffers.
+     - low
+     - The SRAM's gate takes the place of its clock buffer, with a larger drive (ICGx4), beside the clock pin, fed from the tree net that keeps the pin's lead, chosen among nets up to 90 ps ahead.
+     - make GRADE=lp sram-clock-lead on the final block's FF extraction (26 to 39 ps, with a bad input) and hold at FF in the whole sign-off, with the hold buffers against the baseline (runs/30)

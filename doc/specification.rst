@@ -771,3 +771,71 @@ How it is built
 ~~~~~~~~~~~~~~~
 
 The derivative is built by make with GRADE=compact, into build/sfb_compact, from design_compact.json, constraints/sfb_compact/ and flow/settings_compact.tcl, read through the same variables as the grade's. It runs the stages of 1.0 from synthesis to routing, the ECO stage on sign-off's extraction, and 1.2's spare stage and its repair, which give its final layout. make signoff-compact writes the final layout, GDS and views, runs the own checks of 1.0 to 1.3 on them (the floorplan check with its rules for the compact outline and their bad inputs, scan chains and the shift simulation, the four-state reset, latency, SLVT share, read ports, spare reach and mapping, the abstract and integration checks), the sign-off command on sfb_compact, power by class, the scan_en settle time and the worked spare timing case. make signoff runs it after the grade's.
+
+The low-power block (release 4.0)
+---------------------------------
+
+Release 4.0 is the block for a chip revision that keeps its floorplan and must spend less power in the downstream path. It is the 1.3 function at the 1.2288 GHz core clock, in 1.3's outline and pins, built new from RTL of its own (rtl_lp/) that differs from the 1.3 sources only where power needs it. Its target is at most 70.0 mW at TT in the functional mode on the sustained stream of the workload run, the window in which 1.3 draws 75.97 mW. The SRAMs' stated 25 mW can't move, so the block's own share of about 51 mW must fall by about 12%. Its sign-off level is ``sfb_lp`` (top module ``sfb``), configured by signoff/sfb_lp.toml with the locked limits in signoff/sfb_lp.limits.toml: sfb's limits, the power window and corner, and goals of at most 70.0 mW, a die of at most 28,700 um2 and at most 2.0% static IR drop per rail.
+
+What stays
+~~~~~~~~~~
+
+At the ports the block is 1.3 cycle for cycle. The released testbench, cases and run list run unchanged at 813.8 ps on its RTL and netlists, the register map is 1.3's and REVISION reads 1. The coefficient word layout is 1.3's, so every coefficient reaches the DAC output register 8 cycles after its address. The outline (199.962 x 142.830 um), the pins and their order are 1.3's, so the abstract is a drop-in for the top's floorplan, and the start is bounded at 55% of the core less the keep-out, as for the grade. The clocks, port budgets, uncertainty, corners and OCV, scan shift at 200 MHz with 16 chains within 2%, the clock gates on lanes and banks, SLVT at most 35%, signal routing on M1 to M7 with the supply pins on M7, the keep-out, 5 mW for each SRAM, the 2% IR share and 1.2's spare plan are kept. The constraints (constraints/sfb_lp/) read 1.3's unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We measured first. The 1.3 sources built with the low-power flow in the kept outline (the baseline, runs/28) draw 76.00 mW on the window, within 0.2 mW of 1.3 in every class: the SRAMs' Liberty power 18.68 mW, their stated 25.0 mW, registers 16.30, the clock tree with its gates 5.10, data buffers and inverters 4.57 and other logic 6.32 mW. An SRAM clock edge costs 2.69 pJ in the macro's view whether or not the SRAM is enabled, and every SRAM's clock pin rises in every cycle, while the delay-line SRAMs are used in only 55% to 60% of the cycles. 1,328 flops that clock in every cycle change in at most 15% of them, and the 784 product flops of the lanes draw 2.15 mW.
+
+Levers
+~~~~~~
+
+The RTL levers, in the order of their measured worth, with the saving expected from the baseline before they were built (runs/28):
+
+==========================================  ============  ===========================================
+Lever                                       Expected      Basis
+==========================================  ============  ===========================================
+A clock gate for each SRAM                  4.56 mW       3.30 mW a clock pin, times the cycles it is
+                                                          unused (estimate, typical SRAM view)
+Registers that seldom load behind gates     1.0 to 1.3    1,328 flops quiet in 85% to 100% of cycles
+Products in carry-save form                 1.1 to 1.4    784 product flops and 28 adders out, about
+                                                          250 row flops in
+Clock tree behind the new gates             0.5 to 1.0    leaf buffers that stop with their gates
+==========================================  ============  ===========================================
+
+Each delay-line SRAM has a clock gate of its own, opened by its registered chip enable, which is high for a read from the sequencer or a write that the input stage has waiting. Its clock pin therefore rises only in the cycles in which its chip enable is high. The coefficient SRAMs are gated the same way, so they are open in every running cycle and closed in idle and between the loader's accesses. The SRAMs need 50 ps of hold on every input, which the clock pin's lead over the registers' mean arrival covers, so each SRAM's gate takes the place of the buffer that the flow put beside the clock pin (Clock tree), with a drive of its own (ICGx4), and is fed from the tree net that keeps the pin 26 to 39 ps ahead of the mean at FF.
+
+Each multiplier keeps its first stage, which registers the Booth rows reduced to a sum and a carry row (E+1), and hands these rows to the lane. As exact integers the rows and increments of one multiplier add up to the product plus 2^27, so a lane's sum is the sum of its rows plus (8 - T) x 2^27 modulo 2^30, one bit at 2^27 for T = 7. The lane reduces the twelve rows of taps 0 to 5 to two rows at E+2, adds tap 6's rows (which arrive one edge later) at E+3, and makes the lane sum with its one final add at E+4, as before, so every edge and every output is 1.3's.
+
+No gate moved up the tree. The three gates of a bank are open together in 94.9% of the cycles and the lanes' in 95.1%, so a gate above them would stop nothing. A gate above the seven line-register gates, open together in 62.6%, would save about 2 uW and add a clock level ahead of the read data's capture.
+
+The flow's levers, leaf clusters aimed at 45 ps and setup repair that gives spare slack back for power, changed the baseline by +0.10 and -0.07 mW (runs/28). The tree builder already gave 33 ps at the leaves, so no slower leaf was kept.
+
+Registers removed, added or gated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register below is checked by the locked testbench on the RTL and on both netlists. Registers that keep 1.3's name and function are compared with 1.3's by the equivalence tool where it can relate them (make GRADE=lp eqcheck-lp13).
+
+=================================================  ======  ===================================================
+Registers                                          Flops   Change
+=================================================  ======  ===================================================
+u_lane*.g_tap[*].u_multiplier.product_q            784     removed
+u_lane*.u_adder.early_sum_q, early_carry_q         232     added, the two rows of taps 0 to 5 at E+2
+u_lane*.u_adder.tree_sum_q, tree_carry_q           232     kept at E+3, now fed by those rows and tap 6's
+u_delay_line.write_data_q                          256     gated, enable: any write waiting
+u_coefficients.write_data_q, read_data_q           348     gated, enable: the loader's access state
+u_coefficients.write_q, index_q, data_q            24      gated, enable: a request taken in idle
+u_coefficients.tap_q, word_q, sram_q, field_q      14      gated, enable: the loader's divide and decode states
+u_input.low_q                                      128     gated, enable: the first beat of a word written
+u_input.queue_entry[n].data_q, word_q              520     gated, one gate an entry, enable: a push to it
+                                                           (1.3's queue_data_q and queue_word_q)
+u_sequencer.rotation_q, region_q, valid_q          11      gated, enable: idle, or the first or next hop
+u_counters.counter[n].count_q                      96      gated, one gate a count, enable: reset, clear or
+                                                           its event (1.3's count_q)
+SRAM clock pins, DL0 to DL2, CF0, CF1              -       gated, enable: the SRAM's registered chip enable
+=================================================  ======  ===================================================
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The block is built by make with GRADE=lp, into build/sfb_lp, from design_lp.json, constraints/sfb_lp/ and flow/settings_lp.tcl, through the same stages as the grade: synthesis to routing, the ECO stage on sign-off's extraction, and 1.2's spare stage and its repair. Its baseline is built the same way with GRADE=lp_baseline from the 1.3 sources. make GRADE=lp power-estimate gives the power at TT on the workload's activity after global routing, to judge a change before routing. make signoff-lp runs the own checks of 1.0 to 1.3 on the final block, the sign-off command on sfb_lp, power by class and by unit, the activity of every register group and SRAM, and the SRAM clock lead at FF.
