@@ -265,6 +265,15 @@ check-floorplan-grade-bad: $(CHECKED_DEF)
 	grep -q 'FAIL kept_outline: .* 1 of 303 pins off' $(BUILD)/logs/check_floorplan_grade_bad.log
 	@echo "check_floorplan failed on the grade above its bound and with a pin moved, as expected"
 
+# On the low-power block, whose start lies near 49%, the same faults with 2,000 um2 of cells.
+.PHONY: check-floorplan-lp-bad
+check-floorplan-lp-bad: $(CHECKED_DEF)
+	! DEF=$(CHECKED_DEF) DAMAGE=tests/cases/floorplan_bad/lp_crowded.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_lp_bad.log 2>&1
+	grep -q 'FAIL utilization: 5[5-9]\.[0-9]% of the core less the keep-out (at most 55%)' $(BUILD)/logs/check_floorplan_lp_bad.log
+	grep -q 'FAIL kept_outline: .* 1 of 303 pins off' $(BUILD)/logs/check_floorplan_lp_bad.log
+	@echo "check_floorplan failed on the low-power block above its bound and with a pin moved, as expected"
+
 # Spare flops and clock gates pass off scan_en by their names alone, so an ordinary flop whose
 # SE is tied low like a spare's must still fail.
 check-floorplan-spare-bad: $(CHECKED_DEF)
@@ -509,7 +518,7 @@ GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan check-floorplan-
                 latency vt-share read-ports spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else ifeq ($(GRADE),lp)
 # The low-power block has no released hashes until its release.
-GRADE_CHECKS := check-floorplan check-floorplan-grade-bad scan-chains scan-shift reset-x latency vt-share read-ports \
+GRADE_CHECKS := check-floorplan check-floorplan-lp-bad scan-chains scan-shift reset-x latency vt-share read-ports \
                 spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports \
@@ -630,7 +639,7 @@ ci-compact: eco13-sources
 ci-lp: eco13-sources
 	signoff run signoff/sfb_lp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) GRADE=lp ci-flow
-	$(MAKE) GRADE=lp check-floorplan-grade-bad CHECKED_DEF=build/sfb_lp/scan_stitch.def
+	$(MAKE) GRADE=lp check-floorplan-lp-bad CHECKED_DEF=build/sfb_lp/scan_stitch.def
 	$(MAKE) GRADE=lp eqcheck
 
 # own checks beside the sign-off command
