@@ -487,9 +487,10 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	$(MAKE) spare-timing-case spare-timing-case-bad SPARE_DEF=$(ROUTED).def
 	$(MAKE) signoff-1536
 	$(MAKE) signoff-compact
+	$(MAKE) signoff-lp
 else
 signoff:
-	@echo 'make signoff is the sign-off of every level; a grade alone has make signoff-1536 or make signoff-compact'; exit 1
+	@echo 'make signoff is the sign-off of every level; a grade alone has make signoff-1536, signoff-compact or signoff-lp'; exit 1
 endif
 
 $(BUILD)/scan_stitch.def $(BUILD)/scan_stitch.v: $(BUILD)/scan_stitch.odb

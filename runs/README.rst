@@ -315,5 +315,38 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 34,529, 35,496 and 34,917 placed
      - die 200.0 x 142.8 um (1.3, grade), 170.5 x 121.8 um (compact)
+   * - `28 <28_lp_baseline.rst>`_
+     - 4be0f32, 3a884a5, e29a10e (lp_baseline)
+     - 7
+     - the 1.3 sources in the low-power flow, routed, three flow steps; 75.97, 76.07 and 76.00 mW at TT
+     - +34.0
+     - 0
+     - +2.0
+     - 0
+     - 0 router
+     - 30,961 synth, 33,941 placed
+     - 12,353 synth; die 200.0 x 142.8 um
+   * - `29 <29_lp_placement.rst>`_
+     - dc3f2e1 (lp)
+     - 7
+     - global routing of the low-power RTL; 64.2 mW estimated at TT
+     - +32.1
+     - 0
+     - +4.6 (repair)
+     - 0 (22 edges over the adjusted capacity)
+     - not run
+     - 28,030 synth
+     - 12,019 synth; die 200.0 x 142.8 um
+   * - `30 <30_lp_first_signoff.rst>`_
+     - dc3f2e1 (lp)
+     - 7
+     - full pass and whole sign-off of sfb_lp: 67.03 mW; FAIL on a spare flop's clock slew, the views and the record
+     - +45.0
+     - 0
+     - +2.0
+     - 0
+     - 0 router, 0 DRC
+     - 31,812 placed with 1,189 spares
+     - die 200.0 x 142.8 um
 
-Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period. Run 22 is the clean-checkout sign-off of release 2.0, with both levels. Runs 23 to 26 are the compact outline of release 3.0, a layout of its own at 813.8 ps and 70% starting utilization, and run 27 is the clean-checkout sign-off of release 3.0, with all three levels.
+Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period. Run 22 is the clean-checkout sign-off of release 2.0, with both levels. Runs 23 to 26 are the compact outline of release 3.0, a layout of its own at 813.8 ps and 70% starting utilization, and run 27 is the clean-checkout sign-off of release 3.0, with all three levels. Runs 28 to 30 are the low-power block of release 4.0 and its baseline, layouts of their own at 813.8 ps in 1.3's outline; their power is at TT on the workload's stream window.

@@ -18,6 +18,7 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s+\((.*)$")
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 CLOCK_NAME = re.compile(r"^(clkbuf_|clknet_|sram_clock_buffer_|reg_clk_delay_)")
+SPARE_NAME = re.compile(r"^spare12_")
 UNIT = re.compile(r"^(?:tap\d+\.)?(u_[a-z_]+?)(\d*)(?:\.|$)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SEARCH_DEPTH = 12
@@ -30,6 +31,8 @@ class UnitError(Exception):
 def unit_of(name: str) -> str | None:
     if CLOCK_NAME.match(name):
         return "clock tree"
+    if SPARE_NAME.match(name):
+        return "spare cells"
     match = UNIT.match(name)
     if not match:
         return None
