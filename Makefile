@@ -57,10 +57,12 @@ GRADE_SETTINGS := flow/settings_lp.tcl
 export GRADE_SETTINGS
 SIGNOFF_CONFIG := signoff/sfb_lp.toml
 # The low-power block of release 4.0 is built new from RTL of its own, in 1.3's outline. Its
-# simulated own checks read that RTL with the 1.3 testbenches.
+# simulated own checks read that RTL with the 1.3 testbenches. Its spare plan also places
+# 1.1's patch, read from 1.2's final layout.
 ROUTED_STAGE := spares_repair
 SPARES_START := eco
 CHECK_TB = $(ECO13_SOURCES)/tb
+SPARE_PLAN_PATCH := build/sfb/spares_repair.def
 else ifeq ($(GRADE),lp_baseline)
 # Its baseline: the 1.3 sources unchanged through the same flow, in a build folder of its own.
 DESIGN := design_lp_baseline.json
@@ -104,6 +106,7 @@ SPARE_PLAN := $(BUILD)/spare_plan.tcl
 SPARE_SCRIPTS := scripts/spare_plan.py scripts/spare_rules.py scripts/layout_def.py
 SPARES_PARASITICS := $(BUILD)/signoff_parasitics_spares/parasitics
 CELL_LEFS := $(shell printf 'source flow/settings.tcl\nputs "$$cell_lefs $$macro_lef"\n' | tclsh)
+SPARE_CLOCK_BUFFER_BEYOND := $(shell printf 'source flow/settings.tcl\nputs [expr {[info exists spare_clock_buffer_beyond] ? $$spare_clock_buffer_beyond : 0}]\n' | tclsh)
 
 # Release 1.3 adds EVENTS and REVISION in metal alone, on the spares of 1.2's final layout,
 # which stays as built. Its RTL and testbench are 1.1's with a second patch. The netlist
@@ -312,9 +315,11 @@ $(BUILD)/events_repair.def $(BUILD)/events_repair.v: $(BUILD)/events_repair.odb
 	@test -f $@
 
 # the spare-cell plan of 1.2, from 1.1's final DEF (on the grade, from its ECO stage's)
-$(SPARE_PLAN): $(BUILD)/$(SPARES_START).def $(SPARE_SCRIPTS)
+$(SPARE_PLAN): $(BUILD)/$(SPARES_START).def $(SPARE_SCRIPTS) scripts/spare_mapping.py
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/spare_plan.py --def $< --lef $(CELL_LEFS) --plan $@.new --report $(BUILD)/reports/spare_plan.txt
+	$(if $(SPARE_PLAN_PATCH),test -f $(SPARE_PLAN_PATCH) || env -u GRADE_SETTINGS $(MAKE) GRADE= $(SPARE_PLAN_PATCH))
+	python3 scripts/spare_plan.py --def $< --lef $(CELL_LEFS) --plan $@.new --report $(BUILD)/reports/spare_plan.txt \
+	  --clock-buffer-beyond $(SPARE_CLOCK_BUFFER_BEYOND) $(SPARE_PLAN_PATCH:%=--patch-from %)
 	mv $@.new $@
 
 # sign-off's own extraction of the routed block, on which the ECO stage judges it

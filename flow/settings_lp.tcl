@@ -24,3 +24,13 @@ set spend_slack 1
 # The SRAM clock gate is slower than the buffer whose place it takes, so its tree net is
 # sought among earlier ones too.
 set sram_clock_window 90
+
+# spares
+# The clock gates take many leaves off the free-running tree, so a spare cluster whose leaf
+# lies over 40 um away gets a clock buffer of its own beside it.
+set spare_clock_buffer_beyond 40
+
+# The SRAM clock gates load the trunk nets that feed them, and the mean arrival moves on by
+# about 10 ps once all five hang, so the lead is aimed low in its range.
+set sram_clock_lead 31
+set sram_clock_tolerance 4

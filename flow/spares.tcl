@@ -18,6 +18,7 @@ global_route -start_incremental
 # under it; scripts/spare_plan.py writes it from 1.1's final DEF.
 set touched_nets {}
 set spare_cells {}
+set spare_clock_buffers {}
 set removed_fill {}
 
 proc spare_cluster {name kind unit leaf} {
@@ -27,6 +28,35 @@ proc spare_cluster {name kind unit leaf} {
     if {$::cluster_leaf eq "NULL"} { error "spares: no clock leaf $leaf for $name" }
     lappend ::touched_nets $::cluster_low $::cluster_high
     if {[lsearch -exact $::touched_nets $::cluster_leaf] < 0} { lappend ::touched_nets $::cluster_leaf }
+}
+
+# A cluster far from its leaf has a clock buffer of its own, fed from the leaf, and the
+# cluster's flops and clock gate hang on the buffer's net.
+proc spare_clock {name master x y orient fill} {
+    remove_fill $name $fill
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $::cluster_leaf
+    [$inst findITerm Y] connect $net
+    set ::cluster_leaf $net
+    lappend ::touched_nets $net
+    lappend ::spare_clock_buffers $inst
+}
+
+proc remove_fill {name fill} {
+    foreach fill_name $fill {
+        if {[lsearch -exact $::removed_fill $fill_name] >= 0} continue
+        set inst [$::block findInst $fill_name]
+        if {$inst eq "NULL" || [lsearch -exact $::filler_masters [[$inst getMaster] getName]] < 0} {
+            error "spares: $fill_name under $name is not a fill cell of the layout"
+        }
+        odb::dbInst_destroy $inst
+        lappend ::removed_fill $fill_name
+    }
 }
 
 proc spare_cell {name master x y orient fill} {
@@ -71,6 +101,9 @@ proc spare_cell {name master x y orient fill} {
 
 source $::env(SPARE_PLAN)
 puts "spares: [llength $spare_cells] spare cells placed, [llength $removed_fill] fill cells removed under them"
+if {[llength $spare_clock_buffers]} {
+    puts "spares: [llength $spare_clock_buffers] clusters clocked through buffers of their own"
+}
 check_placement -verbose
 
 # routing of the tie nets and of the clock leaves that gained spare sinks

@@ -146,15 +146,13 @@ def patch_clocks(layout, patch, spare_clocks):
     return clocks
 
 
-def map_across(source, layout, spares, spare_clocks) -> int:
-    """Maps the patch of SOURCE onto the spares of LAYOUT, a new layout of the same RTL. A net of
-    the patch is found in LAYOUT by what it carries, or by the pins of named cells on it, and
-    the patch cell's point is the middle of the cells on those nets there, moved off any SRAM."""
+def patch_points(source, layout):
+    """The 1.1 patch of SOURCE, and for each patch cell the point that it serves in LAYOUT, a new
+    layout of the same RTL, its reach and the cells it found there. A net of the patch is found
+    in LAYOUT by what it carries, or by the pins of named cells on it, and the patch cell's point
+    is the middle of the cells on those nets there, moved off any SRAM."""
     patch = [cell for cell in source.cells.values() if PATCH_GATE.match(cell.name) or PATCH_REGISTERS.match(cell.name)]
     patch_names = {cell.name for cell in patch}
-    if len(patch) != 35 or not spares:
-        print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
-        return 1
     targets = signal_nets(layout)
     units = cell_units(layout, logic_cells(layout, exclude=is_spare_name))
 
@@ -206,6 +204,15 @@ def map_across(source, layout, spares, spare_clocks) -> int:
                 aim[cell.name] = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
                 reach[cell.name] = REACH_UM
                 print(f"point {cell.name} from {len(known)} patch neighbours")
+    return patch, aim, reach, points
+
+
+def map_across(source, layout, spares, spare_clocks) -> int:
+    """Maps the patch of SOURCE onto the spares of LAYOUT, a new layout of the same RTL."""
+    patch, aim, reach, _ = patch_points(source, layout)
+    if len(patch) != 35 or not spares:
+        print(f"spare_mapping FAIL: {len(patch)} cells of the 1.1 patch (35 expected) and {len(spares)} spares found")
+        return 1
     lost = sorted(cell.name for cell in patch if cell.name not in aim)
     if lost:
         print(f"spare_mapping FAIL: no point found for {', '.join(lost)}")

@@ -14,7 +14,7 @@ import numpy
 
 from layout_def import REGISTER, LayoutError, is_fill_or_tap, is_macro, logic_cells, cell_units, read_def, read_lef
 from spare_rules import (CONTROL_MIX, CONTROL_UNITS, DATAPATH_MIX, PREFIX, REACH_DATAPATH_UM, REACH_UM,
-                         TIGHT_UNITS, is_control_register, is_spare_name)
+                         TIGHT_UNITS, function, is_control_register, is_spare_name)
 
 # Clusters are planned with a margin under the reach, since their cells are spread over
 # the free sites around the planned point.
@@ -23,6 +23,7 @@ ROWS_AROUND = 6
 CLOCK_SINK = re.compile(r"^(SDF|DFF|DLL|DHL)")
 MAX_SPARE_SINKS = 6
 CLOCK_REACH_UM = 15.0
+CLOCK_BUFFER_MASTER = "BUFx2_ASAP7_75t_L"
 
 def diamond(radius: int) -> list[tuple[int, int]]:
     return [(dx, dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
@@ -124,6 +125,11 @@ def main() -> int:
     parser.add_argument("--plan", required=True, help="Tcl plan for the spare stage")
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=int, default=0, help="plan only this many clusters (a trial)")
+    parser.add_argument("--patch-from", metavar="DEF",
+                        help="also plan for the 1.1 patch of this DEF: each of its gates finds a planned spare of its "
+                             "function within reach of the point that it serves")
+    parser.add_argument("--clock-buffer-beyond", type=float, default=0.0,
+                        help="a cluster whose leaf lies farther than this (um) gets a clock buffer of its own; 0: none")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -294,6 +300,53 @@ def main() -> int:
         cover(port_registers, REACH_UM, CONTROL_MIX, "control")
         if not any(cluster["unit"] == "register_port" for cluster in clusters):
             raise LayoutError("no register-port cluster could be placed")
+    # The 1.1 patch is the reference change. Where a level asks for it, each patch gate must
+    # find a planned spare of its function, not taken by another, within its reach of the point
+    # that it serves in this layout, as make spare-mapping will judge; a cluster is added at
+    # each point that finds none.
+    if args.patch_from:
+        from spare_mapping import patch_points
+
+        class Target:
+            def __init__(self, name, centre):
+                self.name = name
+                self.centre = centre
+
+        source = read_def(args.patch_from, masters)
+        patch, aim, reach, found = patch_points(source, layout)
+        gates = [cell for cell in patch if not REGISTER.match(cell.master) and cell.name in aim]
+
+        def unmapped():
+            spares = [(function(master), (left + cell_width / 2, row_y + free.height / 2), f"{id(cluster)}{label}")
+                      for cluster in clusters for label, master, left, row_y, cell_width, _ in cluster["cells"]]
+
+            def near(cell, centre):
+                return abs(centre[0] - aim[cell.name][0]) + abs(centre[1] - aim[cell.name][1]) <= reach[cell.name]
+
+            candidates = {cell.name: [key for kind, centre, key in spares
+                                      if kind == function(cell.master) and near(cell, centre)] for cell in gates}
+            taken = set()
+            missing = []
+            for cell in sorted(gates, key=lambda cell: (len(candidates[cell.name]), cell.name)):
+                free_keys = [key for key in candidates[cell.name] if key not in taken]
+                if free_keys:
+                    taken.add(free_keys[0])
+                else:
+                    missing.append(cell)
+            return missing
+
+        for cell in unmapped():
+            nearest = min(sorted(found[cell.name]) or [None], key=lambda name: 0 if name is None else
+                          abs(layout.cells[name].centre[0] - aim[cell.name][0]) + abs(layout.cells[name].centre[1] - aim[cell.name][1]))
+            if nearest is None or nearest not in units:
+                raise LayoutError(f"no unit for the point of {cell.name}")
+            tight = reach[cell.name] == REACH_DATAPATH_UM
+            cover([Target(nearest, aim[cell.name])], reach[cell.name] - 3.0, DATAPATH_MIX if tight else CONTROL_MIX,
+                  "datapath" if tight else "control")
+            print(f"spare plan: a cluster for {cell.name} at ({aim[cell.name][0]:.1f}, {aim[cell.name][1]:.1f})")
+        left_out = unmapped()
+        if left_out:
+            raise LayoutError(f"the 1.1 patch finds no spare for {', '.join(cell.name for cell in left_out)}")
     if args.limit:
         del clusters[args.limit:]
 
@@ -314,6 +367,20 @@ def main() -> int:
         else:
             raise LayoutError(f"no leaf left for a cluster at {cluster['actual']}")
 
+    # A cluster far from its leaf gets a clock buffer beside it, fed from the leaf, so that the
+    # long wire drives one buffer input and the spare flops see a sharp edge.
+    if args.clock_buffer_beyond > 0:
+        buffer_width = masters[CLOCK_BUFFER_MASTER].width
+        for cluster in clusters:
+            if cluster["leaf_distance"] <= args.clock_buffer_beyond:
+                continue
+            x, y = cluster["actual"]
+            spot = free.take(buffer_width, x, y)
+            if spot is None:
+                raise LayoutError(f"no free sites for the clock buffer of a cluster near ({x:.1f}, {y:.1f})")
+            left, row_y = spot
+            cluster["clock_buffer"] = (left, row_y, free.covered_fill(left, buffer_width, row_y))
+
     # plan and report
     counters = Counter()
     lines = [f"# Spare-cell plan written by scripts/spare_plan.py from {Path(args.def_path).name}"]
@@ -324,11 +391,16 @@ def main() -> int:
         name = f"{PREFIX}{prefix}{counters[prefix]:03d}"
         x, y = cluster["actual"]
         lines.append(f"spare_cluster {name} {cluster['kind']} {cluster['unit']} {cluster['leaf']}")
+        if "clock_buffer" in cluster:
+            left, row_y, fill = cluster["clock_buffer"]
+            lines.append(f"spare_clock clkbuf_{name} {CLOCK_BUFFER_MASTER} {left:.3f} {row_y:.3f} {free.orient[row_y]} "
+                         f"{{{' '.join(fill)}}}")
         for label, master, left, row_y, _, fill in cluster["cells"]:
             lines.append(f"spare_cell {name}_{label} {master} {left:.3f} {row_y:.3f} {free.orient[row_y]} {{{' '.join(fill)}}}")
         report.append(f"{name} {cluster['kind']:8s} {cluster['unit']:19s} centroid ({x:6.1f}, {y:6.1f}) "
                       f"extent {cluster['extent']:4.1f} um, {len(cluster['cells'])} cells, clock {cluster['leaf']} "
-                      f"{cluster['leaf_distance']:.1f} um away")
+                      f"{cluster['leaf_distance']:.1f} um away"
+                      + (f" through clkbuf_{name}" if "clock_buffer" in cluster else ""))
     Path(args.plan).write_text("\n".join(lines) + "\n")
     spares = sum(len(cluster["cells"]) for cluster in clusters)
     summary = (f"{len(clusters)} clusters ({counters['c']} control, {counters['d']} datapath), {spares} cells, "
