@@ -264,3 +264,5 @@ congestion-map-bad: $(BUILD)/place_detail.odb
 	  > $(BUILD)/logs/congestion_map_bad.log 2>&1
 	grep -q 'no routing guides in' $(BUILD)/logs/congestion_map_bad.log
 	@echo "congestion_map failed on a layout without routing guides, as expected"
+
+include tools/equivalence.mk
