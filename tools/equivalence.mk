@@ -18,11 +18,9 @@ EQ_LP13_MACRO = $(shell printf 'source flow/settings.tcl\nputs $$macro_master\n'
 
 # Units: the module at the top, its own files beyond the shared wrappers, the parameters that
 # sfb gives it, and the words that the low-power RTL renamed.
-EQ_LP13_UNITS := sfb_delay_line sfb_coefficient_store sfb_input_stage sfb_sequencer sfb_counters sfb_mac_lane
-EQ_LP13_FILES_sfb_mac_lane := sfb_mac_lane sfb_multiplier sfb_lane_adder
+EQ_LP13_UNITS := sfb_delay_line sfb_coefficient_store sfb_input_stage sfb_sequencer sfb_counters
 EQ_LP13_PARAMETERS_sfb_coefficient_store := TAPS=7
 EQ_LP13_PARAMETERS_sfb_sequencer := TAPS=7
-EQ_LP13_PARAMETERS_sfb_mac_lane := TAPS=7
 EQ_LP13_RENAMES_sfb_counters := counter[N].count_q=count_q/16
 EQ_LP13_RENAMES_sfb_input_stage := queue_entry[N].data_q=queue_data_q/256 queue_entry[N].word_q=queue_word_q/4
 
@@ -31,15 +29,13 @@ EQ_LP13_RENAMES_sfb_input_stage := queue_entry[N].data_q=queue_data_q/256 queue_
 # of a register counts as the enable that 1.3 built as a multiplexer.
 EQ_LP13_KEYS_paired := "registers: paired" "mode: strict" "polarity: either" "controls: plain" "clock_gates: as_enables"
 
-# The carry-save lane holds its products as rows in registers that 1.3 does not have, so it is
-# compared at its ports alone, with free registers that are to be alike after eight ticks. On
-# the first carry-save RTL of the lanes this ended INCONCLUSIVE after 256 s, with no relation
-# between the registers (mode reset with the stages as hints used up 493 s the same way). An
-# undecided lane is therefore reported as not proved, with the bench as its check; a
-# difference, a refused job or a crash still fails the target.
-EQ_LP13_FORM_sfb_mac_lane := free
-EQ_LP13_UNDECIDED := sfb_mac_lane
-EQ_LP13_KEYS_free := "mode: settled" "settle_ticks: 8" "clock_gates: as_enables"
+# The carry-save lane holds its products as rows in registers that 1.3 does not have. At its
+# ports alone, with free registers alike after eight ticks, eqcheck found no relation between
+# the registers in 256 s (INCONCLUSIVE), and in mode reset with the stages as hints it used up
+# 493 s the same way. An undecided proof is no pass, so the lane's files are not proved here:
+# they are listed as changed by design, with the locked bench on RTL and netlists as their
+# check, and the block's own netlist is proved against this RTL by make GRADE=lp eqcheck.
+EQ_LP13_BENCH_ONLY := sfb_mac_lane sfb_multiplier sfb_lane_adder
 
 EQ_LP13_UNIT ?=
 # a damage script of the bad inputs, for the candidate's copy alone
@@ -130,16 +126,18 @@ eqcheck-lp13: $(ECO13_SOURCES)/applied
 	@for file in $$(sed -n 's/^changed //p' $(EQ_LP13)/files.txt); do \
 	  module=$${file%.sv}; covered=no; \
 	  test $$module = sfb && covered=top; \
+	  echo " $(EQ_LP13_BENCH_ONLY) " | grep -q " $$module " && covered=bench; \
 	  $(foreach unit,$(EQ_LP13_UNITS),echo " $(or $(EQ_LP13_FILES_$(unit)),$(unit)) " | grep -q " $$module " && covered=$(unit);) \
 	  test $$covered != no || { echo "$$file differs from 1.3's and no unit proves it"; exit 1; }; \
 	  echo "$$covered"; \
-	done | sort -u | grep -v '^top$$' > $(EQ_LP13)/units.txt
+	done | sort -u | grep -v '^top$$' | grep -v '^bench$$' > $(EQ_LP13)/units.txt
 	@for unit in $$(cat $(EQ_LP13)/units.txt); do \
 	  $(MAKE) --no-print-directory eqcheck-lp13-unit EQ_LP13_UNIT=$$unit || exit 1; \
 	done
 	@{ echo "Equivalence of the low-power RTL ($(EQ_LP13_SOURCES)) with release 1.3, by unit"; \
 	  echo; echo "Files equal to 1.3's, not proved: $$(sed -n 's/^identical //p' $(EQ_LP13)/files.txt | tr '\n' ' ')"; \
 	  echo "sfb.sv: differs from 1.3's only by test_enable connections to scan_en, $$(diff $(ECO13_SOURCES)/rtl/sfb.sv $(EQ_LP13_SOURCES)/sfb.sv | grep -c '^>') lines"; \
+	  echo "Changed by design, registers removed and added, not proved, checked by the locked bench: $(EQ_LP13_BENCH_ONLY)"; \
 	  echo "In each copy the SRAM clock pins are back on the unit's clock and their gates are out."; \
 	  echo; printf '%-22s %-7s %-5s %-8s %-8s %s\n' unit form exit "proof s" "total s" verdict; \
 	  for unit in $$(cat $(EQ_LP13)/units.txt); do \
@@ -150,14 +148,9 @@ eqcheck-lp13: $(ECO13_SOURCES)/applied
 	    echo; cat $(EQ_LP13)/$$unit/registers.txt; echo "  verdict: $$(cut -f6 $(EQ_LP13)/$$unit/result)"; \
 	  done; \
 	} | tee $(EQ_LP13)/summary.txt
-	@failed=$$(for unit in $$(cat $(EQ_LP13)/units.txt); do \
-	  code=$$(cut -f3 $(EQ_LP13)/$$unit/result); \
-	  test $$code = 0 || { test $$code = 2 && echo " $(EQ_LP13_UNDECIDED) " | grep -q " $$unit "; } || echo $$unit; \
-	  done); \
-	  test -z "$$failed" || { echo "not proved, against expectation: $$failed"; exit 1; }
-	@open=$$(for unit in $$(cat $(EQ_LP13)/units.txt); do test "$$(cut -f3 $(EQ_LP13)/$$unit/result)" = 0 || echo $$unit; done); \
-	  test -z "$$open" || echo "not proved, as expected, and left to the bench: $$open"
-	@echo "every changed unit that is expected to be proved is proved equal to 1.3's"
+	@failed=$$(for unit in $$(cat $(EQ_LP13)/units.txt); do test "$$(cut -f3 $(EQ_LP13)/$$unit/result)" = 0 || echo $$unit; done); \
+	  test -z "$$failed" || { echo "not proved: $$failed"; exit 1; }
+	@echo "every changed unit but the lanes' is proved equal to 1.3's"
 
 # Bad inputs. The unit proofs must fail on a delay line whose write data gate opens when no
 # write is due and on an input stage whose queue entries load on each other's push. The
