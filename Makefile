@@ -516,6 +516,8 @@ signoff-lp:
 	$(MAKE) GRADE=lp grade-signoff
 
 GRADE_FAILED = $(CHECKS)/failed.txt
+# make signoff-lp SIGNOFF_FLAGS=--record writes a new level's first row of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 ifeq ($(GRADE),compact)
 # The compact outline has pins of its own, so the floorplan check holds their edges and order
 # to 1.3's abstract, its bad inputs run on the final layout, and the abstract check compares
@@ -544,7 +546,7 @@ grade-signoff: $(BUILD)/sfb.gds $(ROUTED).def $(ROUTED).v views
 	  $(MAKE) $$check CHECKED_DEF=$(ROUTED).def SCAN_NETLIST=$(ROUTED).v RESET_NETLIST=$(ROUTED).v \
 	    VT_NETLIST=$(ROUTED).v READ_PORT_DEF=$(ROUTED).def SPARE_DEF=$(ROUTED).def || echo $$check >> $(GRADE_FAILED); \
 	done
-	signoff run $(SIGNOFF_CONFIG) || echo signoff >> $(GRADE_FAILED)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo signoff >> $(GRADE_FAILED)
 	@for check in $(GRADE_LATE_CHECKS); do \
 	  $(MAKE) $$check SPARE_DEF=$(ROUTED).def || echo $$check >> $(GRADE_FAILED); \
 	done
@@ -640,13 +642,15 @@ ci-compact: eco13-sources
 
 # continuous integration of the low-power block: lock, design, bench, coverage and mutants of
 # its own RTL, its flow through the scan stitch after global placement with the floorplan check
-# and its bad input, the early sign-off, and the equivalence of the stitched netlist
+# and its bad input, the early sign-off, the equivalence of the stitched netlist, and that of
+# its changed units with 1.3's, with their bad inputs
 .PHONY: ci-lp
 ci-lp: eco13-sources
 	signoff run signoff/sfb_lp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) GRADE=lp ci-flow
 	$(MAKE) GRADE=lp check-floorplan-lp-bad CHECKED_DEF=build/sfb_lp/scan_stitch.def
 	$(MAKE) GRADE=lp eqcheck
+	$(MAKE) GRADE=lp eqcheck-lp13 eqcheck-lp13-bad
 
 # own checks beside the sign-off command
 include scripts/checks.mk

@@ -803,7 +803,7 @@ Products in carry-save form                 1.1 to 1.4    784 product flops and 
 Clock tree behind the new gates             0.5 to 1.0    leaf buffers that stop with their gates
 ==========================================  ============  ===========================================
 
-Each delay-line SRAM has a clock gate of its own, opened by its registered chip enable, which is high for a read from the sequencer or a write that the input stage has waiting. Its clock pin therefore rises only in the cycles in which its chip enable is high. The coefficient SRAMs are gated the same way, so they are open in every running cycle and closed in idle and between the loader's accesses. The SRAMs need 50 ps of hold on every input, which the clock pin's lead over the registers' mean arrival covers, so each SRAM's gate takes the place of the buffer that the flow put beside the clock pin (Clock tree), with a drive of its own (ICGx4), and is fed from the tree net that keeps the pin 26 to 39 ps ahead of the mean at FF.
+Each delay-line SRAM has a clock gate of its own, opened by its registered chip enable, which is high for a read from the sequencer or a write that the input stage has waiting. Its clock pin therefore rises only in the cycles in which its chip enable is high. The coefficient SRAMs are gated the same way, so they are open in every running cycle and closed in idle and between the loader's accesses. The SRAMs need 50 ps of hold on every input, which the clock pin's lead over the registers' mean arrival covers, so each SRAM's gate takes the place of the buffer that the flow put beside the clock pin (Clock tree), with a drive of its own (ICGx4), and is fed from the tree net that keeps the pin 26 to 39 ps ahead of the mean at FF. The gates hang on trunk nets, whose load then moves the mean arrival on by about 10 ps, so the flow aims the lead at 31 ps within 4 ps, low in its range (make GRADE=lp sram-clock-lead judges it on the final block).
 
 Each multiplier keeps its first stage, which registers the Booth rows reduced to a sum and a carry row (E+1), and hands these rows to the lane. As exact integers the rows and increments of one multiplier add up to the product plus 2^27, so a lane's sum is the sum of its rows plus (8 - T) x 2^27 modulo 2^30, one bit at 2^27 for T = 7. The lane reduces the twelve rows of taps 0 to 5 to two rows at E+2, adds tap 6's rows (which arrive one edge later) at E+3, and makes the lane sum with its one final add at E+4, as before, so every edge and every output is 1.3's.
 
@@ -834,6 +834,11 @@ u_counters.counter[n].count_q                      96      gated, one gate a cou
                                                            its event (1.3's count_q)
 SRAM clock pins, DL0 to DL2, CF0, CF1              -       gated, enable: the SRAM's registered chip enable
 =================================================  ======  ===================================================
+
+Spare cells of the low-power block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes 1.2's spare plan, run on its own layout after the ECO stage, with two rules of its own. A cluster's flops and clock gate take the nearest free-running leaf of core_clk, and the new gates took many leaves off that list, so in the first full pass 42 of 89 clusters hung on leaves more than 15 um away and one on a leaf 117.6 um away, whose far end saw 70.9 ps of slew at TT (runs/30). A cluster whose leaf lies more than 40 um away therefore gets a clock buffer of its own (a BUFx2 whose name is the cluster's after ``clkbuf_``) beside it, fed from that leaf, and its flops and clock gate hang on the buffer. The plan also places 1.1's patch, the reference change: each patch gate must find a planned spare of its function, not taken by another, within its reach of the point that it serves in this layout, and a cluster is added at each point that finds none. In the first pass the lane 0 sign gate's point lay 10.8 um from the nearest spare XOR2 and the copy-select gate's 22.4 um from the nearest AO22, so two clusters are added there. 1.1's, the grade's and the compact outline's plans are unchanged by both rules, which only the low-power level asks for.
 
 How it is built
 ~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ proc spare_clock {name master x y orient fill} {
     $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [string map {clkbuf_ {}} $name]_clock]
     $net setSigType CLOCK
     [$inst findITerm A] connect $::cluster_leaf
     [$inst findITerm Y] connect $net
