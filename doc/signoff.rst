@@ -13,7 +13,7 @@ Release 1.2's configuration held the spares to 1.1's final DEF with the spare fl
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
-The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. The compact outline of release 3.0 is signed off in the same way as the level ``sfb_compact``, by signoff/sfb_compact.toml with the locked limits of signoff/sfb_compact.limits.toml (sfb's limits with the die area and IR goals). It names design_compact.json (the 1.3 sources at 0.8138 ns with the released run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's. ``make signoff-compact`` runs the same own checks with the compact outline's floorplan rules and the abstract check by edges and order. ``make signoff`` runs the grade's and then the compact outline's after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
+The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. The compact outline of release 3.0 is signed off in the same way as the level ``sfb_compact``, by signoff/sfb_compact.toml with the locked limits of signoff/sfb_compact.limits.toml (sfb's limits with the die area and IR goals). It names design_compact.json (the 1.3 sources at 0.8138 ns with the released run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's. ``make signoff-compact`` runs the same own checks with the compact outline's floorplan rules and the abstract check by edges and order. The low-power block of release 4.0 is the level ``sfb_lp``, by signoff/sfb_lp.toml with the locked limits of signoff/sfb_lp.limits.toml (sfb's limits with the power window and corner and the power, die area and IR goals). It names design_lp.json (its own RTL, rtl_lp/, with the released testbench and run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's; the power window is the locked one alone. ``make signoff-lp`` runs the grade's own checks with the low-power block's crowded floorplan fault, and after the command the SRAM clock lead, power by unit and the activity of the register groups and SRAMs. Its baseline, the 1.3 sources through the same flow, has signoff/sfb_lp_baseline.toml, which is used only with ``--only`` for its power and timing figures. ``make signoff`` runs the grade's, the compact outline's and then the low-power block's after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
 
 Own checks
 ----------
@@ -103,6 +103,19 @@ Check                               What it does                                
                                     top of two instances: pin edges and layers, M7 supply straps,
                                     keep-out free below M5, and every port's setup, hold and
                                     clock-to-output against the routed block within 2% or 2 ps
+``make GRADE=lp sram-clock-lead``   the lead of each SRAM clock pin over core_clk's mean arrival     scripts/sram_clock_lead.tcl
+                                    at FF on sign-off's extraction, 26 to 39 ps
+                                    (``sram-clock-lead-bad``: 20 ps more on DL0's clock wire)
+``make GRADE=lp power-units``       power by unit from sign-off's instance table, a cell without     scripts/power_units.py
+                                    its unit's name given the unit its outputs reach
+                                    (``power-units-bad``: an instance not in the netlist)
+``make GRADE=lp activity-groups``   each SRAM's clock edges, chip-enable and write cycles, and       scripts/activity_groups.py
+                                    each register group's clock edges and data changes, from
+                                    sign-off's activity (``activity-groups-bad``: an unread line)
+``make GRADE=lp eqcheck-lp13``      each unit that the low-power RTL changed, proved equal to        tools/equivalence.mk
+                                    1.3's register by register, the top's and unchanged files
+                                    compared, the lanes' files listed as left to the bench
+                                    (``eqcheck-lp13-bad``)
 ==================================  ==============================================================  =======================================
 
 The scan shift check runs with both clocks in phase and no delays, so lockup-latch timing is left to the shift mode's timing check. The latency check runs on the RTL and carries over to the netlists through the equivalence check. The read-port report uses OpenROAD's extraction, not the sign-off's.
@@ -115,6 +128,8 @@ Mutant survivors
 The mutant run on the 1.3 RTL (the draw of ``make ci``, the same in runs 16 and 17) caught 29 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 85% and 70%. One drawn mutant lay in the new logic, lane 3 left out of SATURATED (12), and test=registers caught it in its events program. In run 16, whose bench still had the events cases in a run of their own that the sign-off could not take, it survived. The events program was also probed with 23 mutants of the new logic written by hand (each flag's set term, the any-lane OR, the clear's decode and its keeping of an event, the core reset, the read select, the counter decode for 0x016, 0x017, 0x01E and 0x01F, writes, and REVISION's value and address), and test=registers caught 22. The one left selects the flags at index 7 as well as at 6, which no port can show, because the register port never sends index 7 to the core.
 
 The new survivor of the draw, the idle value of the sequencer's region inverted in bit 1 (29), is equivalent at the ports. The region is used only as an offset, modulo 4, into the delay-line SRAM addresses, for writes and reads alike, and idle reloads it, so the mutant only swaps the halves of each delay-line SRAM: every word is read from where it was written. Applied by hand and compared with the clean RTL in all twelve runs in Verilator, tf_ready, dac_data, reg_ack and reg_rdata were identical in every cycle, and every delay-line access differed in address bit 5 alone. The four control survivors are those of the 1.1 draw, below. The grade's sign-off draws from the same sources and gives the same 51 drawn mutants with the same verdicts (runs/19, compared with the draw of ``make ci`` on sfb), so these survivors are the grade's as well. The compact outline's sign-off draws from the same sources at 1.3's period, and its mutants check lists the same survivors as sfb's, 29 and the four control survivors (run 27).
+
+The low-power block's sign-off draws from its own RTL (rtl_lp/). In run 30 it caught 30 of 30 over all modules and 17 of 20 in control logic. Of the drawn mutants, 25 of the first draw and 13 of the control draw lay in the changed files (the lanes, the gated registers, the sequencer and the counters), and 33 were caught. Two in the lane adder (16, 19) the command judged equivalent. Two it set aside by its rule for a RAM's idle pins, among them DL0's registered chip enable stuck at 1 (13): with the SRAM's clock gate opened by that enable, the mutant opens the gate in every cycle, which changes power and nothing at the ports, and the activity of the SRAMs (make GRADE=lp activity-groups), where each gate's clock edges must equal its chip-enable cycles, is the check that shows it. The three control survivors are in sfb_core_access.sv, which is 1.3's: 93 and 102, listed below, and 104, the register of the same withdrawn-request flag stuck at 0, for the same reason.
 
 The last mutant run (on the 1.1 RTL) caught 30 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn mutant lay in the new output-format logic (the ENABLE term of the OUTPUT write, 95) and was caught; the new run test=output_format was also probed with 19 mutants of that logic written by hand (each refusal term, the read-back bit, both resets, the copy's load condition, the synchronizer and the XOR), and caught all of them. Four control mutants survive, and each was probed with tests written for it; none changes what the ports show under the interface's rules:
 
