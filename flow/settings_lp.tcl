@@ -30,7 +30,9 @@ set sram_clock_window 90
 # lies over 40 um away gets a clock buffer of its own beside it.
 set spare_clock_buffer_beyond 40
 
-# The SRAM clock gates load the trunk nets that feed them, and the mean arrival moves on by
-# about 10 ps once all five hang, so the lead is aimed low in its range.
-set sram_clock_lead 31
-set sram_clock_tolerance 4
+# The SRAM clock gates load the trunk nets that feed them, and the mean arrival moves once
+# all five hang. Aimed at 35 within 5 ps, two pins ended at 40.9 and 39.4 ps on sign-off's
+# extraction, and at 31 within 4 ps one ended at 25.1 ps, so the aim is the middle of the
+# range with a tolerance of 3 ps.
+set sram_clock_lead 33
+set sram_clock_tolerance 3

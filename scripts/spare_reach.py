@@ -80,6 +80,9 @@ def leaf_faults(layout, net: str) -> list[str]:
         cell = layout.cells.get(inst)
         if cell is None or drivers.get(net) == (inst, pin):
             continue
+        # A cluster far from its leaf hangs on a clock buffer of its own, fed from the leaf.
+        if inst.startswith(f"clkbuf_{PREFIX}") and cell.master.startswith("BUF") and pin == "A":
+            continue
         if not (CLOCK_SINK.match(cell.master) or cell.master.startswith("ICG") and inst.startswith(PREFIX)) or pin != "CLK":
             faults.append(f"not a leaf: it also drives {inst} {pin}")
             break
@@ -199,8 +202,10 @@ def check_clusters(layout, used=None) -> tuple[dict[str, Cluster], set[str], lis
                 listed.add(name)
 
     tie_nets = {f"{name}_{level}" for name in clusters for level in ("low", "high")}
+    # the clock net that a cluster's own clock buffer drives
+    clock_nets = {f"{name}_clock" for name in clusters if f"clkbuf_{name}" in layout.cells}
     for net in sorted(layout.nets):
-        if net.startswith(PREFIX) and net not in tie_nets:
+        if net.startswith(PREFIX) and net not in tie_nets and net not in clock_nets:
             if any(inst in listed and pin in layout.masters[layout.cells[inst].master].outputs
                    for inst, pin in layout.nets[net]):
                 continue
