@@ -586,3 +586,58 @@ Release 4.0 is the 1.3 function at 1.2288 GHz in 1.3's outline, built new from R
      - low
      - The SRAM's gate takes the place of its clock buffer, with a larger drive (ICGx4), beside the clock pin, fed from the tree net that keeps the pin's lead, chosen among nets up to 90 ps ahead.
      - make GRADE=lp sram-clock-lead on the final block's FF extraction (26 to 39 ps, with a bad input) and hold at FF in the whole sign-off, with the hold buffers against the baseline (runs/30)
+
+Review of the built low-power block
+-----------------------------------
+
+A reviewer with no part in the work read the built block after its second full pass: the constraints, the clock gates and their enables against 1.3's sources, the SRAM gates and their clock lead, the carry-save lanes, the spare plan's new rules, the floorplan and pictures, the worst paths and the power report, and the records against the reports (runs/32). The gated registers were found to load exactly when 1.3's did, every gate's test enable to reach scan_en through buffers alone, the carry-save lanes to give the exact sum for T = 5, 6 and 7 over 2 million vectors each, each SRAM gate to sit within 3 um of its pin with wide setup and hold on its enable, and the expected savings' arithmetic to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 83
+     - DL0's clock pin led the mean arrival by 25.1 ps at FF on the final block, under the 26 ps that the specification keeps. The specification's reason for aiming at 31 ps, a mean that moves on by about 10 ps, did not hold in that build (+1.4 ps).
+     - medium
+     - The aim and tolerance are chosen from trial runs of the tree stage so that every pin lies within the range with room for the extraction's 0 to 4 ps, and the specification gives the measured spread instead of the 10 ps.
+     - make GRADE=lp sram-clock-lead on the final block; hold at FF in the whole sign-off (runs/31)
+   * - 84
+     - The spare reach check failed on the new clock buffers: 18 clusters on leaves that also feed a buffer read "not a leaf", and the 16 buffer nets "no cluster's tie net".
+     - medium
+     - The check takes a leaf that also feeds a cluster's own clock buffer, and that buffer's net when the cluster has the buffer.
+     - make GRADE=lp spare-reach (runs/31)
+   * - 85
+     - The slow clock edge was moved off the counted pins, not removed: 7 of the 16 spare clock buffers see over 60 ps at their input at TT (83.0 ps at clkbuf_spare12_d081), where the sign-off judges no slew, and the flops behind them are clocked about 60 ps after the mean. The worst counted pin, spare12_d068's flop, is 0.9 ps under the limit on a leaf that also drives an 85.5 um wire to a buffer.
+     - medium
+     - Stated in the specification (Spare cells of the low-power block): a spare flop behind its cluster's buffer must be timed with its later clock, as any spare. A buffer at the leaf's end, or a leaf of its own for a far cluster, was not built.
+     - the clocks check of the whole sign-off; the specification's rule of use
+   * - 86
+     - The 70.0 mW goal rests on the SRAM macro's typical view, which charges a full 2.69 pJ for every clock edge whether the SRAM is enabled or not. The SRAM gates' 4.5 mW saving exists only under that view; without it the block would draw about 71.6 mW.
+     - medium
+     - Stated in the specification, the records and the README as a limit of the estimate.
+     - the power check's figure, marked as an estimate
+   * - 87
+     - No record said that the power check counts no glitches, and the carry-save tree's five levels of compressors may glitch more than 1.3's product adders.
+     - low
+     - Stated in the specification and the records. A timed simulation of a lane was not run.
+     - none; stated
+   * - 88
+     - run 30's lever table summed to 9.38 mW against the stated 9.27 mW (the SRAM row taken from the baseline to the final block, the gates build's rises left out), and it named the line registers as the worst hold at FF, where reg_wdata[9] to its register is.
+     - low
+     - The table takes the first five rows from the gates' build and the carry-save row from there to the final block, with the hold buffers and other logic as a row of their own, and the hold path is corrected.
+     - runs/30
+   * - 89
+     - Row 79 named activity-groups as its check, but that script only printed the SRAMs' clock and chip-enable cycles, so an SRAM gate left open passed it.
+     - low
+     - On the low-power level activity-groups fails unless each SRAM's clock edges equal its chip-enable cycles, and a bad input with DL0's clock rising in every cycle must fail it.
+     - make GRADE=lp activity-groups activity-groups-bad
+   * - 90
+     - The README still listed the equivalence of the kept registers as open, the spare clock buffers are counted in the clock tree's class, the settings called the ICGx4's drive near that of the BUFx12f that it replaces, and the plan's patch rule places clusters at the points of the very patch that the mapping check then maps.
+     - low
+     - README and settings corrected; the specification states the counting and that the mapping no longer tests the plan on an unplanned change.
+     - README, doc/specification.rst

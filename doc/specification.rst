@@ -803,13 +803,15 @@ Products in carry-save form                 1.1 to 1.4    784 product flops and 
 Clock tree behind the new gates             0.5 to 1.0    leaf buffers that stop with their gates
 ==========================================  ============  ===========================================
 
-Each delay-line SRAM has a clock gate of its own, opened by its registered chip enable, which is high for a read from the sequencer or a write that the input stage has waiting. Its clock pin therefore rises only in the cycles in which its chip enable is high. The coefficient SRAMs are gated the same way, so they are open in every running cycle and closed in idle and between the loader's accesses. The SRAMs need 50 ps of hold on every input, which the clock pin's lead over the registers' mean arrival covers, so each SRAM's gate takes the place of the buffer that the flow put beside the clock pin (Clock tree), with a drive of its own (ICGx4), and is fed from the tree net that keeps the pin 26 to 39 ps ahead of the mean at FF. The gates hang on trunk nets, whose load then moves the mean arrival on by about 10 ps, so the flow aims the lead at 31 ps within 4 ps, low in its range (make GRADE=lp sram-clock-lead judges it on the final block).
+Each delay-line SRAM has a clock gate of its own, opened by its registered chip enable, which is high for a read from the sequencer or a write that the input stage has waiting. Its clock pin therefore rises only in the cycles in which its chip enable is high. The coefficient SRAMs are gated the same way, so they are open in every running cycle and closed in idle and between the loader's accesses. The SRAMs need 50 ps of hold on every input, which the clock pin's lead over the registers' mean arrival covers, so each SRAM's gate takes the place of the buffer that the flow put beside the clock pin (Clock tree), with a drive of its own (ICGx4), and is fed from the tree net that keeps the pin 26 to 39 ps ahead of the mean at FF. The gates hang on tree nets up to about 120 um away, whose load moves the mean arrival by 1 to 11 ps once all five hang, and sign-off's extraction moves each lead by a further 0 to 4 ps, so the aim and its tolerance are set from the runs (flow/settings_lp.tcl), and make GRADE=lp sram-clock-lead judges the lead on the final block.
 
 Each multiplier keeps its first stage, which registers the Booth rows reduced to a sum and a carry row (E+1), and hands these rows to the lane. As exact integers the rows and increments of one multiplier add up to the product plus 2^27, so a lane's sum is the sum of its rows plus (8 - T) x 2^27 modulo 2^30, one bit at 2^27 for T = 7. The lane reduces the twelve rows of taps 0 to 5 to two rows at E+2, adds tap 6's rows (which arrive one edge later) at E+3, and makes the lane sum with its one final add at E+4, as before, so every edge and every output is 1.3's.
 
 No gate moved up the tree. The three gates of a bank are open together in 94.9% of the cycles and the lanes' in 95.1%, so a gate above them would stop nothing. A gate above the seven line-register gates, open together in 62.6%, would save about 2 uW and add a clock level ahead of the read data's capture.
 
 The flow's levers, leaf clusters aimed at 45 ps and setup repair that gives spare slack back for power, changed the baseline by +0.10 and -0.07 mW (runs/28). The tree builder already gave 33 ps at the leaves, so no slower leaf was kept.
+
+Two limits of the measurement must be kept in mind. The SRAM macro's typical-only view charges a full 2.69 pJ for every clock edge whether the SRAM is enabled or not, and the SRAM gates' whole saving (4.5 mW) rests on it: without it the block would draw about 71.6 mW, over the target. A compiled SRAM that gates its own clock on its chip enable would show little of this saving, so the figure is an estimate. The sign-off's power check also takes its activity from a simulation without cell delays, so glitches are not counted, and what the carry-save tree, five levels of compressors over twelve rows, does to glitch power against 1.3's product adders is not measured.
 
 Registers removed, added or gated
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,7 +840,7 @@ SRAM clock pins, DL0 to DL2, CF0, CF1              -       gated, enable: the SR
 Spare cells of the low-power block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block takes 1.2's spare plan, run on its own layout after the ECO stage, with two rules of its own. A cluster's flops and clock gate take the nearest free-running leaf of core_clk, and the new gates took many leaves off that list, so in the first full pass 42 of 89 clusters hung on leaves more than 15 um away and one on a leaf 117.6 um away, whose far end saw 70.9 ps of slew at TT (runs/30). A cluster whose leaf lies more than 40 um away therefore gets a clock buffer of its own (a BUFx2 whose name is the cluster's after ``clkbuf_``) beside it, fed from that leaf, and its flops and clock gate hang on the buffer. The plan also places 1.1's patch, the reference change: each patch gate must find a planned spare of its function, not taken by another, within its reach of the point that it serves in this layout, and a cluster is added at each point that finds none. In the first pass the lane 0 sign gate's point lay 10.8 um from the nearest spare XOR2 and the copy-select gate's 22.4 um from the nearest AO22, so two clusters are added there. 1.1's, the grade's and the compact outline's plans are unchanged by both rules, which only the low-power level asks for.
+The block takes 1.2's spare plan, run on its own layout after the ECO stage, with two rules of its own. A cluster's flops and clock gate take the nearest free-running leaf of core_clk, and the new gates took many leaves off that list, so in the first full pass 42 of 89 clusters hung on leaves more than 15 um away and one on a leaf 117.6 um away, whose far end saw 70.9 ps of slew at TT (runs/30). A cluster whose leaf lies more than 40 um away therefore gets a clock buffer of its own (a BUFx2 whose name is the cluster's after ``clkbuf_``) beside it, fed from that leaf, and its flops and clock gate hang on the buffer. The plan also places 1.1's patch, the reference change: each patch gate must find a planned spare of its function, not taken by another, within its reach of the point that it serves in this layout, and a cluster is added at each point that finds none. In the first pass the lane 0 sign gate's point lay 10.8 um from the nearest spare XOR2 and the copy-select gate's 22.4 um from the nearest AO22, so two clusters are added there. 1.1's, the grade's and the compact outline's plans are unchanged by both rules, which only the low-power level asks for. Two weaknesses come with them. The clock buffers are counted in the clock tree's class and unit, not the spares', and the long wire from the leaf now ends at a buffer input, where the slew reaches up to 83 ps at TT, over the 60 ps that the sign-off judges only at register pins. A spare flop behind its cluster's buffer is clocked up to about 60 ps after the mean arrival at TT, which a change that uses it must time, as for any spare. The second rule also places clusters at the points of the very patch that make spare-mapping then maps, so on this level the mapping check no longer tests the plan on a change that it was not planned for.
 
 How it is built
 ~~~~~~~~~~~~~~~

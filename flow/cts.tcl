@@ -121,6 +121,32 @@ proc hang_sram_clock {inst net place} {
     return [list $buffer $buffered]
 }
 
+# A gated SRAM takes the nearest tree net that brings its pin within the tolerance of the
+# aimed lead, or else the one that comes closest.
+proc hang_gate_nearest {inst gate candidates place target} {
+    set gate_net [[$gate findITerm CLK] getNet]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net distance
+        hang_sram_gate $gate $net $place
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+        set miss [expr {abs($arrival - $target)}]
+        if {$best eq "" || $miss < [lindex $best 2]} { set best [list $net $distance $miss] }
+        if {$miss <= $::sram_clock_tolerance} break
+    }
+    if {$best eq ""} { error "no core_clk tree net arrives ahead of [$inst getName]" }
+    lassign $best net distance miss
+    hang_sram_gate $gate $net $place
+    if {$net ne $gate_net} { remove_unloaded_buffers $gate_net }
+    estimate_parasitics -placement
+    set note [expr {$miss <= $::sram_clock_tolerance ? "" : ", outside the tolerance"}]
+    puts [format "cts: %s clocked through its gate %s from %s, %.1f um away, lead %.1f ps at FF%s" \
+        [$inst getName] [$gate getName] [$net getName] [expr {$distance / double($::dbu)}] \
+        [expr {$target + $::sram_clock_lead - [get_property [get_pins [$inst getName]/clk] arrival_min_rise]}] $note]
+}
+
+set sram_gates {}
 set sram_clock_buffers {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -138,24 +164,9 @@ foreach inst $srams {
     set best ""
     set gate [sram_clock_gate $inst]
     if {$gate ne ""} {
-        set gate_net [[$gate findITerm CLK] getNet]
         $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
-        foreach candidate $candidates {
-            lassign $candidate net distance
-            hang_sram_gate $gate $net $place
-            estimate_parasitics -placement
-            set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
-            set miss [expr {abs($arrival - $target)}]
-            if {$best eq "" || $miss < [lindex $best 2]} { set best [list $net $distance $miss $arrival] }
-            if {$miss <= $sram_clock_tolerance} break
-        }
-        if {$best eq ""} { error "no core_clk tree net arrives ahead of [$inst getName]" }
-        lassign $best net distance miss arrival
-        hang_sram_gate $gate $net $place
-        remove_unloaded_buffers $gate_net
-        set note [expr {$miss <= $sram_clock_tolerance ? "" : ", outside the tolerance"}]
-        puts [format "cts: %s clocked through its gate %s from %s, %.1f um away, lead %.1f ps at FF%s" \
-            [$inst getName] [$gate getName] [$net getName] [expr {$distance / double($dbu)}] [expr {$mean - $arrival}] $note]
+        lappend sram_gates [list $inst $gate]
+        hang_gate_nearest $inst $gate $candidates $place $target
         continue
     }
     foreach candidate $candidates {
@@ -180,6 +191,7 @@ foreach inst $srams {
 }
 estimate_parasitics -placement
 puts [format "cts: core_clk mean arrival at FF %.1f ps before the SRAM moves, %.1f ps after" $mean [mean_clock_arrival core_clk fast]]
+
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement

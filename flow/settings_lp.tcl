@@ -12,8 +12,8 @@ set start_utilization_limit 0.55
 # buffer saves.
 set cts_leaf_slew 45
 
-# Each SRAM's clock gate takes the place of the buffer beside its clock pin, with a drive
-# near the buffer's.
+# Each SRAM's clock gate takes the place of the BUFx12f beside its clock pin, sized up from
+# the unit gate to drive the pin's 25 fF.
 set sram_clock_gate_master ICGx4_ASAP7_75t_L
 
 # repair
@@ -30,9 +30,8 @@ set sram_clock_window 90
 # lies over 40 um away gets a clock buffer of its own beside it.
 set spare_clock_buffer_beyond 40
 
-# The SRAM clock gates load the trunk nets that feed them, and the mean arrival moves once
-# all five hang. Aimed at 35 within 5 ps, two pins ended at 40.9 and 39.4 ps on sign-off's
-# extraction, and at 31 within 4 ps one ended at 25.1 ps, so the aim is the middle of the
-# range with a tolerance of 3 ps.
-set sram_clock_lead 33
-set sram_clock_tolerance 3
+# The SRAM clock gates load the tree nets that feed them, and the mean arrival moves once all
+# five hang. Aimed at 35 within 5 ps, two pins ended at 40.9 and 39.4 ps on sign-off's
+# extraction, and at 31 within 4 ps one ended at 25.1 ps.
+set sram_clock_lead 32
+set sram_clock_tolerance 4

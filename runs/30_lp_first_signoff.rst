@@ -36,14 +36,16 @@ Without its spares, which the baseline lacks, the block draws 66.72 mW, 9.27 mW 
 ==================================  ===========  ==============  ===================================
 Lever                               Expected     Measured        Where it shows
 ==================================  ===========  ==============  ===================================
-SRAM clock gates                    4.56 mW      4.57 mW         SRAMs' Liberty power
-Registers behind gates              1.0 to 1.3   1.78 mW         registers, clock gates' build
-Clock tree behind the new gates     0.5 to 1.0   1.08 mW         clock tree, clock gates' build
+SRAM clock gates                    4.56 mW      4.54 mW         SRAMs' Liberty power, gates' build
+Registers behind gates              1.0 to 1.3   1.78 mW         registers, gates' build
+Clock tree behind the new gates     0.5 to 1.0   1.08 mW         clock tree, gates' build
 Buffers and inverters               -            0.34 mW         fewer hold multiplexers' buffers
-Products in carry-save form         1.1 to 1.4   1.61 mW         registers 1.39, the rest 0.22
+Hold buffers and other logic        -            -0.08 mW        gates' build, 395 more hold buffers
+Products in carry-save form         1.1 to 1.4   1.61 mW         registers 1.39, logic 0.10, the
+                                                                 rest 0.12
 ==================================  ===========  ==============  ===================================
 
-Every lever reached its estimate, and the register gates and the tree went past it, because a gated flop also stops its share of the leaf's wire and because the gates took about 980 hold multiplexers out of synthesis. The SRAM lever came out as computed from the baseline's activity, not the plan's 3.25 mW, because the delay-line SRAMs are used in 6.9 of 12 cycles, not 8.07. The SRAM figures rest on the macro's typical-only view and are estimates.
+The gates' build gives the first five rows (75.996 to 68.331 mW) and the full block the last (68.331 to 66.723 mW), so the rows add up to the 9.27 mW. Every lever reached its estimate, and the register gates and the tree went past it, because a gated flop also stops its share of the leaf's wire and because the gates took about 980 hold multiplexers out of synthesis. The SRAM lever came out as computed from the baseline's activity, not the plan's 3.25 mW, because the delay-line SRAMs are used in 6.9 of 12 cycles, not 8.07. The SRAM figures rest on the macro's typical-only view and are estimates. That view charges a full 2.69 pJ for every clock edge, whether the SRAM is enabled or not, and the SRAM lever's whole saving comes from it: without it the block would draw about 71.6 mW. A compiled SRAM that gates its own clock on its chip enable would show little of this saving. The power check also counts no glitches, since its activity comes from a simulation without cell delays, so what the carry-save tree does to glitch power is not measured.
 
 Each SRAM's clock pin now rises exactly in its chip-enable cycles (``make GRADE=lp activity-groups``, the sign-off's own activity):
 
@@ -69,7 +71,7 @@ Figure                                 Baseline        Low-power block  Worst pa
 =====================================  ==============  ===============  ===============================
 Setup at SS, func                      +34.0 ps        +45.0 ps         lane 2 final add (sum_q[29])
 Setup at SS, shift                     +430.7 ps       +459.8 ps
-Hold at FF / TT / SS                   +2.0/8.8/11.8   +2.0/5.1/6.0     line registers to transport
+Hold at FF / TT / SS                   +2.0/8.8/11.8   +2.0/5.1/6.0     reg_wdata[9] to its register
 Clock slew at TT                       31.5 ps         70.9 ps          spare12_d053's flops
 Port registers to mean arrival         11.0 ps         20.4 ps          (limit 40.7 ps)
 Clock tree cells                       604             384
@@ -80,7 +82,7 @@ Static IR drop                         0.73%           0.66%            (goal 2.
 SLVT share                             not run         1.3%
 =====================================  ==============  ===============  ===============================
 
-On the baseline the worst paths were the multipliers' product adders (+34.0 ps). They are gone, and the lanes' worst path is now the final add of the lane sum (+45.0 ps), then the rounding stage's overflow flag from the shift register (+50.5 ps). Hold at FF is 2.0 ps on the line registers' paths to the transport registers on both builds. The block has 116 more hold buffers than the baseline, 273 of them on the input ports at their 0 ps minimum budget as before and the rest on paths between gated and free leaves. Their power is 0.045 mW.
+On the baseline the worst paths were the multipliers' product adders (+34.0 ps). They are gone, and the lanes' worst path is now the final add of the lane sum (+45.0 ps), then the rounding stage's overflow flag from the shift register (+50.5 ps). Hold at FF is 2.0 ps, on the register port's input reg_wdata[9] to u_register_port.request_write_data_q[9], and the line registers' paths to the transport registers follow at 2.1 ps. The block has 116 more hold buffers than the baseline, 273 of them on the input ports at their 0 ps minimum budget as before and the rest on paths between gated and free leaves. Their power is 0.045 mW.
 
 Own checks
 ----------

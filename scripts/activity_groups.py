@@ -84,6 +84,8 @@ def main() -> int:
     parser.add_argument("signoff_out", type=Path, help="output folder of a sign-off run that made the power check")
     parser.add_argument("--minimum", type=int, default=8, help="smallest group listed")
     parser.add_argument("--tsv", type=Path, help="write every group to this table too")
+    parser.add_argument("--gated-srams", action="store_true",
+                        help="fail unless each SRAM's clock edges equal its chip-enable cycles within 0.5% of the cycles")
     arguments = parser.parse_args()
 
     try:
@@ -146,10 +148,20 @@ def main() -> int:
             continue
         listed += 1
         print(f"{name:64s} {flops:5d} {clock:6.3f} {change:6.3f} {change_max:6.3f} {power:7.3f}")
+    gate_faults = [f"{instance} clock {clock:.3f} against chip enable {enabled:.3f}"
+                   for instance, clock, enabled, _, _ in sorted(srams) if abs(clock - enabled) > 0.005]
     total_flops = sum(row[1] for row in rows)
     total_power = sum(row[5] for row in rows)
     print()
     print(f"{len(rows)} groups ({listed} listed), {total_flops} flops, {total_power:.3f} mW")
+    if arguments.gated_srams:
+        if len(srams) != 5:
+            print(f"activity_groups FAIL: {len(srams)} SRAMs found, 5 expected")
+            return 1
+        if gate_faults:
+            print(f"activity_groups FAIL: SRAM clock edges off their chip-enable cycles: {'; '.join(gate_faults)}")
+            return 1
+        print("activity_groups PASS: each SRAM's clock edges equal its chip-enable cycles")
     if arguments.tsv:
         with arguments.tsv.open("w") as table:
             table.write("group\tflops\tclock\tchange_mean\tchange_max\tpower_mw\n")

@@ -182,17 +182,20 @@ power-units-bad:
 
 activity-groups:
 	@mkdir -p $(CHECKS)
-	python3 scripts/activity_groups.py $(SIGNOFF_OUT) --tsv $(CHECKS)/activity_groups.tsv > $(CHECKS)/activity_groups.log 2>&1; \
-	  status=$$?; sed -n '/^= SRAMs/,/^$$/p' $(CHECKS)/activity_groups.log; [ $$status -eq 0 ] || { cat $(CHECKS)/activity_groups.log; exit 1; }
+	python3 scripts/activity_groups.py $(SIGNOFF_OUT) --tsv $(CHECKS)/activity_groups.tsv $(ACTIVITY_RULES) > $(CHECKS)/activity_groups.log 2>&1; \
+	  status=$$?; sed -n '/^= SRAMs/,/^$$/p' $(CHECKS)/activity_groups.log; [ $$status -eq 0 ] || { grep FAIL $(CHECKS)/activity_groups.log; exit 1; }
 
+# The low-power block's SRAMs are gated by their chip enables, so each clock pin must rise in
+# its chip-enable cycles alone.
+ACTIVITY_RULES = $(if $(filter lp,$(GRADE)),--gated-srams)
 ACTIVITY_BAD = $(CHECKS)/activity_bad
 activity-groups-bad:
 	@mkdir -p $(ACTIVITY_BAD)/activity $(ACTIVITY_BAD)/power
 	cp $(SIGNOFF_OUT)/power/instances.tsv $(ACTIVITY_BAD)/power/
-	@for damage in tests/cases/activity_groups/*.sed; do \
+	@for damage in tests/cases/activity_groups/$(if $(ACTIVITY_RULES),*,unparsed).sed; do \
 	  log=$(ACTIVITY_BAD)/$$(basename $$damage .sed).log; \
 	  sed -f $$damage $(SIGNOFF_OUT)/activity/activity.tcl > $(ACTIVITY_BAD)/activity/activity.tcl; \
-	  ! python3 scripts/activity_groups.py $(ACTIVITY_BAD) > $$log 2>&1 || { echo "activity_groups passed $$damage"; exit 1; }; \
+	  ! python3 scripts/activity_groups.py $(ACTIVITY_BAD) $(ACTIVITY_RULES) > $$log 2>&1 || { echo "activity_groups passed $$damage"; exit 1; }; \
 	  grep -q '^activity_groups FAIL: .*'"$$(sed -n 's/^# expect: //p' $$damage)" $$log || { echo "activity_groups missed $$damage"; exit 1; }; \
 	  echo "activity_groups failed on $$damage, as expected"; \
 	done
