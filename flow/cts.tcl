@@ -93,6 +93,7 @@ proc remove_unloaded_buffers {net} {
         set buffer [$driver getInst]
         set upstream [[$buffer findITerm A] getNet]
         puts "cts: [$buffer getName] fed only the moved gate and is removed"
+        set ::tree_nets [lsearch -all -inline -exact -not -index 0 $::tree_nets $net]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         set net $upstream

@@ -31,7 +31,8 @@ set sram_clock_window 90
 set spare_clock_buffer_beyond 40
 
 # The SRAM clock gates load the tree nets that feed them, and the mean arrival moves once all
-# five hang. Aimed at 35 within 5 ps, two pins ended at 40.9 and 39.4 ps on sign-off's
-# extraction, and at 31 within 4 ps one ended at 25.1 ps.
-set sram_clock_lead 32
-set sram_clock_tolerance 4
+# five hang; sign-off's extraction then moves each lead by up to 4 ps more. Aimed at 35 within
+# 5 ps, two pins ended at 40.9 and 39.4 ps, and at 31 within 4 ps one ended at 25.1 ps. Trials
+# of the tree stage put every pin at 27.6 to 36.5 ps on its estimates at 31 within 3 ps.
+set sram_clock_lead 31
+set sram_clock_tolerance 3
