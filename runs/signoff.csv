@@ -50,3 +50,20 @@ sfb_compact,setup_slack_ns,0.037754
 sfb_compact,synth_cells,30956
 sfb_compact,timed_endpoints,37146
 sfb_compact,wire_length_um,341783
+sfb_lp,bench_cycles_per_vector,60
+sfb_lp,bench_stream_end_ns,55178.2
+sfb_lp,bench_stream_start_ns,53889.8
+sfb_lp,bench_underruns,0
+sfb_lp,cell_area_um2,5467.76
+sfb_lp,core_area_um2,27098.4
+sfb_lp,die_area_um2,28560.6
+sfb_lp,excepted_endpoints,180
+sfb_lp,exceptions,9
+sfb_lp,hold_slack_ns,0.002379
+sfb_lp,max_delays_ns,0.8138
+sfb_lp,period_ns,0.8138
+sfb_lp,power_mw,67.1153
+sfb_lp,setup_slack_ns,0.063109
+sfb_lp,synth_cells,28025
+sfb_lp,timed_endpoints,34974
+sfb_lp,wire_length_um,361500
