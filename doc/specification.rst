@@ -809,7 +809,7 @@ Each multiplier keeps its first stage, which registers the Booth rows reduced to
 
 No gate moved up the tree. The three gates of a bank are open together in 94.9% of the cycles and the lanes' in 95.1%, so a gate above them would stop nothing. A gate above the seven line-register gates, open together in 62.6%, would save about 2 uW and add a clock level ahead of the read data's capture.
 
-The flow's levers, leaf clusters aimed at 45 ps and setup repair that gives spare slack back for power, changed the baseline by +0.10 and -0.07 mW (runs/28). The tree builder already gave 33 ps at the leaves, so no slower leaf was kept.
+The flow's levers, leaf clusters aimed at 45 ps and setup repair that gives spare slack back for power, changed the baseline by +0.10 and -0.07 mW (runs/28). The tree builder already gave 33 ps at the leaves, so no slower leaf was kept. The plan's third flow lever, each lane placed compact with its multipliers, was not built: the placer is left to place the lanes as for 1.3, and no region or group holds a lane together.
 
 Two limits of the measurement must be kept in mind. The SRAM macro's typical-only view charges a full 2.69 pJ for every clock edge whether the SRAM is enabled or not, and the SRAM gates' whole saving (4.5 mW) rests on it: without it the block would draw about 71.6 mW, over the target. A compiled SRAM that gates its own clock on its chip enable would show little of this saving, so the figure is an estimate. The sign-off's power check also takes its activity from a simulation without cell delays, so glitches are not counted, and what the carry-save tree, five levels of compressors over twelve rows, does to glitch power against 1.3's product adders is not measured.
 

@@ -72,4 +72,4 @@ The estimate reads 2.2 to 2.3 mW under the sign-off figure of the same build, mo
 What was not run
 ----------------
 
-The estimate is not the sign-off's figure and decides nothing. The placed layout was not judged by the sign-off command here; run 30 is its first whole sign-off.
+The estimate is not the sign-off's figure and decides nothing. No placement region or group was tried to keep each lane compact with its multipliers, which the plan lists as a flow lever. The placed layout was not judged by the sign-off command here; run 30 is its first whole sign-off.
