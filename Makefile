@@ -427,9 +427,10 @@ reach_miss = { \
   && [ "$$found" -le "$$listed" ] && echo "spare_reach_used: $$found cells out of reach, listed in tb/pending at $$listed"; }
 
 # The layouts of releases 1.0 to 1.3 and 1.0's netlist as the release build gave them, and
-# the netlist, final layout and GDS of the 1.536 GHz grade and the compact outline as the
-# builds of releases 2.0 and 3.0 gave them. A rebuild must give them byte for byte, so that
-# the hand-written 1.3 patch finds its spares and each hand-off stands.
+# the netlist, final layout and GDS of the 1.536 GHz grade, the compact outline and the
+# low-power block as the builds of releases 2.0, 3.0 and 4.0 gave them. A rebuild must give
+# them byte for byte, so that the hand-written 1.3 patch finds its spares and each hand-off
+# stands.
 ifeq ($(GRADE),)
 RELEASE_HASHES := runs/release_1_3.sha256
 RELEASE_FILES := synth.v scan_stitch.def place_detail.def route_detail.def eco.def eco_patch.def eco_repair.def \
@@ -446,6 +447,11 @@ RELEASE_HASHES := runs/release_3_0.sha256
 RELEASE_FILES := synth.v spares_repair.def sfb.gds
 RELEASE_COMMIT := 9f209d5
 RELEASE_NAME := release 3.0
+else ifeq ($(GRADE),lp)
+RELEASE_HASHES := runs/release_4_0.sha256
+RELEASE_FILES := synth.v spares_repair.def sfb.gds
+RELEASE_COMMIT := 2e57a71
+RELEASE_NAME := release 4.0
 endif
 .PHONY: check-rebuilt check-rebuilt-bad release-hashes
 check-rebuilt:
@@ -525,8 +531,7 @@ ifeq ($(GRADE),compact)
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan check-floorplan-compact-bad scan-chains scan-shift reset-x \
                 latency vt-share read-ports spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else ifeq ($(GRADE),lp)
-# The low-power block has no released hashes until its release.
-GRADE_CHECKS := check-floorplan check-floorplan-lp-bad scan-chains scan-shift reset-x latency vt-share read-ports \
+GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan check-floorplan-lp-bad scan-chains scan-shift reset-x latency vt-share read-ports \
                 spare-reach spare-mapping spare-mapping-bad check-abstract check-abstract-bad check-integration
 else
 GRADE_CHECKS := check-rebuilt check-rebuilt-bad check-floorplan scan-chains scan-shift reset-x latency vt-share read-ports \

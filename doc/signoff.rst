@@ -13,7 +13,7 @@ Release 1.2's configuration held the spares to 1.1's final DEF with the spare fl
 
 The configuration adds what follows the implementation: the SRAM macro with its simulation model, the functional and scan-shift modes with their SDC, the scan-port budgets of the shift mode, the scan ports as inserted by the layout, the lockup latches, the unread write-data bits, every clock-domain crossing with its scheme, the power workload, the released LEF and Liberty views that the rebuilt check compares with the ones just built, and a goal that holds the static IR drop to the block's share of 2% (derived in the specification, Vt and power).
 
-The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. The compact outline of release 3.0 is signed off in the same way as the level ``sfb_compact``, by signoff/sfb_compact.toml with the locked limits of signoff/sfb_compact.limits.toml (sfb's limits with the die area and IR goals). It names design_compact.json (the 1.3 sources at 0.8138 ns with the released run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's. ``make signoff-compact`` runs the same own checks with the compact outline's floorplan rules and the abstract check by edges and order. The low-power block of release 4.0 is the level ``sfb_lp``, by signoff/sfb_lp.toml with the locked limits of signoff/sfb_lp.limits.toml (sfb's limits with the power window and corner and the power, die area and IR goals). It names design_lp.json (its own RTL, rtl_lp/, with the released testbench and run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's; the power window is the locked one alone. ``make signoff-lp`` runs the grade's own checks with the low-power block's crowded floorplan fault, and after the command the SRAM clock lead, power by unit and the activity of the register groups and SRAMs. Its baseline, the 1.3 sources through the same flow, has signoff/sfb_lp_baseline.toml, which is used only with ``--only`` for its power and timing figures. ``make signoff`` runs the grade's, the compact outline's and then the low-power block's after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
+The 1.536 GHz grade is signed off as its own level, ``sfb_1536``, by signoff/sfb_1536.toml with the locked limits of signoff/sfb_1536.limits.toml (651.0 ps, 6.25 mW per SRAM). It names the grade's design description (design_1536.json, the 1.3 sources at 0.651 ns with enable_disable_1536 in the run list), the grade's own synthesis for equiv, its final DEF after the spare repair, and the grade's SDC in both modes. Everything else is as in sfb.toml, without [frozen], because the grade is a new layout. Its [[rebuilt]] entries compare the grade's views in views/sfb_1536/ with those just built. ``make signoff-1536`` builds the grade's final layout, GDS and views, runs the own checks below on it (the spare mapping reads 1.1's patch from 1.2's final layout, which it makes first if needed), then the whole sign-off and power by class, and lists every check that fails. The compact outline of release 3.0 is signed off in the same way as the level ``sfb_compact``, by signoff/sfb_compact.toml with the locked limits of signoff/sfb_compact.limits.toml (sfb's limits with the die area and IR goals). It names design_compact.json (the 1.3 sources at 0.8138 ns with the released run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's. ``make signoff-compact`` runs the same own checks with the compact outline's floorplan rules and the abstract check by edges and order. The low-power block of release 4.0 is the level ``sfb_lp``, by signoff/sfb_lp.toml with the locked limits of signoff/sfb_lp.limits.toml (sfb's limits with the power window and corner and the power, die area and IR goals). It names design_lp.json (its own RTL, rtl_lp/, with the released testbench and run list), its own synthesis, its final DEF, its views under [[rebuilt]] and its SDC, which reads 1.3's; the power window is the locked one alone. ``make signoff-lp`` runs the grade's own checks with the low-power block's crowded floorplan fault, and after the command the SRAM clock lead, power by unit and the activity of the register groups and SRAMs. make signoff-lp also holds the level's netlist, final DEF and GDS to the release build's hashes in runs/release_4_0.sha256. Its baseline, the 1.3 sources through the same flow, has signoff/sfb_lp_baseline.toml, which is used only with ``--only`` for its power and timing figures. ``make signoff`` runs the grade's, the compact outline's and then the low-power block's after 1.3's sign-off, and begins with ``make check-rebuilt``, which holds the rebuilt netlist and DEFs of 1.0 to 1.3 to the release build's sha256 in runs/release_1_3.sha256. The grade's ECO stage and spare repair judge it on sign-off's own extraction with the grade's configuration, as for 1.0 and 1.2.
 
 Own checks
 ----------
