@@ -114,7 +114,10 @@ SPARE_CLOCK_BUFFER_BEYOND := $(shell printf 'source flow/settings.tcl\nputs [exp
 # and the repair's each follow as a metal-only step.
 ECO13_BUILD := build/eco13
 ECO13_SOURCES := $(ECO13_BUILD)/src
-ECO13_PATCHES := $(ECO_PATCHES) eco/events_revision.patch
+ECO13_RELEASED_PATCHES := $(ECO_PATCHES) eco/events_revision.patch
+# Release 4.1 adds reset cases to the testbench in a third patch, applied to the same copy.
+BENCH_PATCH := eco/reset_cases.patch
+ECO13_PATCHES := $(ECO13_RELEASED_PATCHES) $(BENCH_PATCH)
 RTL13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
 METAL_PATCH := eco/events_revision.tcl
 SPARES_FINAL := $(BUILD)/spares_repair

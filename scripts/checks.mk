@@ -414,3 +414,24 @@ sram-clock-lead-bad:
 	  status=$$?; $(call expect_fail,sram_clock_lead,$(CHECKS)/sram_clock_lead_bad.log)
 
 include tools/checks.mk
+
+# The third testbench patch may only add lines, and none inside a task of the 1.3 testbench
+# except the program loop. It is read against the testbench as the released patches leave it.
+BENCH13 := $(CHECKS)/bench13
+.PHONY: check-bench-patch check-bench-patch-bad
+$(BENCH13)/tb/sfb_tb.sv: tb/sfb_tb.sv $(ECO13_RELEASED_PATCHES)
+	rm -rf $(BENCH13) && mkdir -p $(BENCH13)
+	cp -r rtl tb $(BENCH13)/
+	for patch in $(ECO13_RELEASED_PATCHES); do patch -s -d $(BENCH13) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+
+check-bench-patch: $(BENCH13)/tb/sfb_tb.sv
+	python3 scripts/bench_patch.py $(BENCH_PATCH) $< > $(CHECKS)/bench_patch.log 2>&1; \
+	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch.log)
+
+check-bench-patch-bad: $(BENCH13)/tb/sfb_tb.sv
+	python3 scripts/bench_patch.py tests/cases/bench_patch_bad/changed_line.patch $< > $(CHECKS)/bench_patch_changed.log 2>&1; \
+	  status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_changed.log)
+	grep -q '^old line [0-9]* removed or changed: ' $(CHECKS)/bench_patch_changed.log
+	python3 scripts/bench_patch.py tests/cases/bench_patch_bad/inside_task.patch $< > $(CHECKS)/bench_patch_inside.log 2>&1; \
+	  status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_inside.log)
+	grep -q '^line added inside task reg_reset ' $(CHECKS)/bench_patch_inside.log
