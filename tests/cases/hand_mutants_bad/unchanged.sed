@@ -1,0 +1,2 @@
+# changes no line of the file
+s/^no such line$/changed/
