@@ -56,3 +56,109 @@ sim-verilator-%: $(SIM_DIR)/verilator/sfb_tb $(SIM_CASES)
 	$< +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator/logs/$*.log 2>&1; \
 	  status=$$?; grep -v '^- ' $(SIM_DIR)/verilator/logs/$*.log | tail -n 3; \
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_DIR)/verilator/logs/$*.log | tail -n 1)" = "BENCH PASS" ]
+
+# Other taps
+#
+# The 1.3 RTL at T = 5 and 6 on RTL alone. A sign-off run takes the RTL's T, so a copy of the
+# testbench sets the parameter on dut, and loads the case files of that T from CONFIG.TAPS.
+OTHER_TAPS_DIR := build/other_taps
+OTHER_TAPS := 5 6
+OTHER_TAPS_RUNS := $(SIM_RUNS)
+OTHER_TAPS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
+
+.PHONY: other-taps other-taps-bad
+.PRECIOUS: $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv
+other-taps:
+	@mkdir -p $(OTHER_TAPS_DIR) && rm -f $(OTHER_TAPS_DIR)/failed.txt
+	@for taps in $(OTHER_TAPS); do \
+	  $(MAKE) --no-print-directory $(OTHER_TAPS_DIR)/taps$$taps.done || echo $$taps >> $(OTHER_TAPS_DIR)/failed.txt; \
+	done
+	@if [ -s $(OTHER_TAPS_DIR)/failed.txt ]; then \
+	  cat $(OTHER_TAPS_DIR)/taps*.failed 2>/dev/null | sort > $(OTHER_TAPS_DIR)/failed_runs.txt; \
+	  echo "other_taps FAIL: $$(tr '\n' ' ' < $(OTHER_TAPS_DIR)/failed_runs.txt)"; exit 1; fi
+	@echo "other_taps PASS: every run at T = $(OTHER_TAPS)"
+
+$(OTHER_TAPS_DIR)/taps%/sfb_tb.sv: $(ECO13_SOURCES)/applied
+	@mkdir -p $(@D)
+	sed 's/^  sfb dut (/  sfb #(.TAPS($*)) dut (/' $(ECO13_SOURCES)/tb/sfb_tb.sv > $@
+	@[ "$$(grep -c '^  sfb #(.TAPS($*)) dut ($$' $@)" = 1 ] || { echo "other_taps FAIL: no dut to set"; exit 1; }
+
+# bench_taps(folder, rtl files): the testbench of that folder built on those files
+bench_taps = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --top-module sfb_tb \
+  -o sfb_tb --Mdir $(1) $(SIM_MODELS) $(2) $(1)/sfb_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+
+# run_taps(folder, run): one run, which must end with BENCH PASS
+run_taps = $(1)/sfb_tb +test=$(2) +period_ns=$(SIM_PERIOD) > $(1)/$(2).log 2>&1; \
+  last=$$(grep -v '^- ' $(1)/$(2).log | tail -n 1); echo "T=$$(basename $(1)) $(2): $$last"; \
+  [ "$$last" = "BENCH PASS" ]
+
+$(OTHER_TAPS_DIR)/taps%.done: $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv $(OTHER_TAPS_RTL) $(SIM_CASES)
+	$(call bench_taps,$(OTHER_TAPS_DIR)/taps$*,$(OTHER_TAPS_RTL))
+	@rm -f $(OTHER_TAPS_DIR)/taps$*.failed; for run in $(OTHER_TAPS_RUNS); do \
+	  { $(call run_taps,$(OTHER_TAPS_DIR)/taps$*,$$run); } || echo "$*/$$run" >> $(OTHER_TAPS_DIR)/taps$*.failed; \
+	done; \
+	[ ! -s $(OTHER_TAPS_DIR)/taps$*.failed ] || { echo "other_taps FAIL: $$(wc -l < $(OTHER_TAPS_DIR)/taps$*.failed) runs at T = $*"; exit 1; }
+	touch $@
+
+# bad input: bank 4 takes the window data of bank 3, at T = 5
+OTHER_TAPS_BAD := $(OTHER_TAPS_DIR)/bad
+other-taps-bad: $(OTHER_TAPS_DIR)/taps5/sfb_tb.sv
+	rm -rf $(OTHER_TAPS_BAD) && mkdir -p $(OTHER_TAPS_BAD)/rtl
+	cp $(OTHER_TAPS_DIR)/taps5/sfb_tb.sv $(OTHER_TAPS_BAD)/
+	sed -f tests/cases/other_taps/damage.sed $(ECO13_SOURCES)/rtl/sfb.sv > $(OTHER_TAPS_BAD)/rtl/sfb.sv
+	! cmp -s $(OTHER_TAPS_BAD)/rtl/sfb.sv $(ECO13_SOURCES)/rtl/sfb.sv
+	$(call bench_taps,$(OTHER_TAPS_BAD),$(patsubst $(ECO13_SOURCES)/rtl/sfb.sv,$(OTHER_TAPS_BAD)/rtl/sfb.sv,$(OTHER_TAPS_RTL)))
+	! { $(call run_taps,$(OTHER_TAPS_BAD),workload); }
+	@echo "other_taps failed on its bad input, as expected"
+
+# Hand-written mutants
+#
+# Each row of the list names a sed script, the RTL file of the 1.3 copy that it changes, the
+# program that runs alone on it, and the verdict expected: caught (BENCH FAIL, a failed
+# assertion or the watchdog) or equivalent (BENCH PASS, for a mutant that no port shows).
+HAND_MUTANTS := tests/cases/hand_mutants
+HAND_MUTANTS_DIR := build/hand_mutants
+HAND_MUTANT_NAMES = $(shell awk '!/^#/ && NF { print $$1 }' $(HAND_MUTANTS)/list.txt)
+
+.PHONY: hand-mutants hand-mutants-bad
+hand-mutants: $(HAND_MUTANTS)/list.txt
+	@rm -f $(HAND_MUTANTS_DIR)/summary.txt
+	@failed=0; for name in $(HAND_MUTANT_NAMES); do \
+	  $(MAKE) --no-print-directory $(HAND_MUTANTS_DIR)/$$name.verdict || failed=$$((failed + 1)); \
+	  cat $(HAND_MUTANTS_DIR)/$$name.verdict >> $(HAND_MUTANTS_DIR)/summary.txt 2>/dev/null; \
+	done; \
+	column -t $(HAND_MUTANTS_DIR)/summary.txt; \
+	awk '$$4 == "caught" { caught[$$2]++ } { seen[$$2] = 1 } \
+	  END { for (program in seen) printf "%s: %d mutants caught\n", program, caught[program] }' \
+	  $(HAND_MUTANTS_DIR)/summary.txt | sort; \
+	[ $$failed -eq 0 ] || { echo "hand_mutants FAIL: $$failed verdicts differ from the list"; exit 1; }
+	@echo "hand_mutants PASS"
+
+# A verdict file reads: name, program, expected, seen.
+$(HAND_MUTANTS_DIR)/%.verdict: $(HAND_MUTANTS)/%.sed $(HAND_MUTANTS)/list.txt $(ECO13_SOURCES)/applied $(SIM_CASES)
+	@rm -rf $(HAND_MUTANTS_DIR)/$* $@ && mkdir -p $(HAND_MUTANTS_DIR)/$*/rtl
+	@set -- $$(awk '$$1 == "$*" { print $$2, $$3, $$4 }' $(HAND_MUTANTS)/list.txt); \
+	  [ $$# -eq 3 ] || { echo "$*: no row in the list"; exit 1; }; \
+	  file=$$1; program=$$2; expected=$$3; \
+	  case $$expected in caught|equivalent) ;; *) echo "$*: verdict $$expected"; exit 1;; esac; \
+	  [ -f $(ECO13_SOURCES)/rtl/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
+	  cp $(ECO13_SOURCES)/tb/sfb_tb.sv $(HAND_MUTANTS_DIR)/$*/; \
+	  sed -f $(HAND_MUTANTS)/$*.sed $(ECO13_SOURCES)/rtl/$$file > $(HAND_MUTANTS_DIR)/$*/rtl/$$file; \
+	  ! cmp -s $(HAND_MUTANTS_DIR)/$*/rtl/$$file $(ECO13_SOURCES)/rtl/$$file || { echo "$*: the script changes nothing"; exit 1; }; \
+	  rtl=$$(echo $(OTHER_TAPS_RTL) | tr ' ' '\n' | sed "s|^$(ECO13_SOURCES)/rtl/$$file\$$|$(HAND_MUTANTS_DIR)/$*/rtl/$$file|"); \
+	  { $(call bench_taps,$(HAND_MUTANTS_DIR)/$*,$$rtl); }; \
+	  timeout 300 $(HAND_MUTANTS_DIR)/$*/sfb_tb +test=$$program +period_ns=$(SIM_PERIOD) > $(HAND_MUTANTS_DIR)/$*/run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(HAND_MUTANTS_DIR)/$*/run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then seen=equivalent; else seen=caught; fi; \
+	  echo "$* $$program $$expected $$seen" > $@; \
+	  [ $$seen = $$expected ] || { echo "$*: expected $$expected, $$program gave: $$last"; exit 1; }
+
+# bad input: a script that changes nothing, and a caught mutant listed as equivalent
+hand-mutants-bad:
+	@rm -rf $(HAND_MUTANTS_DIR)/bad && mkdir -p $(HAND_MUTANTS_DIR)/bad/list
+	cp tests/cases/hand_mutants_bad/*.sed $(HAND_MUTANTS_DIR)/bad/list/
+	cp tests/cases/hand_mutants_bad/list.txt $(HAND_MUTANTS_DIR)/bad/list/
+	! $(MAKE) --no-print-directory hand-mutants HAND_MUTANTS=$(HAND_MUTANTS_DIR)/bad/list \
+	  HAND_MUTANTS_DIR=$(HAND_MUTANTS_DIR)/bad/out > $(HAND_MUTANTS_DIR)/bad/run.log 2>&1
+	grep -q 'hand_mutants FAIL: 2 verdicts differ' $(HAND_MUTANTS_DIR)/bad/run.log
+	@echo "hand_mutants failed on its bad inputs, as expected"
