@@ -52,6 +52,7 @@ OP_START_STOP = 0x21
 OP_STOP_AIMED = 0x22
 OP_CORE_RESET = 0x30
 OP_REG_RESET = 0x31
+OP_WITHDRAWN = 0x32
 OP_FIGURE_TIME = 0x40
 OP_FIGURE_RATE = 0x41
 OP_CHECK_DELAYS = 0x42
@@ -230,6 +231,24 @@ class Case:
             address, data = write
             low |= (1 << 64) | (address << 68) | ((data & 0xFFFFFFFF) << 80) | (advance << 112)
         self.program.append(op(OP_REG_RESET, low))
+
+    def withdrawn(self, index: int, write: bool, other: int, other_write: bool, hold: int = 4) -> None:
+        """A coefficient access raised in the register cycle after reg_rst_n is
+        first sampled low, which the register side drops as it enters reset,
+        then the first access after that reset: a read of coefficient `other`,
+        or a write of it and its read-back. The dropped write may land or
+        not, so its coefficient is unknown from here on."""
+        assert hold >= 4, "a reset is held for four register cycles at least"
+        old = self.coefficients[index]
+        data = 0
+        if write:
+            data = (self.spare_bits.getrandbits(20) << 12) | ((-old - 1) & 0xFFF)
+            self.coefficients[index] = None
+        if other_write:
+            self.coefficients[other] = -self.coefficients[other] - 1
+        low = ((COEFFICIENT + index) | (int(write) << 12) | (data << 16) | ((old & 0xFFF) << 48) | (hold << 60)
+               | ((COEFFICIENT + other) << 64) | (int(other_write) << 76) | ((self.coefficients[other] & 0xFFF) << 80))
+        self.program.append(op(OP_WITHDRAWN, low))
 
     # stream
 
@@ -823,6 +842,51 @@ def register_reset(case: Case) -> None:
         case.read_either(COEFFICIENT + index, old_value, new_value)
         for member in coefficient_word(index, case.taps) + coefficient_word(other, case.taps):
             if member not in (index, other):
+                case.read_coefficient(member)
+        case.status(0)
+
+
+# Each withdrawn access is a read or a write, and so is the first access
+# after its reset, three times each way.
+WITHDRAWN_ACCESSES = 12
+
+
+def withdrawn_access(case: Case) -> None:
+    rng = case.rng
+    values = random_coefficients(rng)[:HOP_SAMPLES * case.taps]
+    phases = rng.sample(range(HOP_SAMPLES // 4), 2 * WITHDRAWN_ACCESSES)
+
+    # The dropped accesses cover every tap, both SRAMs and both lanes of a
+    # pair, each in a word of its own. A first read must differ from what the
+    # core may still hold for the dropped access: the dropped coefficient, old
+    # or new, and the last coefficient read before the reset, which a dropped
+    # write leaves in the store's read register.
+    accesses = []
+    for number in range(WITHDRAWN_ACCESSES):
+        write = number % 2 == 1
+        other_write = number % 4 >= 2
+        tap = (number // 2 + 2 * int(write)) % case.taps
+        index = HOP_SAMPLES * tap + 4 * phases[2 * number] + (number // 2) % 4
+        other = HOP_SAMPLES * rng.randrange(case.taps) + 4 * phases[2 * number + 1] + rng.randrange(4)
+        last = values[coefficient_word(index, case.taps)[-1]]
+        while not other_write and values[other] in (values[index], -values[index] - 1, last):
+            values[other] = rng.randrange(-2048, 2048)
+        accesses.append((index, write, other, other_write))
+
+    # only the words that the program reads are written
+    for index, _, other, _ in accesses:
+        for member in coefficient_word(index, case.taps) + coefficient_word(other, case.taps):
+            junk = case.spare_bits.getrandbits(20) << 12
+            case.write(COEFFICIENT + member, junk | (values[member] & 0xFFF))
+    case.status(0, REFUSED)
+    case.coefficients = values
+
+    for index, write, other, other_write in accesses:
+        for member in coefficient_word(index, case.taps):
+            case.read_coefficient(member)
+        case.withdrawn(index, write, other, other_write)
+        for member in coefficient_word(index, case.taps) + coefficient_word(other, case.taps):
+            if case.coefficients[member] is not None:
                 case.read_coefficient(member)
         case.status(0)
 
@@ -1646,6 +1710,8 @@ RUNS = {
     "events": (events, 113),
     # the 1.536 GHz grade runs it in place of enable_disable
     "enable_disable_1536": (enable_disable_1536, 114),
+    # no run of its own: the register_reset run goes on with it
+    "withdrawn_access": (withdrawn_access, 115),
 }
 
 
