@@ -1,0 +1,1 @@
+s/^          if (coefficient_done \&\& withdrawn) begin/          if (!coefficient_done \&\& withdrawn) begin/
