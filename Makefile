@@ -429,6 +429,13 @@ reach_miss = { \
   grep -q '^spare_reach FAIL: faults 0,' $(CHECKS)/spare_reach_used.log && [ -n "$$listed" ] && [ -n "$$found" ] \
   && [ "$$found" -le "$$listed" ] && echo "spare_reach_used: $$found cells out of reach, listed in tb/pending at $$listed"; }
 
+# The runs at T = 6 that fail by a fault of the testbench are a listed miss (tb/pending). It
+# may go on only while exactly the listed runs fail.
+other_taps_miss = { \
+  listed=$$(sed -n 's/^other_taps .*Failing runs: \([^.]*\)\..*/\1/p' tb/pending); \
+  found=$$(tr '\n' ' ' < $(OTHER_TAPS_DIR)/failed_runs.txt | sed 's/ $$//'); \
+  [ -n "$$listed" ] && [ "$$listed" = "$$found" ] && echo "other_taps: $$found fail, as listed in tb/pending"; }
+
 # The layouts of releases 1.0 to 1.3 and 1.0's netlist as the release build gave them, and
 # the netlist, final layout and GDS of the 1.536 GHz grade, the compact outline and the
 # low-power block as the builds of releases 2.0, 3.0 and 4.0 gave them. A rebuild must give
@@ -496,6 +503,9 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	$(MAKE) wiring-changes-bad
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
+	$(MAKE) check-bench-patch check-bench-patch-bad
+	$(MAKE) other-taps || $(other_taps_miss)
+	$(MAKE) other-taps-bad hand-mutants hand-mutants-bad
 	$(MAKE) power-classes
 	$(MAKE) scan-enable scan-enable-bad
 	$(MAKE) spare-timing-case spare-timing-case-bad SPARE_DEF=$(ROUTED).def
@@ -616,6 +626,7 @@ check-cases:
 # grade's own part
 ci: check-cases eco-sources eco13-sources
 	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) check-bench-patch check-bench-patch-bad
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan-bad check-floorplan-spare-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def

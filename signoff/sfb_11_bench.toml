@@ -1,0 +1,21 @@
+# Release 1.1's RTL with the testbench of release 4.1, for mutant draws alone
+# (signoff run signoff/sfb_11_bench.toml --only mutants --seed 5). The 1.1 testbench runs the
+# twelve released runs, and the 4.1 testbench the new programs that apply to 1.1, alone.
+include = "signoff/sfb.limits.toml"
+design = "eco/design.json"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis; the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "sfb_tb"
+files = ["build/eco13/src/tb/sfb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=withdrawn_access"]
