@@ -186,21 +186,36 @@ ENABLE cleared while running                                   The core sees it 
                                                                no underrun is counted, and a vector in progress is cut off; after the next
                                                                enable its remaining beats arrive as a short first vector.
 ENABLE set while the core is still stopping                    The core finishes stopping, becomes idle for at least one cycle, and starts.
-Register reset while running                                   ENABLE, SHIFT and OUTPUT return to zero, so the core stops as above with
-                                                               its old shift and format: every sample of the hop in progress and of its
-                                                               drain leaves in the format it ran with. With OFFSET_BINARY at 1 the zero
-                                                               after the last sample leaves as 8192 until the core's copy takes OUTPUT's
-                                                               0 in idle, and as 0 from at most 19 cycles after the last sample on. The
-                                                               counts and coefficients are unchanged. A register reset while the core is
-                                                               idle clears OUTPUT as a write of 0 would, with E the edge at which the
-                                                               register side enters reset. If reg_rst_n is first
-                                                               sampled low at the end of reg_clk cycle N, reg_ack is low from cycle N+2
-                                                               until the register side leaves reset, two cycles after reg_rst_n is first
-                                                               sampled high.
-Register reset while a core access is outstanding              The access is dropped. The core finishes it with the request it took (a
-                                                               write may take effect, and a read-and-clear clears its count, whose value is
-                                                               lost) and waits for the request to fall. The register side takes no new
-                                                               core access until the acknowledge has fallen.
+Register reset while running                                   ENABLE, SHIFT and OUTPUT return to zero, so the core stops as above with its
+                                                               old shift and format: every sample of the hop in progress and of its drain
+                                                               leaves in the format it ran with. With OFFSET_BINARY at 1 the zero after the
+                                                               last sample leaves as 8192 until the core's copy takes OUTPUT's 0 in idle,
+                                                               and as 0 from at most 19 cycles after the last sample on. The counts, the
+                                                               EVENTS flags and the coefficients are unchanged. If reg_rst_n is first
+                                                               sampled low at the end of reg_clk cycle N, reg_ack is low from cycle N+2, and
+                                                               the register side enters reset at E, the edge that ends cycle N+2: its
+                                                               registers reset synchronously behind the two-flop synchronizer, so they take
+                                                               their reset values at that edge, one cycle after reg_ack has closed. The
+                                                               register side leaves reset two cycles after reg_rst_n is first sampled high,
+                                                               and reg_ack stays low until then.
+Register reset while the core is idle                          OUTPUT is cleared as a write of 0 taken at E would clear it: with
+                                                               OFFSET_BINARY at 1, dac_data carries 8192 in cycle c4 and 0 from cycle c6 at
+                                                               the latest, counting core edges from E.
+ENABLE cleared, or a register reset, while the core is in      The core sees ENABLE low two to three cycles after E (the write's edge, or
+the start state                                                the edge at which the register side enters reset), as for a stop while
+                                                               running, and tf_ready falls in that cycle, F. No hop runs. The core goes
+                                                               through stopping with nothing to drain and is idle in one of cycles F+1 to
+                                                               F+16, because stopping ends at most 16 cycles after the last hop (Tweed-SFB
+                                                               specification, Core states) and start has no hop in progress. A change of
+                                                               OUTPUT meets the core as a write taken while it was not idle: after a
+                                                               register reset with OFFSET_BINARY at 1, dac_data carries 8192 up to cycle F+2
+                                                               and 0 from the second cycle after the core's first idle cycle, at the latest
+                                                               from cycle F+18.
+Register reset while a core access is outstanding              An acknowledge in cycle N or N+1 still completes the access. An access
+                                                               outstanding after that is dropped. The core finishes it with the request it
+                                                               took (a write may take effect, and a read-and-clear clears its count or the
+                                                               EVENTS flags, whose value is lost) and waits for the request to fall. The
+                                                               register side takes no new core access until the acknowledge has fallen.
 Core reset while running or in mid-vector                      If core_rst_n is first sampled low at the end of cycle N, tf_ready is low
                                                                from cycle N+2 and dac_data is zero from cycle N+3. No beat is taken until
                                                                the core is out of reset. The delay line and the pipeline are emptied and
