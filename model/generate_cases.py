@@ -57,6 +57,12 @@ OP_FIGURE_RATE = 0x41
 OP_CHECK_DELAYS = 0x42
 OP_END = 0xFF
 
+# Reset cases of release 4.1
+OP_REG_RESET_QUIET = 0x34
+OP_CORE_RESET_OUTPUT = 0x35
+OP_CORE_RESET_EVENTS = 0x36
+OP_REG_RESET_EVENTS = 0x37
+
 NOW = 0xFFFFFFFF
 
 # Core cycles per register cycle: reg_clk runs at 4.0 ns against core_clk at
@@ -429,6 +435,59 @@ class Case:
         self.program.append(op(OP_EVENTS, expected | (int(clear) << 3) | (either << 4) | (pair << 8)
                                | (deadline << 64)))
         return expected
+
+    # reset cases of release 4.1
+
+    def forget_flags(self) -> None:
+        """A core reset clears the flags, and the session's rows are cut."""
+        self.flags.reset()
+        self.flag_rows = None
+        self.flag_pending = 0
+        self.session_open = False
+
+    def start_block(self, blackout: bool = False) -> int:
+        """A session with no vector, for an enable that waits in the start state."""
+        self.blocks.append([(int(self.offset_binary) << 42) | (int(blackout) << 41)])
+        self.results.append(None)
+        return len(self.blocks) - 1
+
+    def reg_reset_quiet(self, hold: int = 6, in_start: bool = False) -> None:
+        """Register reset with the core idle, or waiting in its start state
+        after start_only. OUTPUT returns to 0, and the testbench times its
+        zero from the edge at which the register side enters reset."""
+        self.offset_binary = False
+        self.program.append(op(OP_REG_RESET_QUIET, hold | (int(in_start) << 32)))
+
+    def core_reset_output(self, data: int, taken: bool, hold: int = 40, wait: int = 4,
+                          restart: int | None = None, read_back: bool = False) -> None:
+        """Core reset with an OUTPUT write `wait` register cycles into it. With
+        restart, ENABLE is set and that session starts after the release;
+        with read_back, OUTPUT and STATUS are read while the core is in reset."""
+        self.forget_flags()
+        if taken:
+            self.offset_binary = bool(data & 1)
+        low = (data & 0xFFFFFFFF) | (hold << 32) | (int(taken) << 64) | (wait << 72) | (int(read_back) << 89)
+        if restart is not None:
+            low |= (restart << 80) | (1 << 88)
+        self.program.append(op(OP_CORE_RESET_OUTPUT, low))
+
+    def core_reset_events(self, address: int, advance: int, hold: int = 48) -> None:
+        """Core reset in idle with an EVENTS read started `advance` core cycles before it."""
+        assert not self.session_open and advance >= 1
+        self.fold_flags()
+        low = hold | (address << 32) | (self.flags.value << 48) | (advance << 56)
+        self.forget_flags()
+        self.program.append(op(OP_CORE_RESET_EVENTS, low))
+
+    def reg_reset_events(self, address: int, advance: int, hold: int = 6) -> None:
+        """Register reset in idle with an EVENTS read requested `advance`
+        register cycles before it, then a read at the same address."""
+        assert not self.session_open and not self.offset_binary
+        self.fold_flags()
+        low = hold | (address << 32) | (self.flags.value << 48) | (advance << 56)
+        if address == EVENTS_CLEAR:
+            self.flags.value = 0
+        self.program.append(op(OP_REG_RESET_EVENTS, low))
 
     def end(self) -> list[int]:
         self.program.append(op(OP_END))
@@ -1629,6 +1688,168 @@ def events(case: Case) -> None:
     case.counts()
 
 
+# Reset cases of release 4.1
+
+def output_resets(case: Case) -> None:
+    # Register reset in idle with OFFSET_BINARY at 1: OUTPUT is cleared as by
+    # a write of 0 at the edge where the register side enters reset. The
+    # waits spread that edge over the core cycle.
+    case.read(OUTPUT, 0, local=True)
+    for wait, hold in ((0, 4), (1, 6), (2, 5), (3, 4), (5, 7), (6, 5), (7, 4)):
+        case.write_output(1)
+        case.read(OUTPUT, 1, local=True)
+        case.wait_reg(wait)
+        case.reg_reset_quiet(hold)
+        case.read(OUTPUT, 0, immediate=True, local=True)
+        case.read(CONTROL, 0, local=True)
+        case.status(0)
+    case.reg_reset_quiet(5)
+    case.read(OUTPUT, 0, immediate=True, local=True)
+    case.status(0)
+
+    # OUTPUT written during a core reset is taken, since CORE_IDLE reads 1 in
+    # reset, and its zero leaves from M+6. Some resets end right after the
+    # write, the others after OUTPUT and STATUS are read in reset.
+    for data, hold, wait, read_back in ((0x1, 48, 4, True), (0xFFFFFFFE, 20, 5, False), (0x3, 20, 9, False),
+                                        (0x0, 48, 6, True), (0x7FFFFFFF, 40, 4, True)):
+        case.core_reset_output(data, taken=True, hold=hold, wait=wait, read_back=read_back)
+        case.read(OUTPUT, data & 1, local=True)
+        case.wait_reg(4)
+        case.status(0)
+
+    # With ENABLE set the write is refused, and the core starts again in the
+    # format it had.
+    start_only(case)
+    case.wait_reg(8)
+    case.program.append(op(OP_START_STOP))
+    case.core_reset_output(0, taken=False, read_back=True, restart=case.start_block(blackout=True))
+    case.status(REFUSED, REFUSED)
+    case.clear_refused()
+    case.read(OUTPUT, 1, local=True)
+    start_stop(case)
+    case.wait_idle()
+    case.status(0)
+
+    # Register reset in the start state: tf_ready falls where the core sees
+    # ENABLE low, and OUTPUT's 0 leaves once the core is idle, within 16
+    # cycles of the fall. STATUS must show CORE_IDLE once that bound has passed.
+    for wait, offset_binary in ((8, True), (9, True), (10, False), (11, True), (13, True), (14, True)):
+        if offset_binary:
+            case.write_output(1)
+        start_only(case)
+        case.wait_reg(wait)
+        case.reg_reset_quiet(4, in_start=True)
+        case.read(OUTPUT, 0, immediate=True, local=True)
+        for _ in range(5):
+            case.read(STATUS, 0, REFUSED, local=True)
+        case.wait_idle()
+        case.status(0)
+
+
+def flag_session(case: Case, flags: int, stop_hop: int = 2):
+    """A short session whose events set the given EVENTS flags: a short first
+    vector, a full-scale vector in window 1 and a late one in window 2."""
+    zero = Vector.from_samples([0] * BRANCHES)
+    full = Vector.from_samples([32767] * BRANCHES)
+    first = Vector(zero.beats[:20], 19) if flags & 1 << FLAG_FRAMING else zero
+    offers = [Offer(full if flags & 1 << FLAG_SATURATED else zero)]
+    if flags & 1 << FLAG_UNDERRUN:
+        offers.append(Offer(zero, HOP_CYCLES * 2 + WINDOW_OPEN + 24, [0] * 16 + [1]))
+    else:
+        offers.append(Offer(zero))
+    offers += [Offer(zero) for _ in range(stop_hop - 1)]
+    result = case.session(first, offers, stop_at=stop_cycle(stop_hop))
+    stop(case, stop_cycle(stop_hop))
+    finish(case)
+    seen = 0
+    for row in result.rows:
+        seen |= event_flags(row.events)
+    assert seen | (0 if first.well_formed else 1 << FLAG_FRAMING) == flags, (seen, flags)
+    return result
+
+
+def events_resets(case: Case) -> None:
+    saturated = 1 << FLAG_SATURATED
+    underrun = 1 << FLAG_UNDERRUN
+    framing = 1 << FLAG_FRAMING
+    every_flag = saturated | underrun | framing
+
+    case.load_coefficients(signed_coefficients(case.spare_bits))
+    case.shift = 0
+    case.write(SHIFT, 0, local=True)
+    assert case.events() == 0
+
+    # An EVENTS read outstanding across a core reset, started 2 to 20 core
+    # cycles ahead of it: served with the flags from before the reset, or
+    # refused. Either way the reset clears the flags. The advances are
+    # densest where the acknowledge and CORE_RESET reach the register side
+    # close together.
+    plans = [(EVENTS, 2, every_flag), (EVENTS_CLEAR, 4, saturated | framing), (EVENTS, 5, underrun | framing),
+             (EVENTS_CLEAR, 6, every_flag), (EVENTS, 7, saturated), (EVENTS_CLEAR, 8, underrun),
+             (EVENTS, 9, framing | saturated), (EVENTS_CLEAR, 10, every_flag), (EVENTS, 12, underrun | saturated),
+             (EVENTS_CLEAR, 20, framing)]
+    for address, advance, flags in plans:
+        flag_session(case, flags)
+        assert case.events() == flags
+        case.core_reset_events(address, advance)
+        case.wait_reg(4)
+        assert case.events() == 0
+    case.counts()
+
+    # An EVENTS read outstanding across a register reset, requested 0 to 4
+    # register cycles ahead of it: served, or dropped. A plain read leaves
+    # the flags, and a clearing one clears them when served.
+    flag_session(case, every_flag)
+    for advance in range(5):
+        case.reg_reset_events(EVENTS, advance, hold=4 + advance % 3)
+    assert case.events() == every_flag
+    for advance, flags in ((0, every_flag), (1, saturated | underrun), (2, framing), (3, every_flag),
+                           (4, underrun | framing)):
+        flag_session(case, flags)
+        case.reg_reset_events(EVENTS_CLEAR, advance)
+        assert case.events() == 0
+    case.counts()
+
+    # Register reset while running, after a saturation, an underrun and a
+    # framing error and with none in the hop it stops in: the flags and
+    # counts keep every event.
+    zero = Vector.from_samples([0] * BRANCHES)
+    full = Vector.from_samples([32767] * BRANCHES)
+    short = Vector(zero.beats[:20], 19)
+    stop_hop = case.taps + 2
+    offers = [Offer(full), Offer(zero, HOP_CYCLES * 2 + WINDOW_OPEN + 24, [0] * 16 + [1]), Offer(short)]
+    offers += [Offer(zero) for _ in range(stop_hop - 2)]
+    result = case.session(zero, offers, stop_at=stop_cycle(stop_hop))
+    span = quiet_reads(case, outputs_end(case, 1), stop_cycle(stop_hop))
+    assert case.events(span=span) == every_flag
+    case.reg_reset(stop_cycle(stop_hop), hold=6)
+    case.read(CONTROL, 0, immediate=True, local=True)
+    case.status(0)
+    finish(case)
+    assert case.events() == every_flag
+    assert case.events(clear=True) == every_flag
+    assert case.events() == 0
+    assert result.counts[EVENT_UNDERRUN] == 1 and result.counts[EVENT_FRAMING] == 1
+    last_event = max(cycle for cycle, row in enumerate(result.rows, 1) if row.events)
+    assert last_event < stop_cycle(stop_hop) - 3 * FLAG_SLACK, last_event
+
+    # and with saturations up to the end of the drain, which set SATURATED
+    # again after the reset
+    hops = 3
+    stream = [full] * (hops + 1)
+    result = case.session(full, full_load(stream[1:]), stop_at=stop_cycle(hops - 1))
+    case.reg_reset(stop_cycle(hops - 1), hold=5)
+    case.read(SHIFT, 0, immediate=True, local=True)
+    case.status(0)
+    finish(case)
+    assert case.events() == saturated
+    assert result.rows[-1].events
+    case.core_reset(NOW, hold=48)
+    case.wait_reg(4)
+    assert case.events() == 0
+    case.counts()
+
+
 RUNS = {
     "workload": (workload, 101),
     "start_offsets": (start_offsets, 102),
@@ -1646,6 +1867,10 @@ RUNS = {
     "events": (events, 113),
     # the 1.536 GHz grade runs it in place of enable_disable
     "enable_disable_1536": (enable_disable_1536, 114),
+    # the reset cases of release 4.1: output_format goes on with output_resets,
+    # and events with events_resets
+    "output_resets": (output_resets, 116),
+    "events_resets": (events_resets, 117),
 }
 
 
