@@ -114,7 +114,7 @@ SPARE_CLOCK_BUFFER_BEYOND := $(shell printf 'source flow/settings.tcl\nputs [exp
 # and the repair's each follow as a metal-only step.
 ECO13_BUILD := build/eco13
 ECO13_SOURCES := $(ECO13_BUILD)/src
-ECO13_PATCHES := $(ECO_PATCHES) eco/events_revision.patch
+ECO13_PATCHES := $(ECO_PATCHES) eco/events_revision.patch eco/reset_cases.patch
 RTL13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
 METAL_PATCH := eco/events_revision.tcl
 SPARES_FINAL := $(BUILD)/spares_repair
