@@ -1,0 +1,1 @@
+/u_acknowledge_sync (/,/);/s/(1'b0)/(reset)/

@@ -1,0 +1,1 @@
+s/events_q <= '0;/events_q <= events_q;/

@@ -1,0 +1,1 @@
+/u_offset_binary_sync (/,/);/s/(reset)/(1'b0)/
