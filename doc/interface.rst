@@ -192,17 +192,16 @@ Register reset while running                                   ENABLE, SHIFT and
                                                                last sample leaves as 8192 until the core's copy takes OUTPUT's 0 in idle,
                                                                and as 0 from at most 19 cycles after the last sample on. The counts, the
                                                                EVENTS flags and the coefficients are unchanged. If reg_rst_n is first
-                                                               sampled low at the end of reg_clk cycle N, reg_ack is low from cycle N+2, and
-                                                               the register side enters reset at E, the edge that ends cycle N+2: its
-                                                               registers reset synchronously behind the two-flop synchronizer, so they take
-                                                               their reset values at that edge, one cycle after reg_ack has closed. The
-                                                               register side leaves reset two cycles after reg_rst_n is first sampled high,
-                                                               and reg_ack stays low until then.
+                                                               sampled low at the end of reg_clk cycle N, the synchronized reset closes
+                                                               reg_ack from cycle N+2, and the registers of the register side, which reset
+                                                               synchronously from it, take their reset values at E, the edge that ends cycle
+                                                               N+2. The register side leaves reset two cycles after reg_rst_n is first
+                                                               sampled high, and reg_ack stays low until then.
 Register reset while the core is idle                          OUTPUT is cleared as a write of 0 taken at E would clear it: with
                                                                OFFSET_BINARY at 1, dac_data carries 8192 in cycle c4 and 0 from cycle c6 at
                                                                the latest, counting core edges from E.
 ENABLE cleared, or a register reset, while the core is in      The core sees ENABLE low two to three cycles after E (the write's edge, or
-the start state                                                the edge at which the register side enters reset), as for a stop while
+the start state                                                the edge at which a register reset clears ENABLE), as for a stop while
                                                                running, and tf_ready falls in that cycle, F. No hop runs. The core goes
                                                                through stopping with nothing to drain and is idle in one of cycles F+1 to
                                                                F+16, because stopping ends at most 16 cycles after the last hop (Tweed-SFB

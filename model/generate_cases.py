@@ -454,7 +454,7 @@ class Case:
     def reg_reset_quiet(self, hold: int = 6, in_start: bool = False) -> None:
         """Register reset with the core idle, or waiting in its start state
         after start_only. OUTPUT returns to 0, and the testbench times its
-        zero from the edge at which the register side enters reset."""
+        zero from the edge at which the reset clears the registers."""
         self.offset_binary = False
         self.program.append(op(OP_REG_RESET_QUIET, hold | (int(in_start) << 32)))
 
@@ -1692,8 +1692,8 @@ def events(case: Case) -> None:
 
 def output_resets(case: Case) -> None:
     # Register reset in idle with OFFSET_BINARY at 1: OUTPUT is cleared as by
-    # a write of 0 at the edge where the register side enters reset. The
-    # waits spread that edge over the core cycle.
+    # a write of 0 at the edge where the reset clears the registers, the end
+    # of register cycle N+2. The waits spread that edge over the core cycle.
     case.read(OUTPUT, 0, local=True)
     for wait, hold in ((0, 4), (1, 6), (2, 5), (3, 4), (5, 7), (6, 5), (7, 4)):
         case.write_output(1)
