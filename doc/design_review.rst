@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, and the definition and the built layout of the compact outline. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, the definition and the built layout of the compact outline and of the low-power block, and the reset cases of the testbench. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review of the plan
 ------------------------
@@ -641,3 +641,43 @@ A reviewer with no part in the work read the built block after its second full p
      - low
      - README and settings corrected; the specification states the counting and that the mapping no longer tests the plan on an unplanned change.
      - README, doc/specification.rst
+
+Review of the reset cases
+-------------------------
+
+Release 4.1 adds to the testbench the reset cases that tb/pending listed as runnable but unrun, and changes no RTL or layout. Its definition was read against the requirements, the plan, the released testbench with both patches, the case generator, every level's run list, the RTL of the core access and the register port, the interface and the locked limits before any work, and was fixed for each finding (rows 91 to 95).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 91
+     - Every level already has twelve runs, so a new program must join an existing run, which the sign-off judges as one item and which stops at its first error. A new program that failed on the released RTL would need pending rows for the whole run on RTL and netlists and for the mutants at four levels, and would hide later faults of the released programs in that run.
+     - high
+     - New programs run behind the released programs of their run, and only after those have passed. A new program that fails on the released RTL leaves the shared run and is kept as an own check in make signoff that runs it alone, under a key of its own in tb/pending.
+     - the bench and mutants items of each level's whole sign-off (runs/34)
+   * - 92
+     - The coefficient store takes a request at the fourth core edge and finishes it about ten edges later, while a withdrawal is seen two to three edges after the request falls. Only a request held for one register cycle, raised in the cycle after reg_rst_n is first sampled low, is withdrawn in time, and the released register_reset program raises its requests before the reset (advances 0 to 4), which the core finishes.
+     - medium
+     - A new operation raises reg_req in the register cycle after the reset is first sampled, as coefficient reads and writes, in the program withdrawn_access behind register_reset, at 813.8 and 651.0 ps; the released advances stand as the other offsets.
+     - test=register_reset on RTL and netlists at both clocks, and the coverage of sfb_core_access.sv; hand mutants of the withdrawn branch (make hand-mutants)
+   * - 93
+     - The rule that no new access is acknowledged before the old acknowledge falls cannot fail at the ports: the stray acknowledge of a broken withdrawn flag is one core cycle wide and has passed the synchronizer before the register side leaves its minimum reset. The survivor numbers also mixed three draws.
+     - medium
+     - The case checks port outcomes: the first access after each reset is transferred within the interface's bound and returns its own data. The survivors of the withdrawn flag stay listed as equivalent at the ports, with this timing as the reason, and every survivor is named by its draw and number.
+     - the mutants items of the whole sign-off; Mutant survivors in doc/signoff.rst
+   * - 94
+     - The released tasks reject or misjudge three of the cases: a register reset with OFFSET_BINARY at 1 in idle fails by design, an OUTPUT write taken during a core reset fails, and an EVENTS read outstanding across a core reset is checked as counter 6. Editing those tasks would change the released programs at four levels.
+     - medium
+     - The third patch adds operation codes and tasks only. A check holds it to added lines, none inside a released task but the program loop, and fails on a patch that changes a line or adds one inside reg_reset.
+     - make check-bench-patch check-bench-patch-bad in CI; the released programs' results at every level
+   * - 95
+     - The plan let CI grow to about 25 minutes, over the aim of 20, while run 33 measured 16.8; the added program time repeats in the mutant runs of three levels.
+     - low
+     - CI stays under 20 minutes.
+     - the CI time of the landed head on a clean clone (runs/34)

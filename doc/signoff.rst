@@ -116,6 +116,19 @@ Check                               What it does                                
                                     1.3's register by register, the top's and unchanged files
                                     compared, the lanes' files listed as left to the bench
                                     (``eqcheck-lp13-bad``)
+``make check-bench-patch``          the third testbench patch, eco/reset_cases.patch, against the   scripts/bench_patch.py
+                                    1.3 testbench: added lines only, and none inside a released
+                                    task but the program loop (``check-bench-patch-bad``: a
+                                    changed line of core_reset, a line added inside reg_reset)
+``make other-taps``                 the twelve runs of the 1.3 RTL at T = 5 and 6, on the RTL,      tools/simulation.mk
+                                    with a copy of the testbench that sets the parameter
+                                    (``other-taps-bad``: bank 4 given bank 3's window data at T =
+                                    5). Listed as open in tb/pending: two runs at T = 6 fail by a
+                                    fault of the testbench
+``make hand-mutants``               each hand-written mutant of tests/cases/hand_mutants against    tools/simulation.mk,
+                                    the program listed for it, run alone: caught or equivalent as   tests/cases/hand_mutants/list.txt
+                                    listed (``hand-mutants-bad``: a script that changes nothing, a
+                                    caught mutant listed as equivalent)
 ==================================  ==============================================================  =======================================
 
 The scan shift check runs with both clocks in phase and no delays, so lockup-latch timing is left to the shift mode's timing check. The latency check runs on the RTL and carries over to the netlists through the equivalence check. The read-port report uses OpenROAD's extraction, not the sign-off's.

@@ -1,6 +1,7 @@
 # Release 1.1's RTL with the testbench of release 4.1, for mutant draws alone
 # (signoff run signoff/sfb_11_bench.toml --only mutants --seed 5). The 1.1 testbench runs the
-# twelve released runs, and the 4.1 testbench the new programs that apply to 1.1, alone.
+# twelve released runs, and the 4.1 testbench the new programs that apply to 1.1, alone
+# (events_resets needs the EVENTS register of 1.3).
 include = "signoff/sfb.limits.toml"
 design = "eco/design.json"
 
@@ -18,4 +19,4 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 top = "sfb_tb"
 files = ["build/eco13/src/tb/sfb_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=withdrawn_access"]
+plusargs = ["+test=withdrawn_access", "+test=output_resets"]
