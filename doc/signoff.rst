@@ -159,4 +159,38 @@ A second draw (``signoff run --only mutants --seed 5``, on the 1.1 RTL) also pas
 - rtl/sfb_core_access.sv, coefficient_done inverted in the withdrawn-access term (95): the term drives the state, the acknowledge and the refusal flag together, so the core returns to waiting for a request as soon as it sees the request withdrawn rather than when the store is done, and the store still finishes the access. Only a register reset withdraws a request, and the register side cannot raise the next one for at least five register cycles, while the store finishes within seven core cycles.
 - rtl/sfb_core_access.sv, coefficient_done inverted as the condition of the refused response (111): the refusal flag is then cleared in every cycle of the wait for the store instead of when it is done. The store takes at least six cycles, so the flag is already clear when the acknowledge rises, and the register side reads it only with the acknowledge, which a withdrawn access never raises.
 
-A probe in the same runs showed that none of them withdraws a coefficient access, so the core's branch for a request withdrawn by a register reset is never taken by the released bench. A case that takes it (coefficient writes raised in the first register cycle of a register reset) was written and tried against an acknowledge-only form of mutant 95, which it catches, but it is not in the release 1.1 bench, and the branch stays untested.
+Up to release 4.0 no run withdrew a coefficient access, so the core's branch for a request withdrawn by a register reset was never taken. A case that takes it was tried for release 1.1 against an acknowledge-only form of mutant 95, which it caught, but it did not join that bench. Release 4.1 added it as the program withdrawn_access (below).
+
+Release 4.1
+~~~~~~~~~~~
+
+With the reset cases of release 4.1 in the testbench, every draw ran again (runs/34): the draw of ``make ci`` on sfb, the grade's and the low-power block's, and the seed-5 draw on the 1.1 RTL, for which signoff/sfb_11_bench.toml runs the twelve runs of 1.1 and, as an extra bench, the new programs that apply to 1.1 (withdrawn_access and output_resets) alone. Every mutant kept its verdict; only the run that caught it first changed. In the draw of make ci the command set 29 aside by its rule for a RAM's order of words and drew 31 in its place, which test=late_vector caught. In the grade's draw, from the same sources, 29 stayed a survivor, because that analysis does not always finish. The new programs take the withdrawn branch at 813.8 and 651.0 ps, so the sign-off's coverage of sfb, sfb_1536 and sfb_lp is now 100% of lines and branches. The control survivors, each judged again:
+
+===============================  ========  ============================================================================
+Draw                             Number    Mutant and verdict
+===============================  ========  ============================================================================
+make ci (sfb), sfb_1536          90        read-data load of the coefficient store stuck on: equivalent at the ports,
+                                           as above
+make ci (sfb), sfb_1536, sfb_lp  93        the condition that takes the request's fields inverted: equivalent at the
+                                           ports, as above. withdrawn_access does not change this, because the register
+                                           side holds its fields in reset until long after the store is done
+make ci (sfb), sfb_1536          100, 102  the withdrawn flag and its register stuck at 0 (sfb_lp: 102 and 104):
+                                           equivalent at the ports. The dropped access is then acknowledged for one
+                                           core cycle, at the tenth core edge after the request is sampled for a read
+                                           and at the eleventh for a write. At 1.2288 GHz a register edge samples a
+                                           read's acknowledge and the register side sees it two edges later, at N+5
+                                           with reg_rst_n first sampled low at N, which is the last edge of the
+                                           shortest register reset. A write's acknowledge, and every one at 1.536 GHz,
+                                           falls between two register edges. The register side never has to wait for
+                                           it. Hand mutants of the flag and of its register stuck at 0, and of the
+                                           branch left out, pass withdrawn_access
+sfb_lp                           102, 104  as 100 and 102 above
+1.1, seed 5                      95        coefficient_done inverted in the withdrawn term, which drives the state, the
+                                           acknowledge and the refusal flag together: equivalent at the ports, as
+                                           above. The hand mutant withdrawn_done_inverted makes the same change and
+                                           passes; withdrawn_acknowledge_raised, the acknowledge-only form, is caught
+1.1, seed 5                      111       coefficient_done inverted as the refusal flag's condition: equivalent, as
+                                           above
+===============================  ========  ============================================================================
+
+The rule that the register side takes no new access before the old acknowledge falls therefore cannot fail at the ports, and stays listed in tb/pending. Of the 25 hand mutants of the reset cases (``make hand-mutants``), 16 are caught: 4 of the withdrawn branch by withdrawn_access (the held flag stuck at 1, the branch sending the core back to EXECUTE or to WAIT_COEFFICIENT, and the acknowledge alone raised), 7 by output_resets and 5 by events_resets. Three of them, an OUTPUT write refused during a core reset, a longer drain after a stop from the start state and a response cleared by the core reset, pass every released program. The other 9 are listed as equivalent with their reasons in tests/cases/hand_mutants/list.txt, and each must still pass its program.
