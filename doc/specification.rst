@@ -846,3 +846,12 @@ How it is built
 ~~~~~~~~~~~~~~~
 
 The block is built by make with GRADE=lp, into build/sfb_lp, from design_lp.json, constraints/sfb_lp/ and flow/settings_lp.tcl, through the same stages as the grade: synthesis to routing, the ECO stage on sign-off's extraction, and 1.2's spare stage and its repair. Its baseline is built the same way with GRADE=lp_baseline from the 1.3 sources. make GRADE=lp power-estimate gives the power at TT on the workload's activity after global routing, to judge a change before routing. make signoff-lp runs the own checks of 1.0 to 1.3 on the final block, the sign-off command on sfb_lp, power by class and by unit, the activity of every register group and SRAM, and the SRAM clock lead at FF.
+
+The reset cases of the testbench (release 4.1)
+----------------------------------------------
+
+Release 4.1 changes no RTL, constraint, setting or layout. It adds the reset cases that the testbench had listed as unrun: a coefficient access withdrawn by a register reset, a register reset in idle and in the start state with OFFSET_BINARY at 1, OUTPUT writes during a core reset, EVENTS reads outstanding across either reset, and a register reset while running with every flag set. The outcomes are those of the interface (Where requests meet), which gained the rules that these cases needed.
+
+The released testbench and its cases stay as they are, because they judge releases 1.3 to 4.0. The new operations come from a third testbench patch, applied after 1.3's to the same copy, that adds operation codes and tasks and leaves every released task unchanged. A sign-off run takes twelve runs at most, and every level already has twelve, so each new program follows the released program of a run after that has passed, behind a core reset and a register reset: withdrawn_access after register_reset, output_resets after output_format, and events_resets after events in the registers run. A new program that failed on the released RTL would leave its run and be kept as an own check that runs it alone, so that it cannot hide a released program's result; none does at T = 7.
+
+A withdrawn access is made only in one register cycle. The coefficient store takes a request at the fourth core edge after the register side raises it and finishes it about ten edges later, and the core sees a withdrawal two to three edges after the request falls. So the request is raised in the register cycle after reg_rst_n is first sampled low: the register side takes it at the next edge and drops it one edge later, as it enters reset, while the store is still busy. The notes on the cases (Testbench cases, the folder withdrawn_access) give the timing edge by edge at both clocks.
