@@ -59,7 +59,7 @@ sim-verilator-%: $(SIM_DIR)/verilator/sfb_tb $(SIM_CASES)
 
 # Other taps
 #
-# The 1.3 RTL at T = 5 and 6 on RTL alone. A sign-off run takes the RTL's T, so a copy of the
+# The 1.3 RTL at T = 5 and 6 on RTL alone, in Poppy. A sign-off run takes the RTL's T, so a copy of the
 # testbench sets the parameter on dut, and loads the case files of that T from CONFIG.TAPS.
 OTHER_TAPS_DIR := build/other_taps
 OTHER_TAPS := 5 6
@@ -83,13 +83,13 @@ $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv: $(ECO13_SOURCES)/applied
 	sed 's/^  sfb dut (/  sfb #(.TAPS($*)) dut (/' $(ECO13_SOURCES)/tb/sfb_tb.sv > $@
 	@[ "$$(grep -c '^  sfb #(.TAPS($*)) dut ($$' $@)" = 1 ] || { echo "other_taps FAIL: no dut to set"; exit 1; }
 
-# bench_taps(folder, rtl files): the testbench of that folder built on those files
-bench_taps = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --top-module sfb_tb \
-  -o sfb_tb --Mdir $(1) $(SIM_MODELS) $(2) $(1)/sfb_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+# bench_taps(folder, rtl files): the file list of the testbench of that folder on those files
+bench_taps = printf '%s\n' $(SIM_MODELS) $(2) $(1)/sfb_tb.sv > $(1)/files.f
 
-# run_taps(folder, run): one run, which must end with BENCH PASS
-run_taps = $(1)/sfb_tb +test=$(2) +period_ns=$(SIM_PERIOD) > $(1)/$(2).log 2>&1; \
-  last=$$(grep -v '^- ' $(1)/$(2).log | tail -n 1); echo "T=$$(basename $(1)) $(2): $$last"; \
+# run_taps(folder, run): one run in Poppy, which must end with BENCH PASS
+run_taps = poppy sim -f $(1)/files.f --top sfb_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
+  --cache $(1)/cache +test=$(2) +period_ns=$(SIM_PERIOD) > $(1)/$(2).log 2>&1; \
+  last=$$(tail -n 1 $(1)/$(2).log); echo "T=$$(basename $(1)) $(2): $$last"; \
   [ "$$last" = "BENCH PASS" ]
 
 $(OTHER_TAPS_DIR)/taps%.done: $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv $(OTHER_TAPS_RTL) $(SIM_CASES)
@@ -146,10 +146,12 @@ $(HAND_MUTANTS_DIR)/%.verdict: $(HAND_MUTANTS)/%.sed $(HAND_MUTANTS)/list.txt $(
 	  sed -f $(HAND_MUTANTS)/$*.sed $(ECO13_SOURCES)/rtl/$$file > $(HAND_MUTANTS_DIR)/$*/rtl/$$file; \
 	  ! cmp -s $(HAND_MUTANTS_DIR)/$*/rtl/$$file $(ECO13_SOURCES)/rtl/$$file || { echo "$*: the script changes nothing"; exit 1; }; \
 	  rtl=$$(echo $(OTHER_TAPS_RTL) | tr ' ' '\n' | sed "s|^$(ECO13_SOURCES)/rtl/$$file\$$|$(HAND_MUTANTS_DIR)/$*/rtl/$$file|"); \
-	  { $(call bench_taps,$(HAND_MUTANTS_DIR)/$*,$$rtl); }; \
-	  timeout 300 $(HAND_MUTANTS_DIR)/$*/sfb_tb +test=$$program +period_ns=$(SIM_PERIOD) > $(HAND_MUTANTS_DIR)/$*/run.log 2>&1; \
-	  last=$$(grep -v '^- ' $(HAND_MUTANTS_DIR)/$*/run.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then seen=equivalent; else seen=caught; fi; \
+	  $(call bench_taps,$(HAND_MUTANTS_DIR)/$*,$$rtl); \
+	  timeout 300 poppy sim -f $(HAND_MUTANTS_DIR)/$*/files.f --top sfb_tb --timescale 1ns/1ps --threads 1 \
+	    --build-threads $(SIM_THREADS) --cache $(HAND_MUTANTS_DIR)/$*/cache +test=$$program +period_ns=$(SIM_PERIOD) \
+	    > $(HAND_MUTANTS_DIR)/$*/run.log 2>&1; status=$$?; \
+	  last=$$(tail -n 1 $(HAND_MUTANTS_DIR)/$*/run.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then seen=equivalent; else seen=caught; fi; \
 	  echo "$* $$program $$expected $$seen" > $@; \
 	  [ $$seen = $$expected ] || { echo "$*: expected $$expected, $$program gave: $$last"; exit 1; }
 
