@@ -680,4 +680,4 @@ Release 4.1 adds to the testbench the reset cases that tb/pending listed as runn
      - The plan let CI grow to about 25 minutes, over the aim of 20, while run 33 measured 16.8; the added program time repeats in the mutant runs of three levels.
      - low
      - CI stays under 20 minutes.
-     - the CI time of the landed head on a clean clone (runs/34)
+     - the CI time of the landed head on a clean clone (runs/35)
