@@ -164,7 +164,7 @@ Up to release 4.0 no run withdrew a coefficient access, so the core's branch for
 Release 4.1
 ~~~~~~~~~~~
 
-With the reset cases of release 4.1 in the testbench, every draw ran again (runs/34): the draw of ``make ci`` on sfb, the grade's and the low-power block's, and the seed-5 draw on the 1.1 RTL, for which signoff/sfb_11_bench.toml runs the twelve runs of 1.1 and, as an extra bench, the new programs that apply to 1.1 (withdrawn_access and output_resets) alone. Every mutant kept its verdict; only the run that caught it first changed. In the draw of make ci the command set 29 aside by its rule for a RAM's order of words and drew 31 in its place, which test=late_vector caught. In the grade's draw, from the same sources, 29 stayed a survivor, because that analysis does not always finish. The new programs take the withdrawn branch at 813.8 and 651.0 ps, so the sign-off's coverage of sfb, sfb_1536 and sfb_lp is now 100% of lines and branches. The control survivors, each judged again:
+With the reset cases of release 4.1 in the testbench, every draw ran again (runs/34): the draw of ``make ci`` on sfb, the grade's and the low-power block's, and the seed-5 draw on the 1.1 RTL, for which signoff/sfb_11_bench.toml runs the twelve runs of 1.1 and, as an extra bench, the new programs that apply to 1.1 (withdrawn_access and output_resets) alone. Every mutant kept its verdict; only the run that caught it first changed. In the draw of make ci the command set 29 aside by its rule for a RAM's order of words and drew 31 in its place, which test=late_vector caught. In the grade's draw, from the same sources, and in every draw of the release run (runs/35), 29 stayed a survivor, since that analysis does not always finish. The new programs take the withdrawn branch at 813.8 and 651.0 ps, so the sign-off's coverage of sfb, sfb_1536 and sfb_lp is now 100% of lines and branches. The control survivors, each judged again:
 
 ===============================  ========  ============================================================================
 Draw                             Number    Mutant and verdict
