@@ -69,7 +69,7 @@ All twelve runs on RTL stay far inside the bench's 40 s. On the netlists, regist
 CI
 --
 
-``.ci/run`` on a clean clone of f0f06a6, which differs from 268e9b9 only in the simulator that the other-taps and hand-mutant targets call, outside CI, passed in 17.1 minutes beside the start of this build (16.8 at release 4.0). The landed head's time is in the closing record of the README.
+``.ci/run`` on a clean clone of f0f06a6, which differs from 268e9b9 only in the simulator that the other-taps and hand-mutant targets call, outside CI, passed in 17.1 minutes beside the start of this build (16.8 at release 4.0). On a clean clone of a2030c1, the head with this record's first version, it passed in 16.4 minutes on a quiet machine, under the 20 minutes aimed at.
 
 Not run
 -------
