@@ -95,6 +95,9 @@ OPENROAD ?= openroad
 ECO_BUILD := build/eco11
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := eco/output_format.patch
+# Release 4.2 removes the testbench's race on tf_valid from the 1.1 copy with a patch of its
+# own, applied after the output format patch and never part of the 1.3 list.
+ECO11_RACE_PATCH := eco/valid_race_11.patch
 ECO_NETLIST_PATCH := eco/output_format.tcl
 RTL11_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 PATCH_PARASITICS := $(BUILD)/signoff_parasitics_patch/parasitics
@@ -117,7 +120,9 @@ ECO13_SOURCES := $(ECO13_BUILD)/src
 ECO13_RELEASED_PATCHES := $(ECO_PATCHES) eco/events_revision.patch
 # Release 4.1 adds reset cases to the testbench in a third patch, applied to the same copy.
 BENCH_PATCH := eco/reset_cases.patch
-ECO13_PATCHES := $(ECO13_RELEASED_PATCHES) $(BENCH_PATCH)
+# Release 4.2 removes the testbench's race on tf_valid in a fourth patch, after the reset cases.
+RACE_PATCH := eco/valid_race.patch
+ECO13_PATCHES := $(ECO13_RELEASED_PATCHES) $(BENCH_PATCH) $(RACE_PATCH)
 RTL13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
 METAL_PATCH := eco/events_revision.tcl
 SPARES_FINAL := $(BUILD)/spares_repair
@@ -366,10 +371,10 @@ events-proof: $(BUILD)/events_patch_logic.def $(ECO13_BUILD)/synth.v
 
 # the 1.1 sources: the patches of eco/ applied to a copy of the RTL and testbench
 eco-sources: $(ECO_SOURCES)/applied
-$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO11_RACE_PATCH) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(ECO11_RACE_PATCH); do patch -d $(ECO_SOURCES) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 # the 1.3 sources: both patches applied to a copy; the grade reads the files that it does

@@ -415,23 +415,51 @@ sram-clock-lead-bad:
 
 include tools/checks.mk
 
-# The third testbench patch may only add lines, and none inside a task of the 1.3 testbench
-# except the program loop. It is read against the testbench as the released patches leave it.
+# The testbench patches are held to the released testbench that each applies to
+# (scripts/bench_patch.py): the reset cases' patch to added lines outside the released blocks
+# but the program loop and next_program, and the race patches of the 1.3 and 1.1 copies to the
+# lines listed in the check's own file.
 BENCH13 := $(CHECKS)/bench13
+BENCH41 := $(CHECKS)/bench41
+BENCH11 := $(CHECKS)/bench11
 .PHONY: check-bench-patch check-bench-patch-bad
 $(BENCH13)/tb/sfb_tb.sv: tb/sfb_tb.sv $(ECO13_RELEASED_PATCHES)
 	rm -rf $(BENCH13) && mkdir -p $(BENCH13)
 	cp -r rtl tb $(BENCH13)/
 	for patch in $(ECO13_RELEASED_PATCHES); do patch -s -d $(BENCH13) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
 
-check-bench-patch: $(BENCH13)/tb/sfb_tb.sv
-	python3 scripts/bench_patch.py $(BENCH_PATCH) $< > $(CHECKS)/bench_patch.log 2>&1; \
-	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch.log)
+$(BENCH41)/tb/sfb_tb.sv: $(BENCH13)/tb/sfb_tb.sv $(BENCH_PATCH)
+	rm -rf $(BENCH41) && mkdir -p $(BENCH41)/tb
+	cp $< $@.new && patch -s $@.new -F 0 --no-backup-if-mismatch < $(BENCH_PATCH) && mv $@.new $@
 
-check-bench-patch-bad: $(BENCH13)/tb/sfb_tb.sv
-	python3 scripts/bench_patch.py tests/cases/bench_patch_bad/changed_line.patch $< > $(CHECKS)/bench_patch_changed.log 2>&1; \
-	  status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_changed.log)
-	grep -q '^old line [0-9]* removed or changed: ' $(CHECKS)/bench_patch_changed.log
-	python3 scripts/bench_patch.py tests/cases/bench_patch_bad/inside_task.patch $< > $(CHECKS)/bench_patch_inside.log 2>&1; \
-	  status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_inside.log)
+$(BENCH11)/tb/sfb_tb.sv: tb/sfb_tb.sv $(ECO_PATCHES)
+	rm -rf $(BENCH11) && mkdir -p $(BENCH11)
+	cp -r rtl tb $(BENCH11)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(BENCH11) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+
+check-bench-patch: $(BENCH13)/tb/sfb_tb.sv $(BENCH41)/tb/sfb_tb.sv $(BENCH11)/tb/sfb_tb.sv
+	python3 scripts/bench_patch.py --kind added $(BENCH_PATCH) $(BENCH13)/tb/sfb_tb.sv > $(CHECKS)/bench_patch.log 2>&1; \
+	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch.log)
+	python3 scripts/bench_patch.py --kind race $(RACE_PATCH) $(BENCH41)/tb/sfb_tb.sv > $(CHECKS)/bench_patch_race.log 2>&1; \
+	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch_race.log)
+	python3 scripts/bench_patch.py --kind race $(ECO11_RACE_PATCH) $(BENCH11)/tb/sfb_tb.sv > $(CHECKS)/bench_patch_race11.log 2>&1; \
+	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch_race11.log)
+
+check-bench-patch-bad: $(BENCH13)/tb/sfb_tb.sv $(BENCH41)/tb/sfb_tb.sv
+	python3 scripts/bench_patch.py --kind added tests/cases/bench_patch_bad/changed_line.patch $(BENCH13)/tb/sfb_tb.sv \
+	  > $(CHECKS)/bench_patch_changed.log 2>&1; status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_changed.log)
+	grep -q '^old line [0-9]* removed or changed (task core_reset): ' $(CHECKS)/bench_patch_changed.log
+	python3 scripts/bench_patch.py --kind added tests/cases/bench_patch_bad/inside_task.patch $(BENCH13)/tb/sfb_tb.sv \
+	  > $(CHECKS)/bench_patch_inside.log 2>&1; status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_inside.log)
 	grep -q '^line added inside task reg_reset ' $(CHECKS)/bench_patch_inside.log
+	python3 scripts/bench_patch.py --kind race tests/cases/bench_patch_bad/race_other_line.patch $(BENCH41)/tb/sfb_tb.sv \
+	  > $(CHECKS)/bench_patch_other_line.log 2>&1; status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_other_line.log)
+	grep -q '^always @(negedge core_clk): line removed or changed at old line [0-9]* not on the race list: #0.01;' \
+	  $(CHECKS)/bench_patch_other_line.log
+	python3 scripts/bench_patch.py --kind race tests/cases/bench_patch_bad/race_restore.patch $(BENCH41)/tb/sfb_tb.sv \
+	  > $(CHECKS)/bench_patch_restore.log 2>&1; status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_restore.log)
+	grep -q '^always @(negedge core_clk): line added after old line [0-9]* not on the race list: tf_valid = held;' \
+	  $(CHECKS)/bench_patch_restore.log
+	python3 scripts/bench_patch.py --kind added tests/cases/bench_patch_bad/restore_block.patch $(BENCH41)/tb/sfb_tb.sv \
+	  > $(CHECKS)/bench_patch_block.log 2>&1; status=$$?; $(call expect_fail,bench_patch,$(CHECKS)/bench_patch_block.log)
+	grep -q '^line added that drives tf_valid or tf_ready (module): tf_valid = !tf_valid;' $(CHECKS)/bench_patch_block.log
