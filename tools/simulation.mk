@@ -59,24 +59,38 @@ sim-verilator-%: $(SIM_DIR)/verilator/sfb_tb $(SIM_CASES)
 
 # Other taps
 #
-# The 1.3 RTL at T = 5 and 6 on RTL alone, in Poppy. A sign-off run takes the RTL's T, so a copy of the
-# testbench sets the parameter on dut, and loads the case files of that T from CONFIG.TAPS.
-OTHER_TAPS_DIR := build/other_taps
+# Each level's RTL at T = 5 and 6, in Poppy, at the level's period and with its run list. A
+# sign-off run takes the RTL's T, so a copy of the testbench sets the parameter on dut, and
+# loads the case files of that T from CONFIG.TAPS. The compact outline runs the 1.3 RTL at
+# 1.3's period, so its other taps are those of sfb.
+OTHER_TAPS_LEVEL := sfb$(GRADE:%=_%)
+OTHER_TAPS_DIR := build/other_taps/$(OTHER_TAPS_LEVEL)
 OTHER_TAPS := 5 6
 OTHER_TAPS_RUNS := $(SIM_RUNS)
-OTHER_TAPS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
+OTHER_TAPS_RTL := $(SIM_RTL)
+
+# the level's own bad input: the file it damages, the T it runs at and the damage
+OTHER_TAPS_DAMAGE := tests/cases/other_taps/$(OTHER_TAPS_LEVEL).sed
+OTHER_TAPS_DAMAGED := $(ECO13_SOURCES)/rtl/sfb.sv
+OTHER_TAPS_BAD_TAPS := 5
+ifeq ($(GRADE),1536)
+OTHER_TAPS_BAD_TAPS := 6
+endif
+ifeq ($(GRADE),lp)
+OTHER_TAPS_DAMAGED := rtl_lp/sfb.sv
+endif
 
 .PHONY: other-taps other-taps-bad
 .PRECIOUS: $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv
 other-taps:
-	@mkdir -p $(OTHER_TAPS_DIR) && rm -f $(OTHER_TAPS_DIR)/failed.txt
+	@mkdir -p $(OTHER_TAPS_DIR) && rm -f $(OTHER_TAPS_DIR)/failed.txt $(OTHER_TAPS_DIR)/failed_runs.txt
 	@for taps in $(OTHER_TAPS); do \
 	  $(MAKE) --no-print-directory $(OTHER_TAPS_DIR)/taps$$taps.done || echo $$taps >> $(OTHER_TAPS_DIR)/failed.txt; \
 	done
 	@if [ -s $(OTHER_TAPS_DIR)/failed.txt ]; then \
 	  cat $(OTHER_TAPS_DIR)/taps*.failed 2>/dev/null | sort > $(OTHER_TAPS_DIR)/failed_runs.txt; \
-	  echo "other_taps FAIL: $$(tr '\n' ' ' < $(OTHER_TAPS_DIR)/failed_runs.txt)"; exit 1; fi
-	@echo "other_taps PASS: every run at T = $(OTHER_TAPS)"
+	  echo "other_taps $(OTHER_TAPS_LEVEL) FAIL: $$(tr '\n' ' ' < $(OTHER_TAPS_DIR)/failed_runs.txt)"; exit 1; fi
+	@echo "other_taps $(OTHER_TAPS_LEVEL) PASS: every run at T = $(OTHER_TAPS), $(SIM_PERIOD) ns"
 
 $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv: $(ECO13_SOURCES)/applied
 	@mkdir -p $(@D)
@@ -89,27 +103,31 @@ bench_taps = printf '%s\n' $(SIM_MODELS) $(2) $(1)/sfb_tb.sv > $(1)/files.f
 # run_taps(folder, run): one run in Poppy, which must end with BENCH PASS
 run_taps = poppy sim -f $(1)/files.f --top sfb_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
   --cache $(1)/cache +test=$(2) +period_ns=$(SIM_PERIOD) > $(1)/$(2).log 2>&1; \
-  last=$$(tail -n 1 $(1)/$(2).log); echo "T=$$(basename $(1)) $(2): $$last"; \
+  last=$$(tail -n 1 $(1)/$(2).log); echo "$(OTHER_TAPS_LEVEL) $$(basename $(1)) $(2): $$last"; \
   [ "$$last" = "BENCH PASS" ]
 
-$(OTHER_TAPS_DIR)/taps%.done: $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv $(OTHER_TAPS_RTL) $(SIM_CASES)
+$(OTHER_TAPS_DIR)/taps%.done: $(OTHER_TAPS_DIR)/taps%/sfb_tb.sv $(OTHER_TAPS_RTL) $(SIM_CASES) FORCE
 	$(call bench_taps,$(OTHER_TAPS_DIR)/taps$*,$(OTHER_TAPS_RTL))
-	@rm -f $(OTHER_TAPS_DIR)/taps$*.failed; for run in $(OTHER_TAPS_RUNS); do \
-	  { $(call run_taps,$(OTHER_TAPS_DIR)/taps$*,$$run); } || echo "$*/$$run" >> $(OTHER_TAPS_DIR)/taps$*.failed; \
+	@rm -f $@ $(OTHER_TAPS_DIR)/taps$*.failed; for run in $(OTHER_TAPS_RUNS); do \
+	  { $(call run_taps,$(OTHER_TAPS_DIR)/taps$*,$$run); } || echo "$(OTHER_TAPS_LEVEL)/$*/$$run" >> $(OTHER_TAPS_DIR)/taps$*.failed; \
 	done; \
 	[ ! -s $(OTHER_TAPS_DIR)/taps$*.failed ] || { echo "other_taps FAIL: $$(wc -l < $(OTHER_TAPS_DIR)/taps$*.failed) runs at T = $*"; exit 1; }
 	touch $@
 
-# bad input: bank 4 takes the window data of bank 3, at T = 5
+# Bad input: the level's own damage to its own RTL, which must fail the workload run. The
+# damaged file must be one that the level's runs read, so that a level reading another
+# level's RTL fails here.
 OTHER_TAPS_BAD := $(OTHER_TAPS_DIR)/bad
-other-taps-bad: $(OTHER_TAPS_DIR)/taps5/sfb_tb.sv
+other-taps-bad: $(OTHER_TAPS_DIR)/taps$(OTHER_TAPS_BAD_TAPS)/sfb_tb.sv
+	@[ -n "$(filter $(OTHER_TAPS_DAMAGED),$(OTHER_TAPS_RTL))" ] || \
+	  { echo "other_taps $(OTHER_TAPS_LEVEL): $(OTHER_TAPS_DAMAGED) is not among the files run"; exit 1; }
 	rm -rf $(OTHER_TAPS_BAD) && mkdir -p $(OTHER_TAPS_BAD)/rtl
-	cp $(OTHER_TAPS_DIR)/taps5/sfb_tb.sv $(OTHER_TAPS_BAD)/
-	sed -f tests/cases/other_taps/damage.sed $(ECO13_SOURCES)/rtl/sfb.sv > $(OTHER_TAPS_BAD)/rtl/sfb.sv
-	! cmp -s $(OTHER_TAPS_BAD)/rtl/sfb.sv $(ECO13_SOURCES)/rtl/sfb.sv
-	$(call bench_taps,$(OTHER_TAPS_BAD),$(patsubst $(ECO13_SOURCES)/rtl/sfb.sv,$(OTHER_TAPS_BAD)/rtl/sfb.sv,$(OTHER_TAPS_RTL)))
+	cp $(OTHER_TAPS_DIR)/taps$(OTHER_TAPS_BAD_TAPS)/sfb_tb.sv $(OTHER_TAPS_BAD)/
+	sed -f $(OTHER_TAPS_DAMAGE) $(OTHER_TAPS_DAMAGED) > $(OTHER_TAPS_BAD)/rtl/sfb.sv
+	! cmp -s $(OTHER_TAPS_BAD)/rtl/sfb.sv $(OTHER_TAPS_DAMAGED)
+	$(call bench_taps,$(OTHER_TAPS_BAD),$(patsubst $(OTHER_TAPS_DAMAGED),$(OTHER_TAPS_BAD)/rtl/sfb.sv,$(OTHER_TAPS_RTL)))
 	! { $(call run_taps,$(OTHER_TAPS_BAD),workload); }
-	@echo "other_taps failed on its bad input, as expected"
+	@echo "other_taps $(OTHER_TAPS_LEVEL) failed on its bad input at T = $(OTHER_TAPS_BAD_TAPS), as expected"
 
 # Hand-written mutants
 #
@@ -164,3 +182,46 @@ hand-mutants-bad:
 	  HAND_MUTANTS_DIR=$(HAND_MUTANTS_DIR)/bad/out > $(HAND_MUTANTS_DIR)/bad/run.log 2>&1
 	grep -q 'hand_mutants FAIL: 2 verdicts differ' $(HAND_MUTANTS_DIR)/bad/run.log
 	@echo "hand_mutants failed on its bad inputs, as expected"
+
+# The mid-cycle check on every bench copy
+#
+# With tf_ready gated by tf_valid in the input stage (hand mutant ready_follows_valid), the
+# workload run of each copy must stop with the mid-cycle check's message as its first failure:
+# the 1.3 copy on the 1.3 RTL at both clocks and on the low-power RTL, and the 1.1 copy on the
+# 1.1 RTL.
+RACE_MUTANT := tests/cases/hand_mutants/ready_follows_valid.sed
+RACE_DIR := build/race_mutant
+RACE_MESSAGE := BENCH FAIL: tf_ready follows tf_valid within a cycle
+core_period = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(1)"))["clocks"] if c["port"] == "core_clk"][0])')
+RACE_RTL_LP := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
+
+# race_run(folder, testbench, rtl files, file mutated, period): the copy's workload run on the
+# mutated RTL, which must fail first with the message
+race_run = rm -rf $(1) && mkdir -p $(1)/rtl && \
+  sed -f $(RACE_MUTANT) $(4) > $(1)/rtl/$(notdir $(4)) && \
+  ! cmp -s $(1)/rtl/$(notdir $(4)) $(4) && \
+  printf '%s\n' $(SIM_MODELS) $(patsubst $(4),$(1)/rtl/$(notdir $(4)),$(3)) $(2) > $(1)/files.f && \
+  grep -qx '$(1)/rtl/$(notdir $(4))' $(1)/files.f && \
+  { timeout 300 poppy sim -f $(1)/files.f --top sfb_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
+      --cache $(1)/cache +test=workload +period_ns=$(5) > $(1)/run.log 2>&1; true; } && \
+  first=$$(grep -m 1 '^BENCH FAIL' $(1)/run.log); echo "$(notdir $(1)): $${first:-no failure}"; \
+  case "$$first" in "$(RACE_MESSAGE) ("*) ;; *) false;; esac
+
+.PHONY: race-mutant race-mutant-bad
+race-mutant: $(ECO13_SOURCES)/applied $(ECO_SOURCES)/applied
+	@$(call race_run,$(RACE_DIR)/sfb,$(ECO13_SOURCES)/tb/sfb_tb.sv,$(RTL13_FILES),$(ECO13_SOURCES)/rtl/sfb_input_stage.sv,$(call core_period,design.json))
+	@$(call race_run,$(RACE_DIR)/sfb_1536,$(ECO13_SOURCES)/tb/sfb_tb.sv,$(RTL13_FILES),$(ECO13_SOURCES)/rtl/sfb_input_stage.sv,$(call core_period,design_1536.json))
+	@$(call race_run,$(RACE_DIR)/sfb_lp,$(ECO13_SOURCES)/tb/sfb_tb.sv,$(RACE_RTL_LP),rtl_lp/sfb_input_stage.sv,$(call core_period,design_lp.json))
+	@$(call race_run,$(RACE_DIR)/sfb_11,$(ECO_SOURCES)/tb/sfb_tb.sv,$(RTL11_FILES),$(ECO_SOURCES)/rtl/sfb_input_stage.sv,$(call core_period,design.json))
+	@echo "race_mutant PASS: the mid-cycle check caught tf_ready following tf_valid on the 1.3 and 1.1 copies"
+
+# Bad input: the 1.3 copy with a patch in place of the fourth that restores tf_valid 1 ps before
+# the compare, so that the mid-cycle check can never fail.
+RACE_BAD := $(RACE_DIR)/bad_bench
+race-mutant-bad: $(ECO13_SOURCES)/applied
+	rm -rf $(RACE_BAD) && mkdir -p $(RACE_BAD)
+	cp -r rtl tb $(RACE_BAD)/
+	for patch in $(ECO13_RELEASED_PATCHES) $(BENCH_PATCH) tests/cases/race_mutant/blind_check.patch; do \
+	  patch -s -d $(RACE_BAD) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+	! { $(call race_run,$(RACE_DIR)/restored,$(RACE_BAD)/tb/sfb_tb.sv,$(RTL13_FILES),$(ECO13_SOURCES)/rtl/sfb_input_stage.sv,$(call core_period,design.json)); }
+	@echo "race_mutant failed on a bench whose mid-cycle check cannot fail, as expected"
