@@ -434,12 +434,12 @@ reach_miss = { \
   grep -q '^spare_reach FAIL: faults 0,' $(CHECKS)/spare_reach_used.log && [ -n "$$listed" ] && [ -n "$$found" ] \
   && [ "$$found" -le "$$listed" ] && echo "spare_reach_used: $$found cells out of reach, listed in tb/pending at $$listed"; }
 
-# The runs at T = 6 that fail by a fault of the testbench are a listed miss (tb/pending). It
-# may go on only while exactly the listed runs fail.
+# A level's runs at T = 5 or 6 that fail on its RTL are a listed miss (tb/pending, key
+# other_taps_LEVEL). It may go on only while exactly the listed runs fail.
 other_taps_miss = { \
-  listed=$$(sed -n 's/^other_taps .*Failing runs: \([^.]*\)\..*/\1/p' tb/pending); \
-  found=$$(tr '\n' ' ' < $(OTHER_TAPS_DIR)/failed_runs.txt | sed 's/ $$//'); \
-  [ -n "$$listed" ] && [ "$$listed" = "$$found" ] && echo "other_taps: $$found fail, as listed in tb/pending"; }
+  listed=$$(sed -n 's/^other_taps_$(1) .*Failing runs: \([^.]*\)\..*/\1/p' tb/pending); \
+  found=$$(tr '\n' ' ' < build/other_taps/$(1)/failed_runs.txt | sed 's/ $$//'); \
+  [ -n "$$listed" ] && [ "$$listed" = "$$found" ] && echo "other_taps $(1): $$found fail, as listed in tb/pending"; }
 
 # The layouts of releases 1.0 to 1.3 and 1.0's netlist as the release build gave them, and
 # the netlist, final layout and GDS of the 1.536 GHz grade, the compact outline and the
@@ -509,8 +509,14 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	$(MAKE) check-integration CHECK_THREADS=3
 	signoff run signoff/sfb.toml
 	$(MAKE) check-bench-patch check-bench-patch-bad
-	$(MAKE) other-taps || $(other_taps_miss)
-	$(MAKE) other-taps-bad hand-mutants hand-mutants-bad
+	$(MAKE) other-taps || $(call other_taps_miss,sfb)
+	$(MAKE) GRADE=1536 other-taps || $(call other_taps_miss,sfb_1536)
+	$(MAKE) GRADE=lp other-taps || $(call other_taps_miss,sfb_lp)
+	$(MAKE) other-taps-bad
+	$(MAKE) GRADE=1536 other-taps-bad
+	$(MAKE) GRADE=lp other-taps-bad
+	$(MAKE) hand-mutants hand-mutants-bad race-mutant race-mutant-bad
+	$(MAKE) mutants-11
 	$(MAKE) power-classes
 	$(MAKE) scan-enable scan-enable-bad
 	$(MAKE) spare-timing-case spare-timing-case-bad SPARE_DEF=$(ROUTED).def
@@ -631,7 +637,7 @@ check-cases:
 # grade's own part
 ci: check-cases eco-sources eco13-sources
 	signoff run signoff/sfb.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) check-bench-patch check-bench-patch-bad
+	$(MAKE) check-bench-patch check-bench-patch-bad race-mutant race-mutant-bad
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan-bad check-floorplan-spare-bad check-flow-bad CHECKED_DEF=$(BUILD)/scan_stitch.def
@@ -642,6 +648,16 @@ ci: check-cases eco-sources eco13-sources
 	$(MAKE) ci-1536
 	$(MAKE) ci-compact
 	$(MAKE) ci-lp
+
+# The seed-5 draw of mutants on the 1.1 RTL, with the 1.1 testbench and, as an extra bench, the
+# programs of the 1.3 copy that apply to 1.1.
+MUTANTS11_OUT := build/signoff_11_mutants
+.PHONY: mutants-11
+mutants-11: $(ECO_SOURCES)/applied $(ECO13_SOURCES)/applied
+	@mkdir -p build/logs
+	signoff run signoff/sfb_11_bench.toml --only mutants --seed 5 --out $(MUTANTS11_OUT) > build/logs/mutants_11.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' build/logs/mutants_11.log || tail -n 20 build/logs/mutants_11.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS  mutants' build/logs/mutants_11.log
 
 # continuous integration of the 1.536 GHz grade: bench, coverage and mutants of its sources,
 # its flow through the scan stitch after global placement with the floorplan check and its

@@ -116,15 +116,29 @@ Check                               What it does                                
                                     1.3's register by register, the top's and unchanged files
                                     compared, the lanes' files listed as left to the bench
                                     (``eqcheck-lp13-bad``)
-``make check-bench-patch``          the third testbench patch, eco/reset_cases.patch, against the   scripts/bench_patch.py
-                                    1.3 testbench: added lines only, and none inside a released
-                                    task but the program loop (``check-bench-patch-bad``: a
-                                    changed line of core_reset, a line added inside reg_reset)
-``make other-taps``                 the twelve runs of the 1.3 RTL at T = 5 and 6, on the RTL,      tools/simulation.mk
-                                    with a copy of the testbench that sets the parameter
-                                    (``other-taps-bad``: bank 4 given bank 3's window data at T =
-                                    5). Listed as open in tb/pending: two runs at T = 6 fail by a
-                                    fault of the testbench
+``make check-bench-patch``          the testbench patches against the released text: the reset      scripts/bench_patch.py
+                                    cases' patch to added lines, none inside a released task but
+                                    the program loop; the race patches of the 1.3 and 1.1 copies
+                                    to the lines listed with reasons in the check, every block and
+                                    declaration held (``check-bench-patch-bad``: a changed line of
+                                    core_reset, a line added inside reg_reset, a changed width, a
+                                    restore of tf_valid, an added block that drives tf_valid)
+``make other-taps``                 the twelve runs of a level's RTL at T = 5 and 6, with a copy    tools/simulation.mk
+                                    of the testbench that sets the parameter, in
+                                    build/other_taps/LEVEL: sfb (1.3 RTL, 813.8 ps),
+                                    ``GRADE=1536`` (651.0 ps, the grade's run list) and
+                                    ``GRADE=lp`` (rtl_lp). A failing run is named LEVEL/T/run and
+                                    may stand only as listed under other_taps_LEVEL in tb/pending
+                                    (``other-taps-bad``: each level's own damage to its own RTL,
+                                    tests/cases/other_taps)
+``make race-mutant``                tf_ready gated by tf_valid (hand mutant ready_follows_valid)    tools/simulation.mk
+                                    on the 1.3 copy at 813.8 and 651.0 ps and on rtl_lp, and on
+                                    the 1.1 copy: the workload run's first failure must be the
+                                    mid-cycle check's message (``race-mutant-bad``: a bench whose
+                                    check restores tf_valid 1 ps before the compare)
+``make mutants-11``                 the seed-5 draw of mutants on the 1.1 RTL with the 1.1          signoff/sfb_11_bench.toml
+                                    testbench and the 1.3 copy's programs that apply to 1.1, by
+                                    the sign-off command; its mutants item must pass
 ``make hand-mutants``               each hand-written mutant of tests/cases/hand_mutants against    tools/simulation.mk,
                                     the program listed for it, run alone: caught or equivalent as   tests/cases/hand_mutants/list.txt
                                     listed (``hand-mutants-bad``: a script that changes nothing, a

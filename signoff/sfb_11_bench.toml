@@ -1,6 +1,6 @@
-# Release 1.1's RTL with the testbench of release 4.1, for mutant draws alone
-# (signoff run signoff/sfb_11_bench.toml --only mutants --seed 5). The 1.1 testbench runs the
-# twelve released runs, and the 4.1 testbench the new programs that apply to 1.1, alone
+# Release 1.1's RTL with its own testbench and the programs of the 1.3 copy, for mutant draws alone
+# (make mutants-11, which draws with seed 5). The 1.1 testbench runs the
+# twelve released runs, and the 1.3 copy the new programs that apply to 1.1, alone
 # (events_resets needs the EVENTS register of 1.3).
 include = "signoff/sfb.limits.toml"
 design = "eco/design.json"
