@@ -122,7 +122,9 @@ ECO13_RELEASED_PATCHES := $(ECO_PATCHES) eco/events_revision.patch
 BENCH_PATCH := eco/reset_cases.patch
 # Release 4.2 removes the testbench's race on tf_valid in a fourth patch, after the reset cases.
 RACE_PATCH := eco/valid_race.patch
-ECO13_PATCHES := $(ECO13_RELEASED_PATCHES) $(BENCH_PATCH) $(RACE_PATCH)
+# A fifth patch adds the timed stops from the start state, after the race patch.
+START_STOP_PATCH := eco/start_stops.patch
+ECO13_PATCHES := $(ECO13_RELEASED_PATCHES) $(BENCH_PATCH) $(RACE_PATCH) $(START_STOP_PATCH)
 RTL13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design13.json"))["files"]))')
 METAL_PATCH := eco/events_revision.tcl
 SPARES_FINAL := $(BUILD)/spares_repair

@@ -64,6 +64,10 @@ OP_CORE_RESET_OUTPUT = 0x35
 OP_CORE_RESET_EVENTS = 0x36
 OP_REG_RESET_EVENTS = 0x37
 
+# Stops from the start state by a write of 0 to ENABLE
+OP_START_STOP_TIMED = 0x23
+OP_START_STOP_SUMMARY = 0x24
+
 NOW = 0xFFFFFFFF
 
 # Core cycles per register cycle: reg_clk runs at 4.0 ns against core_clk at
@@ -508,6 +512,21 @@ class Case:
             self.flags.value = 0
         self.program.append(op(OP_REG_RESET_EVENTS, low))
 
+    # stops from the start state
+
+    def stop_in_start(self, spacing: int, place: float) -> None:
+        """Clears ENABLE in the start state at a register edge that the
+        testbench picks from the clocks, so that a STATUS read samples the
+        core in the last cycle that the interface allows for its return to
+        idle (or the cycle after, where no register edge meets that one),
+        nearest `place` of the way into it. Reads `spacing` register cycles
+        apart come before the aimed one, and one follows it."""
+        assert spacing >= 2 and 0.0 <= place < 1.0
+        self.program.append(op(OP_START_STOP_TIMED, spacing | (min(255, round(place * 256)) << 8)))
+
+    def start_stop_summary(self) -> None:
+        self.program.append(op(OP_START_STOP_SUMMARY))
+
     def end(self) -> list[int]:
         self.program.append(op(OP_END))
         words = [0, 0]
@@ -602,12 +621,12 @@ def stop(case: Case, cycle: int) -> None:
     case.write(CONTROL, 0, local=True)
 
 
-def start_only(case: Case) -> None:
+def start_only(case: Case, probe: bool = True) -> None:
     """Enable with no vector: the core waits in its start state."""
     case.program.append(op(OP_SESSION, len(case.blocks)))
     case.blocks.append([int(case.offset_binary) << 42])
     case.results.append(None)
-    case.write(CONTROL, 1, local=True)
+    case.write(CONTROL, 1, local=True, probe=probe)
 
 
 def start_stop(case: Case) -> None:
@@ -1914,6 +1933,39 @@ def events_resets(case: Case) -> None:
     case.counts()
 
 
+# Stops from the start state
+
+# Register cycles in the start state before the testbench looks for the
+# stop's edge, which it then picks from the next 16
+START_WAITS = (0, 0, 1, 2, 3, 5, 7, 10, 14, 19, 25, 32)
+
+
+def start_stops(case: Case) -> None:
+    rng = case.rng
+    places = rng.sample([(number + 0.5) / len(START_WAITS) for number in range(len(START_WAITS))], len(START_WAITS))
+    case.status(0)
+
+    # The first stop follows the enable without the STATUS read after it, so
+    # that the core has been in its start state for the shortest time. Some
+    # stops run with OFFSET_BINARY at 1, whose zero must stay on dac_data.
+    for number, (wait, place) in enumerate(zip(START_WAITS, places)):
+        offset_binary = number in (3, 4, 5, 9)
+        if offset_binary != case.offset_binary:
+            case.write_output(int(offset_binary))
+        start_only(case, probe=number != 0)
+        case.wait_reg(wait)
+        case.stop_in_start(2 + number % 2, place)
+        case.status(0)
+    if case.offset_binary:
+        case.write_output(0)
+    case.start_stop_summary()
+
+    # no hop ran, so no window closed and no event was counted
+    case.wait_idle()
+    case.counts()
+    assert case.events() == 0
+
+
 RUNS = {
     "workload": (workload, 101),
     "start_offsets": (start_offsets, 102),
@@ -1936,6 +1988,8 @@ RUNS = {
     "withdrawn_access": (withdrawn_access, 115),
     "output_resets": (output_resets, 116),
     "events_resets": (events_resets, 117),
+    # no run of its own: output_format's run goes on with it after output_resets
+    "start_stops": (start_stops, 118),
 }
 
 

@@ -416,11 +416,12 @@ sram-clock-lead-bad:
 include tools/checks.mk
 
 # The testbench patches are held to the released testbench that each applies to
-# (scripts/bench_patch.py): the reset cases' patch to added lines outside the released blocks
-# but the program loop and next_program, and the race patches of the 1.3 and 1.1 copies to the
-# lines listed in the check's own file.
+# (scripts/bench_patch.py): the reset cases' patch and the start-state stops' patch to added
+# lines outside the released blocks but the program loop and next_program, and the race
+# patches of the 1.3 and 1.1 copies to the lines listed in the check's own file.
 BENCH13 := $(CHECKS)/bench13
 BENCH41 := $(CHECKS)/bench41
+BENCH42 := $(CHECKS)/bench42
 BENCH11 := $(CHECKS)/bench11
 .PHONY: check-bench-patch check-bench-patch-bad
 $(BENCH13)/tb/sfb_tb.sv: tb/sfb_tb.sv $(ECO13_RELEASED_PATCHES)
@@ -432,14 +433,20 @@ $(BENCH41)/tb/sfb_tb.sv: $(BENCH13)/tb/sfb_tb.sv $(BENCH_PATCH)
 	rm -rf $(BENCH41) && mkdir -p $(BENCH41)/tb
 	cp $< $@.new && patch -s $@.new -F 0 --no-backup-if-mismatch < $(BENCH_PATCH) && mv $@.new $@
 
+$(BENCH42)/tb/sfb_tb.sv: $(BENCH41)/tb/sfb_tb.sv $(RACE_PATCH)
+	rm -rf $(BENCH42) && mkdir -p $(BENCH42)/tb
+	cp $< $@.new && patch -s $@.new -F 0 --no-backup-if-mismatch < $(RACE_PATCH) && mv $@.new $@
+
 $(BENCH11)/tb/sfb_tb.sv: tb/sfb_tb.sv $(ECO_PATCHES)
 	rm -rf $(BENCH11) && mkdir -p $(BENCH11)
 	cp -r rtl tb $(BENCH11)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(BENCH11) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
 
-check-bench-patch: $(BENCH13)/tb/sfb_tb.sv $(BENCH41)/tb/sfb_tb.sv $(BENCH11)/tb/sfb_tb.sv
+check-bench-patch: $(BENCH13)/tb/sfb_tb.sv $(BENCH41)/tb/sfb_tb.sv $(BENCH42)/tb/sfb_tb.sv $(BENCH11)/tb/sfb_tb.sv
 	python3 scripts/bench_patch.py --kind added $(BENCH_PATCH) $(BENCH13)/tb/sfb_tb.sv > $(CHECKS)/bench_patch.log 2>&1; \
 	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch.log)
+	python3 scripts/bench_patch.py --kind added $(START_STOP_PATCH) $(BENCH42)/tb/sfb_tb.sv > $(CHECKS)/bench_patch_start.log 2>&1; \
+	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch_start.log)
 	python3 scripts/bench_patch.py --kind race $(RACE_PATCH) $(BENCH41)/tb/sfb_tb.sv > $(CHECKS)/bench_patch_race.log 2>&1; \
 	  status=$$?; $(call expect_pass,bench_patch,$(CHECKS)/bench_patch_race.log)
 	python3 scripts/bench_patch.py --kind race $(ECO11_RACE_PATCH) $(BENCH11)/tb/sfb_tb.sv > $(CHECKS)/bench_patch_race11.log 2>&1; \

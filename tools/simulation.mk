@@ -134,8 +134,9 @@ other-taps-bad: $(OTHER_TAPS_DIR)/taps$(OTHER_TAPS_BAD_TAPS)/sfb_tb.sv
 # Each row of the list names a sed script, the RTL file of the 1.3 copy that it changes, the
 # program that runs alone on it, and the verdict expected: caught (BENCH FAIL, a failed
 # assertion or the watchdog) or equivalent (BENCH PASS, for a mutant that no port shows).
-HAND_MUTANTS := tests/cases/hand_mutants
-HAND_MUTANTS_DIR := build/hand_mutants
+# The runs take the level's period, so the grade's mutants have a list of their own.
+HAND_MUTANTS := tests/cases/hand_mutants$(if $(filter 1536,$(GRADE)),_1536)
+HAND_MUTANTS_DIR := build/hand_mutants$(if $(filter 1536,$(GRADE)),_1536)
 HAND_MUTANT_NAMES = $(shell awk '!/^#/ && NF { print $$1 }' $(HAND_MUTANTS)/list.txt)
 
 .PHONY: hand-mutants hand-mutants-bad
@@ -163,8 +164,9 @@ $(HAND_MUTANTS_DIR)/%.verdict: $(HAND_MUTANTS)/%.sed $(HAND_MUTANTS)/list.txt $(
 	  cp $(ECO13_SOURCES)/tb/sfb_tb.sv $(HAND_MUTANTS_DIR)/$*/; \
 	  sed -f $(HAND_MUTANTS)/$*.sed $(ECO13_SOURCES)/rtl/$$file > $(HAND_MUTANTS_DIR)/$*/rtl/$$file; \
 	  ! cmp -s $(HAND_MUTANTS_DIR)/$*/rtl/$$file $(ECO13_SOURCES)/rtl/$$file || { echo "$*: the script changes nothing"; exit 1; }; \
-	  rtl=$$(echo $(OTHER_TAPS_RTL) | tr ' ' '\n' | sed "s|^$(ECO13_SOURCES)/rtl/$$file\$$|$(HAND_MUTANTS_DIR)/$*/rtl/$$file|"); \
+	  rtl=$$(echo $(RTL13_FILES) | tr ' ' '\n' | sed "s|^$(ECO13_SOURCES)/rtl/$$file\$$|$(HAND_MUTANTS_DIR)/$*/rtl/$$file|"); \
 	  $(call bench_taps,$(HAND_MUTANTS_DIR)/$*,$$rtl); \
+	  grep -qx '$(HAND_MUTANTS_DIR)/$*/rtl/'$$file $(HAND_MUTANTS_DIR)/$*/files.f || { echo "$*: the mutated file is not run"; exit 1; }; \
 	  timeout 300 poppy sim -f $(HAND_MUTANTS_DIR)/$*/files.f --top sfb_tb --timescale 1ns/1ps --threads 1 \
 	    --build-threads $(SIM_THREADS) --cache $(HAND_MUTANTS_DIR)/$*/cache +test=$$program +period_ns=$(SIM_PERIOD) \
 	    > $(HAND_MUTANTS_DIR)/$*/run.log 2>&1; status=$$?; \
