@@ -518,6 +518,7 @@ signoff: $(BUILD)/sfb.gds $(ECO_BUILD)/synth.v $(ECO13_BUILD)/synth.v $(ROUTED).
 	$(MAKE) GRADE=1536 other-taps-bad
 	$(MAKE) GRADE=lp other-taps-bad
 	$(MAKE) hand-mutants hand-mutants-bad race-mutant race-mutant-bad
+	$(MAKE) GRADE=1536 hand-mutants
 	$(MAKE) mutants-11
 	$(MAKE) power-classes
 	$(MAKE) scan-enable scan-enable-bad

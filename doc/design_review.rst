@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, the definition and the built layout of the compact outline and of the low-power block, and the reset cases of the testbench. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it by hand and reported only faults they could show. A second reading of the plan added five cases on the input windows, resets and register access, and the specification that came out of both was reviewed again in the same way. The clock and scan changes made at closure were reviewed next, then each later change before its work began, the built 1.536 GHz grade, the definition and the built layout of the compact outline and of the low-power block, the reset cases of the testbench, and its race fix with the taps range at every level. Every fault below is fixed in the specification or stated there with its reason, and each has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 First review of the plan
 ------------------------
@@ -681,3 +681,38 @@ Release 4.1 adds to the testbench the reset cases that tb/pending listed as runn
      - low
      - CI stays under 20 minutes.
      - the CI time of the landed head on a clean clone (runs/35)
+
+Review of the race fix and the taps range
+-----------------------------------------
+
+Release 4.2 removes the testbench's race on tf_valid and runs the taps range at every level, and changes no RTL or layout. Its definition was read against the requirements, the plan, the released testbench and its three patches, the patch check, the make targets of every testbench copy, tb/pending, the interface and the lock before any work, and was fixed for each finding (rows 96 to 99).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 96
+     - The 1.1 testbench copy is made from the output format patch alone, so a fix applied after the reset cases never reaches it, and a fix in the 1.1 list would enter the 1.3 list ahead of the later patches and shift the lines that the patch check compares. The seed-5 draw on 1.1 had no make target, and the frozen 1.0 testbench keeps the race.
+     - medium
+     - The 1.1 copy takes eco/valid_race_11.patch after the output format patch, in a list that the 1.3 copy does not use. The seed-5 draw is make mutants-11. The README names 1.0 and the releases before 4.2 as carrying the race in their testbenches.
+     - make mutants-11 and make check-bench-patch on both copies (runs/37)
+   * - 97
+     - The patch check looked only inside tasks, and the mid-cycle check is an always block. A patch that restores tf_valid before tf_ready is compared keeps the edge, width and message, passes that check, and can leave a mid-cycle check that never fails. In simulation a restore in the same time step does not blind it, because the compare reads tf_ready before the continuous assignment follows the restore, but a restore 1 ps ahead of the compare does.
+     - medium
+     - The check holds every always block, function and declaration, with the lines that the race patches may change listed in scripts/bench_patch.py with their reasons. The restore is a bad input of the patch check. make race-mutant requires the check's message as the first failure of tf_ready gated by tf_valid on the 1.3 copy at both clocks and on rtl_lp, and on the 1.1 copy, and fails on a testbench whose check restores tf_valid 1 ps early.
+     - make check-bench-patch-bad and make race-mutant race-mutant-bad in CI and in make signoff; hand mutant ready_follows_valid
+   * - 98
+     - The interface gives the return to idle after a stop from the start state only as one of cycles F+1 to F+16, and STATUS lags by two to three register cycles, so a poll every few register cycles would catch only a gross fault. At 1.2288 GHz no register edge can fall in cycles F+14 to F+16 counted from the write's edge, so no STATUS read can tell F+16 from F+17 there.
+     - low
+     - start_stops checks tf_ready at F and aims one STATUS sample at F+16 where the clocks allow it (1.536 GHz) and at F+17 where they do not (1.2288 GHz). tb/pending lists the looser bound at 1.2288 GHz, where output_resets still catches a core idle in F+17 from the idle zero.
+     - make GRADE=1536 hand-mutants (idle in F+17 caught by start_stops alone, idle in F+16 equivalent); start_stops_at_bound and start_drain_long in make hand-mutants
+   * - 99
+     - The other-taps target read the 1.3 RTL whatever the level, its bad input damaged only 1.3's RTL, and one output folder and one pending row served every level, so a run of the low-power level would pass on 1.3's RTL and a failure could not be placed.
+     - low
+     - make other-taps takes the level's RTL, period and run list, writes to build/other_taps/LEVEL, names a failing run LEVEL/T/run under other_taps_LEVEL in tb/pending, and has a bad input for each level that damages that level's own RTL and must be among the files run.
+     - make other-taps and other-taps-bad for sfb, GRADE=1536 and GRADE=lp in make signoff (runs/37)

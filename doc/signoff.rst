@@ -141,8 +141,9 @@ Check                               What it does                                
                                     the sign-off command; its mutants item must pass
 ``make hand-mutants``               each hand-written mutant of tests/cases/hand_mutants against    tools/simulation.mk,
                                     the program listed for it, run alone: caught or equivalent as   tests/cases/hand_mutants/list.txt
-                                    listed (``hand-mutants-bad``: a script that changes nothing, a
-                                    caught mutant listed as equivalent)
+                                    listed; with ``GRADE=1536`` those of hand_mutants_1536 at
+                                    651.0 ps (``hand-mutants-bad``: a script that changes nothing,
+                                    a caught mutant listed as equivalent)
 ==================================  ==============================================================  =======================================
 
 The scan shift check runs with both clocks in phase and no delays, so lockup-latch timing is left to the shift mode's timing check. The latency check runs on the RTL and carries over to the netlists through the equivalence check. The read-port report uses OpenROAD's extraction, not the sign-off's.

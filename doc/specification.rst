@@ -855,3 +855,14 @@ Release 4.1 changes no RTL, constraint, setting or layout. It adds the reset cas
 The released testbench and its cases stay as they are, because they judge releases 1.3 to 4.0. The new operations come from a third testbench patch, applied after 1.3's to the same copy, that adds operation codes and tasks and leaves every released task unchanged. A sign-off run takes twelve runs at most, and every level already has twelve, so each new program follows the released program of a run after that has passed, behind a core reset and a register reset: withdrawn_access after register_reset, output_resets after output_format, and events_resets after events in the registers run. A new program that failed on the released RTL would leave its run and be kept as an own check that runs it alone, so that it cannot hide a released program's result; none does at T = 7.
 
 A withdrawn access is made only in one register cycle. The coefficient store takes a request at the fourth core edge after the register side raises it and finishes it about ten edges later, and the core sees a withdrawal two to three edges after the request falls. So the request is raised in the register cycle after reg_rst_n is first sampled low: the register side takes it at the next edge and drops it one edge later, as it enters reset, while the store is still busy. The notes on the cases (Testbench cases, the folder withdrawn_access) give the timing edge by edge at both clocks.
+
+The testbench's race on tf_valid and the taps range (release 4.2)
+-----------------------------------------------------------------
+
+Release 4.2 changes no RTL, constraint, setting or layout. The testbench checks that tf_ready does not follow tf_valid within a cycle by inverting tf_valid for 10 ps after every falling core_clk edge and comparing tf_ready before and after. begin_session reads tf_valid to learn whether the last session left a beat held, and it runs from the program at any time in a core cycle, so a session that starts inside those 10 ps reads the inverted value. A 0 read as 1 waits for a first tf_last that never comes, which is how three runs at T = 5 and 6 failed in release 4.1. A held 1 read as 0 lets the player drive the same beat again, so the runs still pass, and a beat taken at that edge would fail as a beat that was not offered. Neither direction can let a wrong vector pass. Every other read and write of tf_valid and tf_ready in the testbench and its patches is at a rising edge or half a cycle from the window (runs/36 lists them).
+
+A fourth testbench patch, applied after the reset cases, sets a flag while the check holds tf_valid inverted, and begin_session reads tf_valid through it, so that it sees the value that the testbench drives. The check keeps its edge, width and message. The 1.1 copy is made from the output format patch alone, so it gets a race patch of its own in a list that the 1.3 copy does not use. The 1.0 testbench (tb/) is frozen and keeps the race, as do the testbenches released with 1.1 to 4.1.
+
+A fifth patch adds twelve stops from the start state by a write of 0 to ENABLE (the program start_stops, behind output_resets in the output_format run). It checks tf_ready's fall in cycle F and reads STATUS.CORE_IDLE at a register edge aimed at the last cycle of the span F+1 to F+16. STATUS shows the core's idle state at a register edge, two register edges before the read that returns it, and the register edges lie 4.915 core cycles apart at 1.2288 GHz, so none can fall in cycles F+14 to F+16 counted from the write's edge. At 1.2288 GHz the aimed read therefore samples F+17 and bounds the return to idle one cycle more loosely than the interface. At 1.536 GHz (6.144 core cycles a register cycle) it samples F+16. A core idle one cycle late at 1.2288 GHz is still caught by output_resets, whose idle zero after a register reset in the start state must come by F+18.
+
+The taps range of the specification (5 to 7) is run on every level's RTL: the twelve runs at T = 5 and 6 of the 1.3 RTL at 813.8 ps, of the same RTL at 651.0 ps with the grade's run list, and of the low-power RTL at 813.8 ps. No netlist exists at T = 5 or 6.
