@@ -209,3 +209,10 @@ sfb_lp                           102, 104  as 100 and 102 above
 ===============================  ========  ============================================================================
 
 The rule that the register side takes no new access before the old acknowledge falls therefore cannot fail at the ports, and stays listed in tb/pending. Of the 25 hand mutants of the reset cases (``make hand-mutants``), 16 are caught: 4 of the withdrawn branch by withdrawn_access (the held flag stuck at 1, the branch sending the core back to EXECUTE or to WAIT_COEFFICIENT, and the acknowledge alone raised), 7 by output_resets and 5 by events_resets. Three of them, an OUTPUT write refused during a core reset, a longer drain after a stop from the start state and a response cleared by the core reset, pass every released program. The other 9 are listed as equivalent with their reasons in tests/cases/hand_mutants/list.txt, and each must still pass its program.
+
+Release 4.2
+~~~~~~~~~~~
+
+With the race fix on every testbench copy and start_stops behind output_resets, every draw ran again (runs/37): the draws of sfb, sfb_1536, sfb_compact and sfb_lp in the release run, and the seed-5 draw on the 1.1 RTL (``make mutants-11``), whose extra bench now runs start_stops after output_resets. Every mutant kept its verdict, and the survivors are those of the table above. One verdict moved in a run outside the release. In the draw of make ci on commit 0751797, which ran beside another build, the low-power block's mutant 32 survived, where the release runs of 4.1 and 4.2 set it aside by the command's rule for a RAM's order of words. It inverts bit 1 of the sequencer region's idle value, the change of sfb's 29, and is equivalent at the ports for the same reason. Its control twin, 90, was set aside in the same draw, so the rule's analysis, not the testbench, decides whether it is counted, as seen for 29 at release 4.1.
+
+Of the 27 hand mutants at 813.8 ps, 17 are caught and 10 equivalent. The new ones are ready_follows_valid, caught by the mid-cycle check, and start_stops_at_bound, a core idle in F+16 that start_stops must pass. The grade's list holds the two drains of a stop from the start state against start_stops at 651.0 ps: idle in F+17 is caught and idle in F+16 passes. At 813.8 ps start_stops cannot tell F+17 from F+16, since no register edge falls in cycles F+14 to F+16 there, and the F+17 drain is caught by output_resets instead.
