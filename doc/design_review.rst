@@ -76,7 +76,7 @@ Second reading of the plan
    * - 10
      - A vector with 31 beats at its window's close was discarded, and its tf_last then closed tf_ready for the next window, which underran in turn, and so on for ever.
      - high
-     - A discarded vector's tf_last leaves tf_ready high while the window is open; a window that closes with no beat adds to a backlog of vectors to discard, so one late vector costs exactly one vector.
+     - A discarded vector's tf_last leaves tf_ready high while the window is open; a window that closes with no beat adds to a backlog of vectors to discard, so a late vector no longer locks the source out. What a late, skipped or misframed vector costs is given in the interface specification under Transform input.
      - test=late_vector
    * - 11
      - A misframed vector had no defined result, and a core reset in mid-vector produced one.

@@ -1,7 +1,7 @@
 Tweed-SFB interface
 ===================
 
-This page specifies what is seen at the ports and registers of Tweed-SFB, fully enough to verify the block from. The arithmetic and the internal schedule are in the specification (doc/specification.rst). A cycle means a core_clk cycle unless a register-clock cycle is named, and "in cycle N" means that the signal is sampled at the rising edge that ends cycle N.
+This page specifies what is seen at the ports and registers of Tweed-SFB, fully enough to verify the block from. The arithmetic and the internal schedule are in the specification (doc/specification.rst). A cycle means a core_clk cycle unless a register-clock cycle is named, and "in cycle N" means that the signal is sampled at the rising edge that ends cycle N. Where a register changes at a reg_clk edge E, c1, c2, ... are the core cycles that end at the first, second, ... core_clk edge after E.
 
 Ports
 -----
@@ -36,7 +36,7 @@ Transform input
 
 A beat is transferred in every cycle in which tf_valid and tf_ready are both high. A vector is a sequence of beats that ends with the beat that carries tf_last. A well-formed vector has exactly 32 beats, and its sample k is sample k mod 8 of beat k div 8. tf_ready never depends on tf_valid in the same cycle.
 
-After an enable, or after a core reset that ends while ENABLE is set, the core is in the start state and tf_ready is high until the first vector's tf_last is transferred, in cycle L. tf_ready is low in cycles L+1 to L+28. From then on the block runs one window per hop. The window for vector v (v = 1, 2, ...) opens in cycle L + 60v - 31 and closes after cycle L + 60v + 24, and tf_ready is high in the window until that vector's tf_last is transferred. Output sample 4c + l of hop h appears in lane l of dac_data in cycle L + 41 + 60h + c. Hop h uses vectors h down to h - T + 1.
+After an enable, or after a core reset that ends while ENABLE is set, the core is in the start state and tf_ready is high until the first vector's tf_last is transferred, in cycle L. After an enable from idle, tf_ready rises in cycle c5 or c6 after the edge at which ENABLE is set. tf_ready is low in cycles L+1 to L+28. From then on the block runs one window per hop. The window for vector v (v = 1, 2, ...) opens in cycle L + 60v - 31 and closes after cycle L + 60v + 24, and tf_ready is high in the window until that vector's tf_last is transferred. Output sample 4c + l of hop h appears in lane l of dac_data in cycle L + 41 + 60h + c. Hop h uses vectors h down to h - T + 1.
 
 Example: with the first tf_last in cycle 100, tf_ready is low in cycles 101 to 128, the window for vector 1 is cycles 129 to 184, and the first output sample of hop 0 appears in cycle 141.
 
@@ -68,7 +68,7 @@ Vector offered outside a window                        Not taken: tf_ready is lo
                                                        not zero.
 =====================================================  ==============================================================================
 
-A vector is stored only if all its beats lie inside its window, and it is then vector v of that window. A vector that starts while the backlog is not zero is discarded and decrements the backlog at its tf_last, whatever its length. The hop phase never moves while the block is enabled. A vector that ends up to 28 cycles after its window closes costs that one vector if the next one follows it at once. A later vector, a skipped vector or a vector without tf_last costs at most two vectors, and the next compliant vector is stored in its own window.
+A vector is stored only if all its beats lie inside its window, and it is then vector v of that window. A vector that starts while the backlog is not zero is discarded and decrements the backlog at its tf_last, whatever its length. The hop phase never moves while the block is enabled. A vector that ends up to 28 cycles after its window closes costs that one vector if the next one follows it at once. A vector that ends 29 to 56 cycles after its window closes, a skipped vector or a vector without tf_last costs at most two vectors, and the next compliant vector is stored in its own window. A vector that ends later can cost more, and a source that then stays a vector behind has each later vector stored in the window after its own until it drops one.
 
 The framing count covers every vector, discarded ones too. A vector that is both late and misframed counts once in each. A framing error is counted when it is known: at an early tf_last, or at the 32nd beat without tf_last. An underrun is counted at its window's close. Each count is updated within two cycles of its event.
 
@@ -91,7 +91,9 @@ The table gives the lane's bits read as an unsigned number. The zero that dac_da
 Register port
 -------------
 
-An access is transferred in the reg_clk cycle in which reg_req and reg_ack are both high. The requester raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four until that cycle. reg_ack is high for exactly one cycle for each access. reg_rdata carries the read data in that cycle and is zero in every other cycle and for writes. A new access may be requested in the cycle after the transfer. A local access is transferred in the second cycle of reg_req. A local write takes effect, and a local read samples its register, at the edge that ends the first cycle of reg_req. A core access is transferred at most 16 reg_clk cycles after reg_req rises, including the time for the previous core access's handshake to return to idle. A refused access is acknowledged with no effect, returns zero and sets STATUS.REFUSED.
+An access is transferred in the reg_clk cycle in which reg_req and reg_ack are both high. The requester raises reg_req with reg_write, reg_addr and reg_wdata, and holds all four until that cycle. reg_ack is high for exactly one cycle for each access. reg_rdata carries the read data in that cycle and is zero in every other cycle and for writes. A new access may be requested in the cycle after the transfer. A local access is transferred in the second cycle of reg_req. A local write takes effect, and a local read samples its register, at the edge that ends the first cycle of reg_req. A core access is transferred at most 16 reg_clk cycles after reg_req rises, including the time for the previous core access's handshake to return to idle. A refused access is acknowledged with no effect, returns zero and sets STATUS.REFUSED. A core access made while STATUS.CORE_RESET is set, and a coefficient access made while ENABLE is 1, are refused at once: they are acknowledged in the second cycle of reg_req, as a local access.
+
+During a register reset the requester may lower reg_req. A request that is still high when the register side leaves reset is taken as a new request, and its first cycle is the first cycle out of reset.
 
 Registers
 ---------
@@ -128,7 +130,7 @@ Addr    Name                Access   Reset    Fields
  + i                        idle              write, sign-extended to 32 bits on a read
 ======  ==================  =======  =======  ==================================================================
 
-"R core" and "RW core" registers are core accesses: they cross into core_clk through the four-phase handshake. Counter reads are served whenever the core is out of reset, running or not. Coefficient accesses are served only while the core is idle and sees ENABLE at 0, so software clears ENABLE and waits for STATUS.CORE_IDLE before loading coefficients. The core takes the write flag, address and data of a request in the cycle in which it first sees the request, so a register reset that drops the request later cannot change what is written. Addresses 0x800 + i with i >= 240T are unlisted. All counts are 16 bits and stop at 65,535. The counts reset to zero with the core and are not touched by a register reset. The coefficients are kept in SRAM and survive both resets and every enable. Their content after power-up is unknown until they are written.
+"R core" and "RW core" registers are core accesses: they cross into core_clk through the four-phase handshake. Counter reads are served whenever the core is out of reset, running or not. Coefficient accesses are served only while the core is idle and sees ENABLE at 0, so software clears ENABLE and waits for STATUS.CORE_IDLE before loading coefficients. The core takes the write flag, address and data of a request in the cycle in which it first sees the request, so a register reset that drops the request later cannot change what is written. Addresses 0x800 + i with i >= 240T are unlisted. All counts are 16 bits and stop at 65,535. A saturation is an event of the cycle in which its clamped sample is on dac_data. The counts reset to zero with the core and are not touched by a register reset. The coefficients are kept in SRAM and survive both resets and every enable. Their content after power-up is unknown until they are written.
 
 Each EVENTS flag is set in the core cycle of the event that steps its count, also when that count has stopped at 65,535, and stays set until it is cleared. SATURATED is set by a saturation in any of the four lanes. A read at 0x01E returns the flags and clears them in the core cycle in which it samples them. An event in that cycle keeps its flag, as a count restarts at one. The counts' read-and-clear addresses leave the flags alone, and 0x01E leaves the counts alone. The flags reset to zero with the core and are not touched by a register reset. EVENTS and its read-and-clear address are served and refused exactly as the counts are. Addresses 0x017 and 0x01F stay unlisted and read 0. Software reads REVISION first: 0 means a release before 1.3, without EVENTS. CONFIG still reads T alone in every release.
 
@@ -140,9 +142,11 @@ Where requests meet
 =============================================================  =============================================================================
 Case                                                           Outcome
 =============================================================  =============================================================================
-Coefficient access while ENABLE is 1, or while the core is     Refused.
-running, starting or stopping (STATUS.CORE_IDLE is 0)
-Coefficient access while the core is idle and ENABLE is 0      Served. A write replaces one coefficient; the other coefficients of the
+Coefficient access while ENABLE is 1                           Refused at once.
+Coefficient access while ENABLE is 0 and the core is running,  Refused. STATUS.CORE_IDLE lags the core, so an access made while CORE_IDLE
+starting or stopping when it takes the request                 still reads 0 is served if the core has become idle by the time it takes the
+                                                               request.
+Coefficient access while ENABLE is 0 and the core is idle      Served. A write replaces one coefficient; the other coefficients of the
                                                                word are unchanged.
 Counter read or read-and-clear while running                   Served, with the count at the core cycle in which the request is taken.
 Counter event in the same cycle as a read-and-clear            The event is kept: the count reads the old value and restarts at one.
@@ -161,12 +165,11 @@ SHIFT write while ENABLE is 1                                  Refused; the shif
 OUTPUT write while ENABLE is 1, or while STATUS.CORE_IDLE is   Refused; OUTPUT and the format in use are unchanged.
 0 with ENABLE at 0
 OUTPUT write while ENABLE is 0 and STATUS.CORE_IDLE is 1       Taken. The core's copy follows OUTPUT through a two-flop synchronizer in
-                                                               every cycle in which the core is idle and out of reset. Let E be the
-                                                               reg_clk edge at which OUTPUT changes and c1, c2, ... the core cycles that
-                                                               end at the first, second, ... core_clk edge after E. With the core idle
-                                                               and out of reset, dac_data carries the old format's zero in cycle c4 and
-                                                               the new one from cycle c6 at the latest (c5 or c6). OUTPUT must be
-                                                               written in an access before the one that sets ENABLE.
+                                                               every cycle in which the core is idle and out of reset. With E the
+                                                               reg_clk edge at which OUTPUT changes, and the core idle and out of
+                                                               reset, dac_data carries the old format's zero in cycle c4 and the new
+                                                               one from cycle c6 at the latest (c5 or c6). OUTPUT must be written in
+                                                               an access before the one that sets ENABLE.
 OUTPUT write taken during a core reset                         dac_data is 0 in reset and carries the new format's zero from cycle M+6,
                                                                as for a core reset below.
 OUTPUT write taken while CORE_IDLE still reads 1 after the     CORE_IDLE lags the core by two to three reg_clk cycles, so after ENABLE is
@@ -190,7 +193,9 @@ Register reset while running                                   ENABLE, SHIFT and
                                                                old shift and format: every sample of the hop in progress and of its drain
                                                                leaves in the format it ran with. With OFFSET_BINARY at 1 the zero after the
                                                                last sample leaves as 8192 until the core's copy takes OUTPUT's 0 in idle,
-                                                               and as 0 from at most 19 cycles after the last sample on. The counts, the
+                                                               and as 0 from at most 18 cycles after the last sample on, since the core
+                                                               is idle at most 16 cycles after it (Tweed-SFB specification, Core
+                                                               states). The counts, the
                                                                EVENTS flags and the coefficients are unchanged. If reg_rst_n is first
                                                                sampled low at the end of reg_clk cycle N, the synchronized reset closes
                                                                reg_ack from cycle N+2, and the registers of the register side, which reset
@@ -204,8 +209,7 @@ ENABLE cleared, or a register reset, while the core is in      The core sees ENA
 the start state                                                the edge at which a register reset clears ENABLE), as for a stop while
                                                                running, and tf_ready falls in that cycle, F. No hop runs. The core goes
                                                                through stopping with nothing to drain and is idle in one of cycles F+1 to
-                                                               F+16, because stopping ends at most 16 cycles after the last hop (Tweed-SFB
-                                                               specification, Core states) and start has no hop in progress. A change of
+                                                               F+16 (Tweed-SFB specification, Core states). A change of
                                                                OUTPUT meets the core as a write taken while it was not idle: after a
                                                                register reset with OFFSET_BINARY at 1, dac_data carries 8192 up to cycle F+2
                                                                and 0 from the second cycle after the core's first idle cycle, at the latest
@@ -235,4 +239,4 @@ Core reset with OFFSET_BINARY at 1                             dac_data is 0 fro
 Source obligations
 ------------------
 
-The transform block must deliver each vector inside its window, which at one beat per cycle leaves 24 cycles to spare after a period of 60 cycles from the first tf_last. It must send 32 beats per vector and tf_last on the 32nd. It must keep tf_data, tf_last and tf_valid stable while a beat is offered and not taken.
+The transform block must deliver each vector inside its window, which at one beat per cycle leaves 24 cycles to spare after a period of 60 cycles from the first tf_last. It must not offer vector v before cycle L + 60v - 35, when the window for vector v - 1 has closed, unless it has sent vector v - 1 and tf_ready was low in the cycle after that vector's tf_last. Otherwise an early vector can be taken into the window that is still open. It must send 32 beats per vector and tf_last on the 32nd. It must keep tf_data, tf_last and tf_valid stable while a beat is offered and not taken.

@@ -56,7 +56,7 @@ The block pulls one vector per hop, and the hop phase follows the source. After 
 
 which makes the delay from the input to the output the same after every enable. Vector v (v >= 1) is accepted in a window that opens in cycle L + 60v - 31 and closes after cycle L + 60v + 24. A source that has vector v ready by the window's opening and sends it at one beat per cycle ends it in cycle L + 60v, so it has 24 cycles to spare. A source that repeats every 60 cycles from the first tf_last may deliver each vector's last beat up to 24 cycles late and never underruns. The window length is set by the write path: the last word of a vector completed in the window's last cycle is written to its SRAM within four cycles, one cycle before the hop's first read.
 
-The outcomes for late, missing and misframed vectors are given in the interface specification. In short, a late vector costs exactly one vector, a misframed vector reads as zeros, and the hop phase never moves while the block is enabled.
+The outcomes for late, missing and misframed vectors, and how many vectors each costs, are given in the interface specification under Transform input.
 
 Delay-line memory schedule
 --------------------------
@@ -135,8 +135,9 @@ Start                   tf_ready is high until the first vector's tf_last; hop 0
 Running                 Hops run back to back; one window per hop.
 Stopping                Entered when the synchronized enable is low; the hop in
                         progress completes, no window opens, and the core becomes
-                        idle once the last sample has left the pipeline (at most 16
-                        cycles after the hop ends).
+                        idle at most 16 cycles after the last hop's last sample is
+                        on dac_data, or, when no hop ran, after the cycle in which
+                        it sees the enable low.
 ======================  ===============================================================
 
 Start and Running go to Stopping when the synchronized enable is low; Start has no hop in progress and goes straight on to Idle after its drain. A core reset returns to Idle with empty counters, and if enable is still set the core starts again as from a fresh enable.
