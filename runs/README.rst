@@ -425,5 +425,16 @@ One row for each run that decided something. Slacks are at SS 0.63 V 100 C with 
      - 0 router, 0 DRC
      - 34,529, 35,496, 34,917 and 31,923 placed
      - die 200.0 x 142.8 um (1.3, grade, lp), 170.5 x 121.8 um (compact)
+   * - `38 <38_window_rules.rst>`_
+     - documents after 7c2a11c
+     - 7
+     - window rules and state timing probed on the 1.3 and low-power RTL; documents only, no RTL, testbench or layout change
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
 
 Cells are standard cells without taps (3,258 at run 02) and SRAMs. Synthesis area includes the five SRAMs (7,781 um2). Runs 01, 02 and 04 to 17 use 8 threads and run 03 uses 4 (the CI setting of that test), so their placements differ slightly. From run 07 the die is 1.4:1 and the layout is new. The hold column is the worst hold slack at FF. From run 12 the layout is release 1.0's with the 1.1 ECO on it, from run 14 with the 1.2 spare cells as well, and from run 16 with the 1.3 change in metal; the synthesis count is that of the RTL which sign-off's equivalence compares with (1.1 up to run 15, 1.3 from run 16). Runs 18 to 21 are the 1.536 GHz grade, a layout of its own at a period of 651.0 ps; its slacks are against that period. Run 22 is the clean-checkout sign-off of release 2.0, with both levels. Runs 23 to 26 are the compact outline of release 3.0, a layout of its own at 813.8 ps and 70% starting utilization, and run 27 is the clean-checkout sign-off of release 3.0, with all three levels. Runs 28 to 32 are the low-power block of release 4.0 and its baseline, layouts of their own at 813.8 ps in 1.3's outline, whose power is at TT on the workload's stream window, and run 33 is the clean-checkout sign-off of release 4.0, with all four levels. Run 34 judges the testbench of release 4.1, which adds reset cases and changes no layout, and run 35 is its clean-checkout sign-off. Run 36 removes the testbench's race on tf_valid, and run 37 is the clean-checkout sign-off of release 4.2, whose layouts are those of run 33.
