@@ -148,6 +148,22 @@ from which the interface takes F+16 and the zero 18 cycles after the last sample
 before). The design review's row 10 and the specification's summary of the window rules
 now point to the interface instead of repeating a figure.
 
+Sign-off of the unchanged design
+--------------------------------
+
+A clean clone of 7c2a11c, the head before these documents, ran ``make signoff THREADS=8``
+with an empty build folder and HOME on a new machine, in 105.3 minutes, exit 0:
+
+::
+
+   SIGNOFF PASS sfb: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS sfb_1536: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sfb_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sfb_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every rebuild check passed against the release hashes, and no tracked file changed in the
+clone. The commits of this record change documents and the untested rows of tb/pending only.
+
 Not run
 -------
 
